@@ -1,10 +1,15 @@
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
+# Layout repairs hold against inputs that come earlier by input_hold_margin,
+# which the flow sets. Routing left port registers up to 20 ps later against
+# the mean than the global routes did in run 09. Sign-off reads 0.
+set input_min [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
+
 # ingress, west edge
 set ingress_inputs [get_ports {tl_valid tl_hdr[*] tl_data[*]}]
 set_input_delay {*}$core_outside -max 500 $ingress_inputs
-set_input_delay {*}$core_outside -min 0 $ingress_inputs
+set_input_delay {*}$core_outside -min $input_min $ingress_inputs
 set_output_delay {*}$core_outside -max 500 [get_ports tl_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports tl_ready]
 
@@ -16,13 +21,13 @@ set_output_delay {*}$core_outside -min 0 $egress_outputs
 # credit return, east edge
 set credit_inputs [get_ports {cr_valid cr_dest[*] cr_tag[*]}]
 set_input_delay {*}$core_outside -max 400 $credit_inputs
-set_input_delay {*}$core_outside -min 0 $credit_inputs
+set_input_delay {*}$core_outside -min $input_min $credit_inputs
 
 # queue read, north edge
 set queue_inputs [get_ports {qr_req_valid qr_req_line[*] qr_rsp_ready}]
 set queue_outputs [get_ports {qr_req_ready qr_rsp_valid qr_rsp_data[*]}]
 set_input_delay {*}$core_outside -max 450 $queue_inputs
-set_input_delay {*}$core_outside -min 0 $queue_inputs
+set_input_delay {*}$core_outside -min $input_min $queue_inputs
 set_output_delay {*}$core_outside -max 450 $queue_outputs
 set_output_delay {*}$core_outside -min 0 $queue_outputs
 
@@ -32,7 +37,7 @@ set axi_inputs [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_
 set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*]
     s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set_input_delay {*}$axi_outside -max 1000 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_input_delay {*}$axi_outside -min $input_min $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
@@ -53,6 +58,6 @@ set_output_delay {*}$core_outside -min 0 [get_ports axi_clk_phase]
 # scan ports
 # the chip holds scan_in and ignores scan_out outside shift, so they keep only a nominal 100 ps budget
 set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -102,9 +102,9 @@ A second reading of the plan, with the fixes above in place, gave the cases belo
      - ``STEER_EN`` resets to 0. Every write is dropped and counted until software sets it.
      - ``test=core_reset`` and ``test=tables``, with the first write after the power-up reset dropped. ``test=axi_reset``, with the first write after an AXI reset alone dropped.
 
-A reading of the first full pass to GDS gave the cases below.
+Readings of the full passes to GDS gave the cases below (F4 from the sign-off of run 09).
 
-.. list-table:: Findings on the first full pass
+.. list-table:: Findings on the full passes
    :header-rows: 1
    :widths: 5 9 32 30 24
 
@@ -128,3 +128,8 @@ A reading of the first full pass to GDS gave the cases below.
      - The clean-checkout rebuild of run 07 stopped at global routing, so detailed routing, finishing and the GDS had not been rebuilt from committed files.
      - None in the design. ``make gds`` ran on a fresh clone with an empty build folder and an empty HOME.
      - Run 09: the clone of commit 5e03f61 rebuilt every stage in 8,839 s, with every database, the DEF and the netlist byte for byte equal to the build that sign-off read. The two GDS files differ only in the dates of their library and structure records. The whole sign-off was not repeated on the clean build.
+   * - F4
+     - Moderate
+     - Sign-off's gate-level run of ``test=shift`` fails on the final netlist from some random starts. The test shifts 400 core cycles, 100 places of chains 794 and 795 long, so after the shift the merge registers of bank 1 hold what 100 places up their chain held, among them queue-read registers that no reset clears. The first capture pulse then writes the bank with those enables and addresses (row 10, which is line 21, from the failing start), and a later queue read of that line returns the written bytes. The synthesized netlist has no scan paths and passes. The specification promises SRAM contents through shift only, while the test expects them to survive the capture too.
+     - Open. The fix planned holds the SRAM enables low whenever ``test_mode`` is high, so queue memory and tables keep their contents through the whole scan test. It changes the RTL and needs a rebuild from synthesis.
+     - Sign-off ``gatesim``, ``final/test=shift,seed=9``. A probe build of the flattened final netlist, with the same stimulus, found a bank write at the first capture edge from 8 of 13 starts, 3 of them to a line that the test holds. With each macro enable gated by ``test_mode`` and the direct reset in a patched copy of that netlist, all 13 starts passed.

@@ -286,7 +286,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 5. Apply exactly two ``core_clk`` pulses at speed, one to launch and one to capture, then stop ``core_clk`` low again.
 6. Raise ``scan_en``, wait 10 ns, and shift out the result while the next pattern shifts in.
 
-``scan_en`` changes only while ``core_clk`` is stopped, because it reaches every scan flip-flop and clock gate and is constant in the constraints of each mode. Only one of the two capture pulses reaches ``axi_clk``, so the AXI domain is tested for stuck-at faults only. The chains invert between flip-flops, and the chain definitions give each chain's order and so its parity. Each ``scan_out`` passes an AND gate with ``test_mode``. The SRAMs are disabled in shift and keep their contents. Their outputs are unknown in capture.
+``scan_en`` changes only while ``core_clk`` is stopped, because it reaches every scan flip-flop and clock gate and is constant in the constraints of each mode. Only one of the two capture pulses reaches ``axi_clk``, so the AXI domain is tested for stuck-at faults only. The chains invert between flip-flops, and the chain definitions give each chain's order and so its parity. Each ``scan_out`` passes an AND gate with ``test_mode``. The SRAMs are disabled in shift and keep their contents. In capture their enables, write enables and addresses follow flip-flops that the pattern loaded, so a capture pulse can write them, and their outputs are unknown. Queue memory and tables must be written again after a scan test.
 
 Hand-off views
 --------------

@@ -16,8 +16,8 @@ if {[info exists ::env(MODE)]} {
   set corner $::env(CORNER)
   set ::clock_tree_built 1
   read_design 4_cts $corner
-  read_sdc constraints/$mode.sdc
   estimate_wires
+  read_sdc constraints/$mode.sdc
   set report [open $report_dir/cts_timing_${mode}_$corner.txt w]
   puts $report "mode $mode, $corner corner, placement parasitics, propagated clocks"
   puts $report "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
@@ -164,6 +164,40 @@ if {[info exists ::env(TREE_EDITS)]} {
   detailed_placement
   estimate_wires
 
+  # far registers of slow leaf nets on a buffer of their own
+  # On one long leaf net a register's clock edge reached 62.2 ps at tt in
+  # run 09, against 60 ps. That pin read 66.4 ps at ss here and 67.0 ps at
+  # ss after routing, and taking the net's dummy load off gained 0.2 ps. The
+  # registers over 58 ps at ss get a buffer at their centre instead.
+  set slow_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew eq "" || $slew <= 58.0} {
+      continue
+    }
+    dict lappend slow_pins [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_index 0
+  dict for {name insts} $slow_pins {
+    set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    set pins {}
+    foreach inst $insts {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location $location -buffer_name leaf_split_[incr leaf_index] -net_name leaf_split_net_$leaf_index
+    puts "cts: [llength $insts] registers of $name on a buffer of their own"
+  }
+  detailed_placement
+  estimate_wires
+
   # port registers within the window round their mean
   # The specification allows port registers 5% of the period from the mean
   # clock arrival. Registers below an early gate copy get buffers at that
@@ -176,6 +210,14 @@ if {[info exists ::env(TREE_EDITS)]} {
   set registers [eco_skew::port_registers {core_clk axi_clk} {scan_en test_mode core_rst_n axi_rst_n}]
   eco_skew::repair $registers core_clk $skew_report
   close $skew_report
+  detailed_placement
+  estimate_wires
+
+  # one tie cell for each constant pin
+  # Synthesis leaves a single tie-low cell (and no tie-high), whose net
+  # reached the test enables of the group gates and their SRAM copies across
+  # the core at 0.68 ns of slew in run 09. Each pin gets a tie cell beside it.
+  repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
   detailed_placement
   estimate_wires
 
@@ -198,10 +240,15 @@ if {[info exists ::env(TREE_EDITS)]} {
 # threshold swaps after routing take up. A margin of 12 ps here found 7,072
 # endpoints inside it and took hold buffers to 9% of the cell area.
 set ::hold_margin 5
+# see the input budgets in the constraints
+set ::input_hold_margin 15
 if {[info exists ::env(REPAIR)]} {
   lassign $::env(REPAIR) kind mode corner input output
   set ::clock_tree_built 1
   read_design $input [split $corner +]
+  # the port delays take their reference registers from the arrivals at
+  # reading, so the wires are estimated first
+  estimate_wires
   read_sdc constraints/$mode.sdc
   if {$corner eq "ss+ff"} {
     # Both corners are loaded, so that hold buffers at ff keep setup at ss.

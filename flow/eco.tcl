@@ -101,6 +101,20 @@ proc swap {inst flavour} {
   return 1
 }
 
+# A slower cell must leave the pins that it drives inside the slew limit
+# (0.32 ns), with 20 ps to spare.
+proc slew_over {inst} {
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 300.0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 slack_line $report before
 set swapped_fast 0
 set swapped_slow 0
@@ -128,6 +142,68 @@ if {$mode eq "func"} {
     if {$count == 0} {
       break
     }
+  }
+}
+
+# slew at ss
+# A few nets that met the slew limit with margin on the global routes were
+# over it after routing (0.342 ns against 0.32 ns in run 09). Their drivers
+# go to SLVT, which keeps the outline, unless hold at ff then falls short.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc slew_driver {name} {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $pin]
+}
+
+if {$mode eq "func"} {
+  set swapped_slew 0
+  set kept 0
+  foreach name [slew_violators] {
+    set inst [slew_driver $name]
+    if {$inst eq "" || [flavour_of $inst] eq "SL"} {
+      continue
+    }
+    set ref [get_property $inst ref_name]
+    if {[regexp {^(ICG|TIE|SDF|DFF)} $ref]} {
+      continue
+    }
+    set flavour [flavour_of $inst]
+    swap $inst SL
+    set hold_slack Inf
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set hold_slack [expr {min($hold_slack, $slack)}]
+      }
+    }
+    if {$hold_slack < $hold_target} {
+      swap $inst $flavour
+      incr kept
+    } else {
+      incr swapped_slew
+    }
+  }
+  slack_line $report "slew: $swapped_slew to SLVT, $kept kept for hold"
+  foreach name [slew_violators] {
+    puts $report "  slew still over at $name"
   }
 }
 
@@ -163,7 +239,8 @@ for {set round 1} {$round <= 12} {incr round} {
       if {$need <= 0} {
         break
       }
-      if {[flavour_of $inst] eq "R"} {
+      set flavour [flavour_of $inst]
+      if {$flavour eq "R"} {
         continue
       }
       set setup_slack Inf
@@ -172,7 +249,11 @@ for {set round 1} {$round <= 12} {incr round} {
         set setup_slack [expr {min($setup_slack, $slack)}]
       }
       if {$setup_slack > $setup_floor + 3 * $need && [swap $inst R]} {
-        incr count
+        if {[slew_over $inst]} {
+          swap $inst $flavour
+        } else {
+          incr count
+        }
       }
     }
   }

@@ -219,6 +219,47 @@ proc eco_skew::repair {registers clock report} {
     puts $report [format "  delay buffer %s taken out, %.1f ps" $name [dict get $removable $name]]
   }
 
+  # late registers with no delay buffer to spare: a stronger gate above them
+  # An ICGx1 copy drives the wire to its first buffer at 60 to 70 ps of slew,
+  # and in run 09 routing left the registers below such copies 33 ps later
+  # against the mean than the tree's estimate. Gates above registers within
+  # 10 ps of the aim are sized as well. The size that brings the
+  # latest register below the gate earliest is kept. The wires stay as
+  # estimated, since the cell keeps its place until the next legalization.
+  set entries [arrivals $registers $clock]
+  set mean [mean $entries]
+  set late_gates [dict create]
+  foreach entry $entries {
+    lassign $entry inst time
+    if {$time - $mean <= $aim - 10.0} {
+      continue
+    }
+    foreach cell [clock_path $inst] {
+      if {[string match ICGx1_* [[$cell getMaster] getName]]} {
+        dict lappend late_gates [$cell getName] $inst
+        break
+      }
+    }
+  }
+  dict for {name insts} $late_gates {
+    set gate [$block findInst $name]
+    set original [[$gate getMaster] getName]
+    set best $original
+    set best_time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
+    set start $best_time
+    foreach size {ICGx2_ ICGx3_ ICGx4_} {
+      set candidate [string map [list ICGx1_ $size] $original]
+      replace_cell $name $candidate
+      set time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
+      if {$time < $best_time - 1.0} {
+        set best $candidate
+        set best_time $time
+      }
+    }
+    replace_cell $name $best
+    puts $report [format "  gate %s: %s, latest register %.1f ps earlier" $name $best [expr {$start - $best_time}]]
+  }
+
   # early registers, against the mean once the late ones have moved: the
   # clock gate above them, or else the last clock buffer, gets BUFx2 cells
   # (about 23 ps each at ss) at its clock pin, as many as bring the earliest

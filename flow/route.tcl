@@ -39,10 +39,14 @@ if {$step eq "detailed"} {
 # divided clock would take the slow latency at ff as well, so its hold paths
 # are left out here and checked on the routed database.
 read_design 4_cts {ss ff}
+set_wire_rc -clock -layer M5
+# the port delays take their reference registers from the arrivals when the
+# constraints are read, so the wires are estimated first
+estimate_parasitics -placement
+set ::input_hold_margin 15
 read_sdc constraints/func.sdc
 set_false_path -hold -from [get_clocks axi_clk]
 set_false_path -hold -to [get_clocks axi_clk]
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # layers
@@ -87,11 +91,12 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Detailed routing and extraction took 18 ps from the worst setup path and
 # moved hold arrivals by up to 8 ps in run 06 (the C5 match registers: -24 ps
-# here, -42 ps at sign-off; hold +4 ps here, -7.9 ps at sign-off). The
-# margins below cover that shift.
+# here, -42 ps at sign-off; hold +4 ps here, -7.9 ps at sign-off). A hold
+# margin of 10 ps left -3.2 ps between two spare registers in run 09, a move
+# of 13 ps, so the margin is now 15 ps.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2} message]} {
   puts "route: hold repair ended early: $message"
 }
 detailed_placement
