@@ -168,10 +168,18 @@ if {[info exists ::env(TREE_EDITS)]} {
   # On one long leaf net a register's clock edge reached 62.2 ps at tt in
   # run 09, against 60 ps. That pin read 66.4 ps at ss here and 67.0 ps at
   # ss after routing, and taking the net's dummy load off gained 0.2 ps. The
-  # registers over 58 ps at ss get a buffer at their centre instead.
+  # registers over 58 ps at ss get a buffer at their centre instead. Port
+  # registers are left out, because the buffer and its wire made three of
+  # them 55 ps later in the first try, at the edge of their window.
+  source flow/eco_skew.tcl
+  set registers [eco_skew::port_registers {core_clk axi_clk} {scan_en test_mode core_rst_n axi_rst_n}]
+  set port_names [dict create]
+  foreach inst $registers {
+    dict set port_names [$inst getName] 1
+  }
   set slow_pins [dict create]
   foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $port_names [$inst getName]]} {
       continue
     }
     set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
@@ -203,11 +211,9 @@ if {[info exists ::env(TREE_EDITS)]} {
   # clock arrival. Registers below an early gate copy get buffers at that
   # copy's clock pin, and delay buffers above late ones are taken out, on the
   # tree as built, where run 07 did the same after routing.
-  source flow/eco_skew.tcl
   set eco_skew::aim 25.0
   set eco_skew::early_limit 30.0
   set skew_report [open $report_dir/cts_port_skew.txt w]
-  set registers [eco_skew::port_registers {core_clk axi_clk} {scan_en test_mode core_rst_n axi_rst_n}]
   eco_skew::repair $registers core_clk $skew_report
   close $skew_report
   detailed_placement
