@@ -122,7 +122,7 @@ Clocks
      - shift
      - 437 to 452, 255 to 271
 
-The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie up to 62 ps from that mean at SS (Open items).
+The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie within 36 ps of that mean at SS.
 
 The block divides ``core_clk`` by two into ``axi_clk`` for its AXI4-Lite slave, so the AXI ports are synchronous to ``core_clk`` but change and are sampled only on every second core edge. ``axi_clk_phase`` is a ``core_clk`` register output that is high in each core cycle ending on a rising edge of ``axi_clk``.
 
@@ -238,9 +238,9 @@ The block has one supply, VDD, and its ground, VSS, at the kit's nominal 0.70 V.
 
 Twenty bumps, ten of each net, alternate on a 50 um grid centred on the die, at the sites given in Specification, Power. The pads are taken as 16 um squares. Each pad feeds the M9 straps of its own net under it at points 2 um apart (``signoff/tph.sources.toml``), and every drop figure below is taken from these points. The chip places the block so that its bump grid falls on these sites with the same nets, or reruns the IR analysis with its own bump positions and pad sizes.
 
-The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the layout of run 09. The functional row is the project's own script, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
+The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the layout of run 10. The functional row is the project's own script, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
 
-.. list-table:: IR share of the block, run 09, TT
+.. list-table:: IR share of the block, run 10, TT
    :header-rows: 1
    :widths: 34 12 13 13 14 14
 
@@ -251,26 +251,26 @@ The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shif
      - VSS, block
      - VSS, left
    * - 1.25 times the functional peak, ``make ir-peak``
-     - 149.0 mW
+     - 150.0 mW
      - 2.43%
      - 0.57% (4.0 mV)
-     - 2.74%
-     - 0.26% (1.8 mV)
+     - 2.70%
+     - 0.30% (2.1 mV)
    * - Shift at 50% toggle, ``make ir-shift``
-     - 23.5 mW
-     - 0.86%
-     - 2.14% (14.9 mV)
-     - 0.84%
-     - 2.16% (15.1 mV)
+     - 23.8 mW
+     - 0.87%
+     - 2.13% (14.9 mV)
+     - 0.85%
+     - 2.15% (15.0 mV)
 
-Sign-off's own IR check of run 09, on the peak window of the workload at 80.97 mW, found 1.75% on VDD and 1.55% on VSS against its limit of 2.4% (3% / 1.25). Scaled to 1.25 times that power these give 2.19% and 1.94%, below the script's figures. Every one of these figures rests on the SRAM power estimates of Specification, Power (4 mW per 256x128 macro and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates.
+Sign-off's own IR check of run 10, on the peak window of the workload at 81.50 mW, found 1.74% on VDD and 1.56% on VSS against its limit of 2.4% (3% / 1.25). Scaled to 1.25 times that power these give 2.18% and 1.95%, below the script's figures. Every one of these figures rests on the SRAM power estimates of Specification, Power (4 mW per 256x128 macro and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates.
 
-In the maps of run 09 the worst drop lies at the south edge of the monitor hole on VDD in both modes and on VSS in shift, because no M5 to M7 strap crosses the hole. On VSS at the peak it lies at the north end of the channel between lanes 0 and 1 of bank 0. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
+In the maps of run 10 the worst drop lies at the south edge of the monitor hole, near (64, 99.6) um, on VDD in both modes and on VSS in shift, because no M5 to M7 strap crosses the hole. On VSS at the peak it lies at (112.6, 219.2) um, at the north edge of the core. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
 
 Monitor keep-out
 ----------------
 
-The block leaves a 25 x 25 um hole for the chip's process and thermal monitor, centred a third of the way in from the west edge of the core at half height, with its edges moved outward onto sites and rows. In the final layout of run 09 it spans x 51.894 to 76.950 um and y 100.170 to 125.280 um from the die's lower left corner. It moves with the outline if the core size changes. The block places no cell and routes nothing on M1 to M7 inside the hole. The floorplan makes it a hard placement blockage with routing obstructions on M1 to M7 (``flow/macros.tcl``), and the abstract draws its M1 to M7 obstructions over the whole die except the hole.
+The block leaves a 25 x 25 um hole for the chip's process and thermal monitor, centred a third of the way in from the west edge of the core at half height, with its edges moved outward onto sites and rows. In the final layouts of runs 09 and 10 it spans x 51.894 to 76.950 um and y 100.170 to 125.280 um from the die's lower left corner. It moves with the outline if the core size changes. The block places no cell and routes nothing on M1 to M7 inside the hole. The floorplan makes it a hard placement blockage with routing obstructions on M1 to M7 (``flow/macros.tcl``), and the abstract draws its M1 to M7 obstructions over the whole die except the hole.
 
 The M8 and M9 mesh passes over the hole, and the VSS bump at (68.906, 112.725) um lies over it. Signals to the monitor would have to cross the block on M8 or M9, which carry the mesh, and no route for them has been planned.
 
@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and, until the design is signed off, one that says so and points to ``signoff/pending``. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 09 built the views of its layout, and sign-off found the committed small views equal to those just built.
+``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and, until the design is signed off, one that says so and points to ``signoff/pending``. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 10 built the views of its layout, and sign-off found the committed small views equal to those just built.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -333,7 +333,7 @@ Until the design is signed off, the views come from the best routed database and
 Open items
 ----------
 
-The design is not signed off. Each item below stands in ``signoff/pending`` with its figure, from the layout of run 09.
+The design is not signed off. Each item below stands in ``signoff/pending`` with its figure, from the layout of run 10.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -341,15 +341,9 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
 
    * - Item
      - Figure
-   * - Hold at FF, ``func`` and ``capture``
-     - -8.4 ps at 4 endpoints, two scan inputs to late port registers and two spare registers
-   * - Hold at TT and SS, ``func`` and ``capture``
-     - -6.1 ps and -2.1 ps at one endpoint, ``scan_in[7]`` to ``eg_line[19]``
    * - Slew
-     - 26 pins over at SS, led by the tied-low test-enable net of the group gates and their SRAM copies at 0.68 ns against 0.32 ns
-   * - Port registers
-     - Up to 62.8 ps from the mean clock arrival at SS against 50 ps, 23 of 2,486
-   * - Clock-pin slew at TT
-     - 62.2 ps against 60 ps at one pin
+     - 53 pins over at SS, all loads of one placement buffer's net, 0.46 ns against 0.32 ns
    * - Gate-level simulation
-     - The shift test on the final netlist fails from one of three random starts
+     - The shift test on the final netlist fails from one random start, because a capture pulse writes a queue bank with state that the scan chains brought in (specification, Design review, F4)
+   * - Hold-buffer area
+     - 8.45% of the standard-cell area against under 8% (``make check-final``)

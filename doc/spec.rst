@@ -594,6 +594,29 @@ Run 09 (commits 5a83f1e and 5e03f61) rebuilt the back end with the clock-tree ch
    * - Static IR drop, project's script
      - shift 0.86% and 0.84%, 1.25 times an assumed peak 2.43% and 2.74%
 
+Run 10 (commits 3c4daca and 2480000) changed the tree edits, the global-route repair and the stage after routing, from the same placed database. The gate copies above late port registers were sized up, the slowest leaf net was split, every test enable got its own tie cell, and layout hold repair counted inputs 15 ps early with a 15 ps margin at global routing. The final layout has 68,716 standard cells (10,122 um2), 8,382 hold buffers (8.45% of standard-cell area, over the target of 8%), 1.45% SLVT cells and a utilization of 58.87%.
+
+.. list-table:: Final layout, run 10, sign-off extraction
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Result
+   * - Setup at SS
+     - ``func`` and ``capture`` +4.8 ps, ``shift`` +29.1 ps (+271.7 ps at TT)
+   * - Hold
+     - met in every mode, +5.0 ps at FF, +14.5 ps at TT, +20.1 ps at SS
+   * - Port registers
+     - within 35.6 ps of the mean clock arrival at SS
+   * - Electrical
+     - capacitance met, clock pins at most 52.0 ps at TT, 53 pins of one net over the slew limit at 0.46 ns
+   * - Power at TT, peak window
+     - 81.50 mW, SRAMs at their estimates
+   * - Static IR drop at that power
+     - VDD 1.74%, VSS 1.56%
+   * - Static IR drop, project's script
+     - shift 0.87% and 0.85%, 1.25 times an assumed peak 2.43% and 2.70%
+
 Run 08 (commit 25c35be) ran ``make signoff`` as one command on the layout of run 06: finishing, the GDS, the whole sign-off and every own check. Sign-off ended SIGNOFF OPEN with 25 checks passed, gate-level simulation among them after two testbench changes, and every miss of slack, clocks and electrical on the pending list with the figures above. Run 07 took a repair round on the routed database through the same command (Repair after routing). It met setup in shift and the SRAM clock capacitance and left one port register 3.4 ps outside the window, but routed again it missed setup by 47.1 ps and hold by 7.3 ps, and sign-off read routing-rule misses in its database, so the chain finishes the routed database as before.
 
 Verification
@@ -628,13 +651,13 @@ The specification and a reference model come before the RTL. The reference model
      - 30 of 30 caught. In control logic 19 of 20 caught, one more set aside.
    * - Shift simulation
      - Flushes every chain with the clocks of ``tph_clkgen`` and checks that each group moves only on its own phase
-     - Passes on the final netlist of run 06, all 16 chains
+     - Passes on the final netlist of run 10, all 16 chains
    * - Four-state simulation
      - Icarus, no control output unknown after each reset
-     - Passes on the RTL and on the synthesized and final netlists of run 06
+     - Passes on the RTL and on the synthesized and final netlists of run 10
    * - Sign-off
      - Testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at SS and FF, layout, power and IR on the windowed peak
-     - Run 06: 22 checks pass, among them DRC, LVS, equivalence, power and IR. Slack, port skew, slew and two gate-level testbench runs fail and are listed as pending.
+     - Run 10: 25 checks pass, among them DRC, LVS, equivalence, slack in every mode, clocks, power and IR. Slew on one net and one gate-level testbench run fail and are listed as pending.
 
 .. list-table:: Mutants not caught
    :header-rows: 1

@@ -96,3 +96,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass
      - 21,883 (cells, taps, macros)
+   * - 10_skew_and_margins
+     - 5048eb9 RTL, 3c4daca and 2480000 scripts
+     - clock tree, global and detailed route, threshold swaps, GDS, whole sign-off
+     - +4.8 (func, capture), +29.1 (shift)
+     - 0
+     - +5.0 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass
+     - 22,255 (cells, taps, macros)

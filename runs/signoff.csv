@@ -3,17 +3,17 @@ tph,bench_full_lines_per_cycle,1
 tph,bench_partial_lines_per_cycle,1
 tph,bench_peak_end_ns,2389
 tph,bench_peak_start_ns,1606
-tph,cell_area_um2,9748.28
+tph,cell_area_um2,10121.8
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
 tph,excepted_endpoints,4186
 tph,exceptions,14
-tph,hold_slack_ns,-0.008355
+tph,hold_slack_ns,0.005015
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,80.965
-tph,setup_slack_ns,0.006074
+tph,power_mw,81.4965
+tph,setup_slack_ns,0.004824
 tph,synth_cells,54439
 tph,timed_endpoints,85067
-tph,wire_length_um,709767
+tph,wire_length_um,713212

@@ -1,35 +1,35 @@
 # Sumbawa-TPH
 
-Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per 1.0 GHz cycle, steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 65,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
+Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per 1.0 GHz cycle, steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 69,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the outline derived in the specification (Floorplan). The latest full pass (runs/09_closure_round.rst, commits 5a83f1e and 5e03f61) rebuilt the clock tree, routing, the threshold-swap stage after routing, the GDS and the whole sign-off with `make signoff`. Setup is met in every mode at SS and TT, DRC, LVS, routing, equivalence, power and IR pass, and a clean checkout rebuilt every stage to GDS byte for byte. The open items, each with its figure and cause, are listed in `signoff/pending`: hold misses by 8.4 ps at four endpoints at FF (6.1 ps at one at TT), port registers lie up to 62.8 ps from the mean clock arrival against 50 ps, one tied-low test-enable net and a few data nets break the slew limit, one clock pin is 2 ps over its slew limit at TT, and one gate-level run of the shift test fails from one of its three random starts.
+The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the outline derived in the specification (Floorplan). The latest full pass (runs/10_skew_and_margins.rst, commits 3c4daca and 2480000) rebuilt the clock tree, routing, the threshold-swap stage after routing, the GDS and the whole sign-off with `make signoff`. Setup and hold are met in every mode at SS, TT and FF, the port registers lie within 35.6 ps of the mean clock arrival, and DRC, LVS, routing, equivalence, clock-pin slew, power and IR pass. Three items stay open, each in `signoff/pending` with its figure and cause: one placement buffer's net breaks the slew limit (0.46 ns against 0.32 ns at its 53 loads), one gate-level run of the shift test fails from a random start because a capture pulse writes a queue bank with state from the scan chains (an RTL fix is planned), and hold buffers take 8.45% of the standard-cell area against under 8%.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +6.1 ps (routed, after threshold swaps, sign-off) | 5e03f61, runs/09_closure_round.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +41.1 ps at SS and +279.0 ps at TT (routed, sign-off) | 5e03f61, runs/09_closure_round.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | -8.4 ps at 4 endpoints at FF, -6.1 ps at TT and -2.1 ps at SS at one, in func and capture; met in shift (routed, sign-off) | 5e03f61, runs/09_closure_round.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers up to 62.8 ps from the mean at SS against 50 ps (23 of 2,486) | 5e03f61, runs/09_closure_round.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +4.8 ps (routed, after threshold swaps, sign-off) | 2480000, runs/10_skew_and_margins.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +29.1 ps at SS and +271.7 ps at TT (routed, sign-off) | 2480000, runs/10_skew_and_margins.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +5.0 ps at FF, +14.5 ps at TT, +20.1 ps at SS (routed, sign-off) | 2480000, runs/10_skew_and_margins.rst |
+| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 35.6 ps of the mean at SS against 50 ps (0 of 2,486 over) | 2480000, runs/10_skew_and_margins.rst |
 | Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
 | Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis; 65,049 standard cells in the final layout | 5533782, runs/01_first_synthesis.rst; 5e03f61, runs/09_closure_round.rst |
-| SLVT share | <= 35% of instances | 1.01% (final layout, `make check-final`) | 5e03f61, runs/09_closure_round.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist fills 54.18% of the core, the final layout 57.89% | 5048eb9 RTL, specification (Floorplan); 5e03f61, runs/09_closure_round.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis; 68,716 standard cells in the final layout | 5533782, runs/01_first_synthesis.rst; 2480000, runs/10_skew_and_margins.rst |
+| SLVT share | <= 35% of instances | 1.45% (final layout, `make check-final`) | 2480000, runs/10_skew_and_margins.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist fills 54.18% of the core, the final layout 58.87% | 5048eb9 RTL, specification (Floorplan); 2480000, runs/10_skew_and_margins.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 5e03f61, runs/09_closure_round.rst |
-| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 5e03f61, runs/09_closure_round.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (80.97 mW): VDD 1.75%, VSS 1.55%; own script in shift 0.86% and 0.84%, at 1.25 times an assumed peak 2.43% and 2.74% (maps in runs/ir) | 5e03f61, runs/09_closure_round.rst |
-| Hold buffers | under 8% of standard-cell area | 4.96% (4,734 cells, final layout, `make check-final`) | 5e03f61, runs/09_closure_round.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 5e03f61, runs/09_closure_round.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 5e03f61, runs/09_closure_round.rst |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 2480000, runs/10_skew_and_margins.rst |
+| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 2480000, runs/10_skew_and_margins.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.50 mW): VDD 1.74%, VSS 1.56%; own script in shift 0.87% and 0.85%, at 1.25 times an assumed peak 2.43% and 2.70% (maps in runs/ir) | 2480000, runs/10_skew_and_margins.rst |
+| Hold buffers | under 8% of standard-cell area | **missed**: 8.45% (8,382 cells, final layout, `make check-final`); run 09 had 4.96% with hold open | 2480000, runs/10_skew_and_margins.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 2480000, runs/10_skew_and_margins.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 2480000, runs/10_skew_and_margins.rst |
 | Coverage of the testbench | 90% of lines and branches | 100% and 100%, in CI | 874b72e, `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | 874b72e, `make mutants`; runs/09_closure_round.rst |
-| Electrical limits | Liberty's slew and capacitance | capacitance met; slew over at 26 pins at SS, led by a tied-low test-enable net at 0.68 ns against 0.32 ns; one clock pin at 62.2 ps against 60 ps at TT | 5e03f61, runs/09_closure_round.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 21 of 22 runs; the shift test on the final netlist fails from one start | 5e03f61, runs/09_closure_round.rst |
+| Electrical limits | Liberty's slew and capacitance | capacitance met; clock pins at most 52.0 ps at TT against 60 ps; slew over at 53 pins of one net at 0.46 ns against 0.32 ns | 2480000, runs/10_skew_and_margins.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 21 of 22 runs; the shift test on the final netlist fails from one start (cause in the specification's design review, F4) | 2480000, runs/10_skew_and_margins.rst |
 
 ## Tools
 
