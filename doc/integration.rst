@@ -97,7 +97,7 @@ Clocks
 
 ``core_clk`` is the only clock input. It runs at 1.0 GHz in functional and capture modes, and at up to 1.0 GHz in shift. Every flip-flop hangs from its one root, and the block makes its other clocks from it with clock gates in ``tph_clkgen``.
 
-.. list-table:: Clocks at the registers, run 09
+.. list-table:: Clocks at the registers, run 10
    :header-rows: 1
    :widths: 18 34 14 14 20
 
@@ -110,17 +110,17 @@ Clocks
      - Port ``core_clk``
      - 1.0 ns
      - all
-     - 443, 263
+     - 436, 257
    * - ``axi_clk``
      - ``core_clk`` gated every second cycle
      - 2.0 ns
      - func, capture
-     - 538, 308
+     - 537, 308
    * - ``shift_clk0`` to ``shift_clk3``
      - ``core_clk`` gated at shift phase 0 to 3
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - shift
-     - 437 to 452, 255 to 271
+     - 427 to 448, 251 to 265
 
 The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie within 36 ps of that mean at SS.
 
