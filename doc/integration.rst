@@ -344,6 +344,6 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
    * - Slew
      - 53 pins over at SS, all loads of one placement buffer's net, 0.46 ns against 0.32 ns
    * - Gate-level simulation
-     - The shift test on the final netlist fails from one random start, because a capture pulse writes a queue bank with state that the scan chains brought in (specification, Design review, F4)
+     - The shift test on the final netlist fails from one random start, because a capture pulse writes a queue bank with state that the scan chains brought in (Design review, F4)
    * - Hold-buffer area
      - 8.45% of the standard-cell area against under 8% (``make check-final``)

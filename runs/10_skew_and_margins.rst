@@ -149,6 +149,11 @@ Every own check passed except one, and every bad input failed. ``check-final`` f
 
 ``make ir-maps`` first failed: ``ir_peak_VSS.csv`` gave a worst drop of 18.922 mV against 18.90 mV in the report. The solver prints the drop to three significant figures (``1.89e-02 V``), and the map check allowed 0.005 mV. It now allows half a unit of the last printed digit, and the four maps were drawn.
 
+Release run
+-----------
+
+``signoff run signoff/tph.toml --release -j 8`` ran on the same layout after the pending list was renewed (``build/signoff/release``). A release allows nothing open, and it ended ``SIGNOFF FAIL tph (not signed off): 28 passed; failed: gatesim, electrical``, the two items that the pending list holds. Every slack item passed (54 of 54), with no pending row. A clean clone of commit 85a0a90 then ran ``.ci/run`` with an empty HOME and passed 13 of 13 in 26 min 36 s.
+
 What is open
 ------------
 

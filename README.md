@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the outline derived in the specification (Floorplan). The latest full pass (runs/10_skew_and_margins.rst, commits 3c4daca and 2480000) rebuilt the clock tree, routing, the threshold-swap stage after routing, the GDS and the whole sign-off with `make signoff`. Setup and hold are met in every mode at SS, TT and FF, the port registers lie within 35.6 ps of the mean clock arrival, and DRC, LVS, routing, equivalence, clock-pin slew, power and IR pass. Three items stay open, each in `signoff/pending` with its figure and cause: one placement buffer's net breaks the slew limit (0.46 ns against 0.32 ns at its 53 loads), one gate-level run of the shift test fails from a random start because a capture pulse writes a queue bank with state from the scan chains (an RTL fix is planned), and hold buffers take 8.45% of the standard-cell area against under 8%.
+The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the outline derived in the specification (Floorplan). The latest full pass (runs/10_skew_and_margins.rst, commits 3c4daca and 2480000) rebuilt the clock tree, routing, the threshold-swap stage after routing, the GDS and the whole sign-off with `make signoff`. Setup and hold are met in every mode at SS, TT and FF, the port registers lie within 35.6 ps of the mean clock arrival, and DRC, LVS, routing, equivalence, clock-pin slew, power and IR pass. Three items stay open, each in `signoff/pending` with its figure and cause: one placement buffer's net breaks the slew limit (0.46 ns against 0.32 ns at its 53 loads), one gate-level run of the shift test fails from a random start because a capture pulse writes a queue bank with state from the scan chains (an RTL fix is planned), and hold buffers take 8.45% of the standard-cell area against under 8%. The release run (`signoff run signoff/tph.toml --release`) on this layout ends SIGNOFF FAIL on the two open sign-off items, with 28 checks passed. No release has been named.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the 
 | Coverage of the testbench | 90% of lines and branches | 100% and 100%, in CI | 874b72e, `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | 874b72e, `make mutants`; runs/09_closure_round.rst |
 | Electrical limits | Liberty's slew and capacitance | capacitance met; clock pins at most 52.0 ps at TT against 60 ps; slew over at 53 pins of one net at 0.46 ns against 0.32 ns | 2480000, runs/10_skew_and_margins.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 21 of 22 runs; the shift test on the final netlist fails from one start (cause in the specification's design review, F4) | 2480000, runs/10_skew_and_margins.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 21 of 22 runs; the shift test on the final netlist fails from one start (cause in Design review, F4) | 2480000, runs/10_skew_and_margins.rst |
 
 ## Tools
 
