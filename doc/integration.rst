@@ -147,7 +147,7 @@ Both reset inputs are asynchronous and active low. The block samples each throug
      - What the block does
      - What the chip must do
    * - ``core_rst_n`` alone
-     - Resets the core domain and holds it for at least 16 core cycles after the synchronized release. ``eg_reset`` is high, and ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low. Lines in the pipeline and open queue reads are lost, the in-flight table empties, every slice gets its 16 credits back and the counters clear. Queue memory and tables keep their contents. Table accesses answer SLVERR and ``STATUS.CORE_RESET`` reads 1.
+     - Resets the core domain and holds it for at least 16 core cycles after the synchronized release. ``eg_reset`` is high, and ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low. Lines in the pipeline and open queue reads are lost, the in-flight table empties, every slice gets its 16 credits back and the counters clear. Queue memory and tables keep their contents, since the SRAMs are disabled during the reset. Table accesses answer SLVERR and ``STATUS.CORE_RESET`` reads 1.
      - Quiesce the transaction layer and the queue engine first, or have the queue engine reissue its open reads. The slices clear themselves under ``eg_reset`` as described below. The AXI clock keeps running.
    * - ``axi_rst_n`` alone
      - Resets the AXI domain. ``CTRL`` clears, so ``STEER_EN`` is 0 and every following write is dropped. The staging registers clear and a transaction in progress is lost. The AXI ready and valid outputs are low. Lines already steered complete.
@@ -286,7 +286,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 5. Apply exactly two ``core_clk`` pulses at speed, one to launch and one to capture, then stop ``core_clk`` low again.
 6. Raise ``scan_en``, wait 10 ns, and shift out the result while the next pattern shifts in.
 
-``scan_en`` changes only while ``core_clk`` is stopped, because it reaches every scan flip-flop and clock gate and is constant in the constraints of each mode. Only one of the two capture pulses reaches ``axi_clk``, so the AXI domain is tested for stuck-at faults only. The chains invert between flip-flops, and the chain definitions give each chain's order and so its parity. Each ``scan_out`` passes an AND gate with ``test_mode``. The SRAMs are disabled in shift and keep their contents. In capture their enables, write enables and addresses follow flip-flops that the pattern loaded, so a capture pulse can write them, and their outputs are unknown. Queue memory and tables must be written again after a scan test.
+``scan_en`` changes only while ``core_clk`` is stopped, because it reaches every scan flip-flop and clock gate and is constant in the constraints of each mode. Only one of the two capture pulses reaches ``axi_clk``, so the AXI domain is tested for stuck-at faults only. The chains invert between flip-flops, and the chain definitions give each chain's order and so its parity. Each ``scan_out`` passes an AND gate with ``test_mode``. The SRAMs are disabled in shift and while the core domain is reset, and keep their contents. In capture their enables, write enables and addresses follow flip-flops that the pattern loaded, so a capture pulse with ``core_rst_n`` high can write them; with ``core_rst_n`` held low through both pulses they are disabled, and the queue memory and tables keep their contents through the whole test. Their outputs are unknown in capture.
 
 Hand-off views
 --------------

@@ -472,7 +472,7 @@ Clocks and test modes
 
 ``axi_clk`` runs whenever the joint reset (both reset inputs asserted) is not active. ``axi_clk_phase`` is high in the core cycle that ends on a rising edge of ``axi_clk``, so it alternates every cycle.
 
-In ``test_mode`` the reset synchronizers are bypassed and the reset inputs act directly, so the tester controls reset; the order in which the port handshakes and ``eg_reset`` change at the end of such a reset is not specified. While ``scan_en`` is high the SRAMs are disabled and the block takes and offers no transfer: ``tl_ready``, ``qr_req_ready``, ``eg_valid``, ``qr_rsp_valid`` and the AXI ready and valid outputs are low.
+In ``test_mode`` the reset synchronizers are bypassed and the reset inputs act directly, so the tester controls reset; the order in which the port handshakes and ``eg_reset`` change at the end of such a reset is not specified. The SRAMs are disabled while ``scan_en`` is high and while the core domain is reset, so in a scan test with ``core_rst_n`` held low through the capture pulses the queue memory and tables keep their contents. While ``scan_en`` is high the block takes and offers no transfer: ``tl_ready``, ``qr_req_ready``, ``eg_valid``, ``qr_rsp_valid`` and the AXI ready and valid outputs are low.
 
 A pin state with ``scan_en`` high and ``test_mode`` low is not a mode and must not be applied. The sixteen chains form four groups of four; chain 4g to 4g+3 form group g. The tester changes ``scan_en`` only while ``core_clk`` is stopped low, and leaves it settled for at least 10 ns before the next rising edge. After ``scan_en`` rises, group g shifts on rising edges 4n+g+1 of ``core_clk``, so one bit moves through every chain in four core cycles. A pattern is loaded with 4 x L core edges for chains of length L. Capture follows with ``core_clk`` stopped, ``scan_en`` low, then exactly two ``core_clk`` pulses at speed, and ``core_clk`` stopped again before ``scan_en`` rises. The scan chains invert between flip-flops, as the scan flip-flop has only an inverted output.
 
@@ -487,7 +487,7 @@ Each reset input may change at any time. It is sampled by a two-stage synchroniz
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - The core domain is reset and stays in reset for at least 16 core cycles after the synchronized reset is released. During that time ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low and ``eg_reset`` is high. Lines in the pipeline and queue reads not yet answered are lost. The in-flight table is emptied, every slice gets its 16 credits back and the event counters clear. Queue memory and tables keep their contents. Register port accesses to a table answer SLVERR, counter reads return 0, and ``STATUS.CORE_RESET`` reads 1. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
+     - The core domain is reset and stays in reset for at least 16 core cycles after the synchronized reset is released. During that time ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low and ``eg_reset`` is high. Lines in the pipeline and queue reads not yet answered are lost. The in-flight table is emptied, every slice gets its 16 credits back and the event counters clear. Queue memory and tables keep their contents: the SRAMs are disabled in every cycle of the reset, so an access that was due in the cycle the reset took effect is dropped. Register port accesses to a table answer SLVERR, counter reads return 0, and ``STATUS.CORE_RESET`` reads 1. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - ``axi_rst_n`` alone
      - The AXI domain is reset: ``CTRL`` clears, so ``STEER_EN`` is 0 and every following write is dropped until software sets it again. The staging registers clear. The AXI ready and valid outputs are low during the reset, and a transaction in progress is lost. Lines already steered complete. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - both

@@ -497,7 +497,7 @@ The chain and group definitions are written as a DEF ``SCANCHAINS`` file (``buil
 
 The shift clocks are staggered by one core cycle. The tester supply and the package cannot take every flip-flop switching on one edge, and with the stagger each core edge moves only a quarter of them. The cost is that the groups are deliberately offset by 1 to 3 ns. Because chains stay within a group, no scan path crosses between shift clocks, and hold in shift is checked on each shift clock and at the scan ports.
 
-The SRAMs are not scanned. Their chip enables are low while ``scan_en`` is high, so they neither toggle nor lose their contents in shift. In capture their outputs are unknown to the pattern generator. The reset synchronizers are bypassed in ``test_mode``.
+The SRAMs are not scanned. Their chip enables are low while ``scan_en`` is high and while the core domain is reset, so they neither toggle nor lose their contents in shift, nor in capture pulses given with ``core_rst_n`` low. In capture their outputs are unknown to the pattern generator. The reset synchronizers are bypassed in ``test_mode``.
 
 The test protocol is given in Interface, Clocks and test modes. ``scan_en`` changes only while ``core_clk`` is stopped low and settles before the next edge, because ``scan_en`` reaches every scan flip-flop and clock gate and is constant in the SDC of each mode. Capture uses exactly two at-speed ``core_clk`` pulses, one to launch and one to capture.
 

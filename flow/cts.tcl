@@ -246,8 +246,11 @@ if {[info exists ::env(TREE_EDITS)]} {
 # threshold swaps after routing take up. A margin of 12 ps here found 7,072
 # endpoints inside it and took hold buffers to 9% of the cell area.
 set ::hold_margin 5
-# see the input budgets in the constraints
-set ::input_hold_margin 15
+# see the input budgets in the constraints. Inputs counted 15 ps early in
+# run 10, and padded ingress paths that sign-off read with 95 ps of hold to
+# spare; with the port registers within 36 ps of their mean (run 10, against
+# 63 ps in run 09) the allowance is 5 ps.
+set ::input_hold_margin 5
 if {[info exists ::env(REPAIR)]} {
   lassign $::env(REPAIR) kind mode corner input output
   set ::clock_tree_built 1

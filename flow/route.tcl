@@ -43,7 +43,7 @@ set_wire_rc -clock -layer M5
 # the port delays take their reference registers from the arrivals when the
 # constraints are read, so the wires are estimated first
 estimate_parasitics -placement
-set ::input_hold_margin 15
+set ::input_hold_margin 5
 read_sdc constraints/func.sdc
 set_false_path -hold -from [get_clocks axi_clk]
 set_false_path -hold -to [get_clocks axi_clk]
@@ -93,10 +93,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # moved hold arrivals by up to 8 ps in run 06 (the C5 match registers: -24 ps
 # here, -42 ps at sign-off; hold +4 ps here, -7.9 ps at sign-off). A hold
 # margin of 10 ps left -3.2 ps between two spare registers in run 09, a move
-# of 13 ps, so the margin is now 15 ps.
+# of 13 ps. A margin of 15 ps with inputs 15 ps early left +5.0 ps at sign-off
+# in run 10 (a move of 10 ps) and took hold buffers to 8.45% of the cell area
+# against under 8%, so the margin is 12 ps and inputs count 5 ps early.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 2} message]} {
   puts "route: hold repair ended early: $message"
 }
 detailed_placement

@@ -367,6 +367,7 @@ module tph #(
 
     tph_qmem_bank u_qmem (
       .clk(clk),
+      .rst(core_rst),
       .scan_en(scan_en),
       .ce(ram_ce[b]),
       .we(ram_we[b]),

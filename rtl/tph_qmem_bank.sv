@@ -2,6 +2,7 @@ module tph_qmem_bank
   import tph_pkg::*;
 (
   input  logic                clk,
+  input  logic                rst,
   input  logic                scan_en,
   input  logic                ce,
   input  logic                we,
@@ -14,6 +15,7 @@ module tph_qmem_bank
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
     tph_sram_256x128 u_sram (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .ce(ce),
       .we(we),

@@ -1,5 +1,6 @@
 module tph_sram_256x34 (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
@@ -8,10 +9,11 @@ module tph_sram_256x34 (
   output logic [33:0]  rdata
 );
 
-  // disabled in shift
+  // disabled in shift and while the core domain is reset, so that the
+  // contents survive a reset and the capture pulses of a scan test
   logic macro_enable;
 
-  assign macro_enable = ce & !scan_en;
+  assign macro_enable = ce & !scan_en & !rst;
 
   fakeram7_256x34 u_macro (
     .rd_out(rdata),

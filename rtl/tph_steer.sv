@@ -212,6 +212,7 @@ module tph_steer
 
   tph_sram_256x32 u_st_table (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .ce(st_ce),
     .we(st_we),
@@ -222,6 +223,7 @@ module tph_steer
 
   tph_sram_256x34 u_pasid_table (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .ce(pasid_ce),
     .we(pasid_we),
