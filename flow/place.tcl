@@ -82,12 +82,8 @@ scan_stitch_chains $report_dir/scan_chains.txt $report_dir/scan_chains.def
 write_db $design_dir/3_scan.odb
 
 # repair
-# Nets are cut to at most 40 loads. A buffer with 54 loads over 31 x 28 um
-# met the slew limit with its 20% margin on the global routes and read
-# 0.46 ns against 0.32 ns once routed and extracted (run 10).
 estimate_wires
 buffer_ports -inputs -outputs
-set_max_fanout 40 [current_design]
 repair_design
 detailed_placement
 estimate_wires

@@ -96,9 +96,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # of 13 ps. A margin of 15 ps with inputs 15 ps early left +5.0 ps at sign-off
 # in run 10 (a move of 10 ps) and took hold buffers to 8.45% of the cell area
 # against under 8%, so the margin is 12 ps and inputs count 5 ps early.
+# With those margins the repair stopped at its cap of 2% of the instances
+# (RSZ-0060, 1,423 insertions) with 10 endpoints below zero, the spare
+# registers of the split stage among them (run 11), so the cap is 4%.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 4} message]} {
   puts "route: hold repair ended early: $message"
 }
 detailed_placement

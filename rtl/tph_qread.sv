@@ -160,13 +160,17 @@ module tph_qread
   assign store_pop = response_open & !store_empty;
   assign store_push = data_valid & !(response_open & store_empty);
 
+  // An entry takes the bank data whenever it arrives at the entry's slot. A
+  // line that goes straight to the output register leaves the store empty,
+  // so the slot holds nothing and writing it changes nothing. The clock gate
+  // enable then has no path from qr_rsp_ready.
   for (genvar i = 0; i < STORE; i++) begin : gen_store
     logic entry_clk;
     logic [DATA_W-1:0] entry;
 
     tph_clock_gate u_entry_gate (
       .clk(clk),
-      .en(store_push & (write_ptr == STORE_PTR_W'(i))),
+      .en(data_valid & (write_ptr == STORE_PTR_W'(i))),
       .scan_en(scan_en),
       .gclk(entry_clk)
     );
