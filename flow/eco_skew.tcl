@@ -171,13 +171,6 @@ proc eco_skew::spread {entries} {
   return [list $mean $early $late]
 }
 
-# the latest port register of one clock against the mean of them all
-proc eco_skew::latest_offset {members} {
-  set times [lmap inst $members { arrival $inst CLK }]
-  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / max(1, [llength $times])}]
-  return [expr {[tcl::mathfunc::max {*}$times] - $mean}]
-}
-
 proc eco_skew::repair {registers clock report} {
   variable window
   variable aim
@@ -230,16 +223,11 @@ proc eco_skew::repair {registers clock report} {
   # An ICGx1 copy drives the wire to its first buffer at 60 to 70 ps of slew,
   # and in run 09 routing left the registers below such copies 33 ps later
   # against the mean than the tree's estimate. Gates above registers within
-  # 10 ps of the aim are sized as well. The size that brings the latest port
-  # register earliest against the mean of them all is kept: in run 12 the
-  # size that was best for the registers below a scan group gate moved a
-  # quarter of the port registers 28 to 37 ps earlier, so the mean fell
-  # 23 ps and the egress registers under other gates came out later. The
-  # wires stay as estimated, since the cell keeps its place until the next
-  # legalization.
+  # 10 ps of the aim are sized as well. The size that brings the
+  # latest register below the gate earliest is kept. The wires stay as
+  # estimated, since the cell keeps its place until the next legalization.
   set entries [arrivals $registers $clock]
   set mean [mean $entries]
-  set members [lmap entry $entries { lindex $entry 0 }]
   set late_gates [dict create]
   foreach entry $entries {
     lassign $entry inst time
@@ -253,33 +241,23 @@ proc eco_skew::repair {registers clock report} {
       }
     }
   }
-  # Two passes, since a gate above the latest register can only be judged
-  # once the gates above later ones have been sized.
-  foreach pass {1 2} {
-    dict for {name insts} $late_gates {
-      set gate [$block findInst $name]
-      set original [[$gate getMaster] getName]
-      set best $original
-      set best_late [latest_offset $members]
-      set start $best_late
-      foreach size {ICGx1_ ICGx2_ ICGx3_ ICGx4_} {
-        set candidate [regsub {^ICGx[0-9]+_} $original $size]
-        if {$candidate eq $original} {
-          continue
-        }
-        replace_cell $name $candidate
-        set late [latest_offset $members]
-        if {$late < $best_late - 0.5} {
-          set best $candidate
-          set best_late $late
-        }
-      }
-      replace_cell $name $best
-      if {$best ne $original} {
-        puts $report [format "  pass %d, gate %s: %s, latest port register %+.1f ps from the mean (%+.1f before)" \
-          $pass $name $best $best_late $start]
+  dict for {name insts} $late_gates {
+    set gate [$block findInst $name]
+    set original [[$gate getMaster] getName]
+    set best $original
+    set best_time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
+    set start $best_time
+    foreach size {ICGx2_ ICGx3_ ICGx4_} {
+      set candidate [string map [list ICGx1_ $size] $original]
+      replace_cell $name $candidate
+      set time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
+      if {$time < $best_time - 1.0} {
+        set best $candidate
+        set best_time $time
       }
     }
+    replace_cell $name $best
+    puts $report [format "  gate %s: %s, latest register %.1f ps earlier" $name $best [expr {$start - $best_time}]]
   }
 
   # early registers, against the mean once the late ones have moved: the
