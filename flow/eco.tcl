@@ -149,6 +149,9 @@ if {$mode eq "func"} {
 # A few nets that met the slew limit with margin on the global routes were
 # over it after routing (0.342 ns against 0.32 ns in run 09). Their drivers
 # go to SLVT, which keeps the outline, unless hold at ff then falls short.
+# Scan flip-flops count too: in run 12 an SDFHx1 drove a net to its own
+# logic and to the scan input of a register by the other queue bank, at
+# 0.342 ns. Clock gates and tie cells stay as they are.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -182,7 +185,7 @@ if {$mode eq "func"} {
       continue
     }
     set ref [get_property $inst ref_name]
-    if {[regexp {^(ICG|TIE|SDF|DFF)} $ref]} {
+    if {[regexp {^(ICG|TIE)} $ref]} {
       continue
     }
     set flavour [flavour_of $inst]
