@@ -132,4 +132,4 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Moderate
      - Sign-off's gate-level run of ``test=shift`` fails on the final netlist from some random starts. The test shifts 400 core cycles, 100 places of chains 794 and 795 long, so after the shift the merge registers of bank 1 hold what 100 places up their chain held, among them queue-read registers that no reset clears. The first capture pulse then writes the bank with those enables and addresses (row 10, which is line 21, from the failing start), and a later queue read of that line returns the written bytes. The synthesized netlist has no scan paths and passes. The specification promises SRAM contents through shift only, while the test expects them to survive the capture too.
      - Fixed in the RTL for run 11: each SRAM wrapper holds its macro enable low while the core domain is reset as well as in shift, and the test holds ``core_rst_n`` low through its capture pulses, so the bank is not written. The plan recorded with run 10, enables low whenever ``test_mode`` is high, failed the testbench's ``test=shift`` at RTL (20 mismatches on table reads), because the specification lets the block run with ``test_mode`` high and ``scan_en`` low under direct resets, and the test reads tables and queue memory in that state; it was not kept.
-     - Sign-off ``gatesim``, ``final/test=shift,seed=9``. A probe build of the flattened final netlist, with the same stimulus, found a bank write at the first capture edge from 8 of 13 starts, 3 of them to a line that the test holds. With each macro enable gated by ``test_mode`` and the direct reset in a patched copy of that netlist, all 13 starts passed.
+     - Sign-off ``gatesim``, ``final/test=shift,seed=9``: fails in runs 09 and 10, passes in run 11 on the final netlist of the fixed RTL (``nothing fails under the pending row``). Before the fix, a probe build of the flattened final netlist, with the same stimulus, found a bank write at the first capture edge from 8 of 13 starts, 3 of them to a line that the test holds, and with each macro enable gated in a patched copy of that netlist all 13 starts passed.

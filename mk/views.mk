@@ -10,7 +10,7 @@ VIEWS_CHAINS := $(BUILD)/tph/reports/scan_chains.txt
 VIEWS_OPENROAD := openroad -exit -no_init -threads 2
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func capture shift
-VIEWS_NOTE ?= not signed off: the open items are listed in signoff/pending
+VIEWS_NOTE ?= sign-off state of this layout: the README and signoff/pending of the commit that made it
 VIEWS_ENV = DESIGN_DIR=$(BUILD)/tph VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
   VIEWS_CHAINS=$(VIEWS_CHAINS) VIEWS_NOTE="$(VIEWS_NOTE)"
 
