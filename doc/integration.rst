@@ -97,7 +97,7 @@ Clocks
 
 ``core_clk`` is the only clock input. It runs at 1.0 GHz in functional and capture modes, and at up to 1.0 GHz in shift. Every flip-flop hangs from its one root, and the block makes its other clocks from it with clock gates in ``tph_clkgen``.
 
-.. list-table:: Clocks at the registers, run 10
+.. list-table:: Clocks at the registers, run 12
    :header-rows: 1
    :widths: 18 34 14 14 20
 
@@ -110,19 +110,19 @@ Clocks
      - Port ``core_clk``
      - 1.0 ns
      - all
-     - 436, 257
+     - 420, 248
    * - ``axi_clk``
      - ``core_clk`` gated every second cycle
      - 2.0 ns
      - func, capture
-     - 537, 308
+     - 497, 288
    * - ``shift_clk0`` to ``shift_clk3``
      - ``core_clk`` gated at shift phase 0 to 3
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - shift
-     - 427 to 448, 251 to 265
+     - 399 to 444, 238 to 263
 
-The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie within 36 ps of that mean at SS.
+The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie within 40.1 ps of that mean at SS (sign-off of run 12).
 
 The block divides ``core_clk`` by two into ``axi_clk`` for its AXI4-Lite slave, so the AXI ports are synchronous to ``core_clk`` but change and are sampled only on every second core edge. ``axi_clk_phase`` is a ``core_clk`` register output that is high in each core cycle ending on a rising edge of ``axi_clk``.
 
@@ -238,9 +238,9 @@ The block has one supply, VDD, and its ground, VSS, at the kit's nominal 0.70 V.
 
 Twenty bumps, ten of each net, alternate on a 50 um grid centred on the die, at the sites given in Specification, Power. The pads are taken as 16 um squares. Each pad feeds the M9 straps of its own net under it at points 2 um apart (``signoff/tph.sources.toml``), and every drop figure below is taken from these points. The chip places the block so that its bump grid falls on these sites with the same nets, or reruns the IR analysis with its own bump positions and pad sizes.
 
-The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the layout of run 10. The functional row is the project's own script, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
+The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the layout of run 12. The functional row is the project's own script, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
 
-.. list-table:: IR share of the block, run 10, TT
+.. list-table:: IR share of the block, run 12, TT
    :header-rows: 1
    :widths: 34 12 13 13 14 14
 
@@ -251,21 +251,21 @@ The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shif
      - VSS, block
      - VSS, left
    * - 1.25 times the functional peak, ``make ir-peak``
-     - 150.0 mW
-     - 2.43%
-     - 0.57% (4.0 mV)
-     - 2.70%
-     - 0.30% (2.1 mV)
+     - 149.0 mW
+     - 2.41%
+     - 0.59% (4.1 mV)
+     - 2.49%
+     - 0.51% (3.6 mV)
    * - Shift at 50% toggle, ``make ir-shift``
-     - 23.8 mW
-     - 0.87%
-     - 2.13% (14.9 mV)
-     - 0.85%
-     - 2.15% (15.0 mV)
+     - 23.6 mW
+     - 0.77%
+     - 2.23% (15.6 mV)
+     - 0.90%
+     - 2.10% (14.7 mV)
 
-Sign-off's own IR check of run 10, on the peak window of the workload at 81.50 mW, found 1.74% on VDD and 1.56% on VSS against its limit of 2.4% (3% / 1.25). Scaled to 1.25 times that power these give 2.18% and 1.95%, below the script's figures. Every one of these figures rests on the SRAM power estimates of Specification, Power (4 mW per 256x128 macro and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates.
+Sign-off's own IR check of run 12, on the peak window of the workload at 81.21 mW, found 1.74% on VDD and 1.65% on VSS against its limit of 2.4% (3% / 1.25). Scaled to 1.25 times that power these give 2.18% and 2.06%, below the script's figures. Every one of these figures rests on the SRAM power estimates of Specification, Power (4 mW per 256x128 macro and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates.
 
-In the maps of run 10 the worst drop lies at the south edge of the monitor hole, near (64, 99.6) um, on VDD in both modes and on VSS in shift, because no M5 to M7 strap crosses the hole. On VSS at the peak it lies at (112.6, 219.2) um, at the north edge of the core. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
+In the maps of run 12 the worst drop lies near x = 112.6 um in every case: at (112.64, 91.53) um on VDD and (112.64, 140.94) um on VSS at 1.25 times the peak, and near (112.59, 48.7) um on both rails in shift. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
 
 Monitor keep-out
 ----------------
@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and, until the design is signed off, one that says so and points to ``signoff/pending``. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 10 built the views of its layout, and sign-off found the committed small views equal to those just built.
+``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -328,22 +328,10 @@ Hand-off views
      - Written by the project
      - Simulation models of the three macros, which write plainly where the platform's models OR each write into the old word
 
-Until the design is signed off, the views come from the best routed database and carry the note above.
+The views come from the layout of run 12, which sign-off passed.
 
 Open items
 ----------
 
-The design is not signed off. Each item below stands in ``signoff/pending`` with its figure, from the layout of run 10.
+The layout of run 12 passed the whole sign-off run with nothing in ``signoff/pending``. No release has been named, and the release run on this layout has not been recorded yet. The SRAM power, and with it the power and IR figures, stays an estimate.
 
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Item
-     - Figure
-   * - Slew
-     - 53 pins over at SS, all loads of one placement buffer's net, 0.46 ns against 0.32 ns
-   * - Gate-level simulation
-     - The shift test on the final netlist fails from one random start, because a capture pulse writes a queue bank with state that the scan chains brought in (Design review, F4)
-   * - Hold-buffer area
-     - 8.45% of the standard-cell area against under 8% (``make check-final``)

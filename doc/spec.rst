@@ -617,6 +617,29 @@ Run 10 (commits 3c4daca and 2480000) changed the tree edits, the global-route re
    * - Static IR drop, project's script
      - shift 0.87% and 0.85%, 1.25 times an assumed peak 2.43% and 2.70%
 
+Run 11 (commit 3fb9d32) rebuilt the block from synthesis after the RTL fix of Design review F4 (the SRAM enables also fall with the core reset). Its gate-level shift test and the slew limit passed, and it missed setup by 11.7 ps at the queue-read store's clock-gate enables, hold by 0.9 ps at one endpoint and the port-register window with 57.5 ps. Run 12 (commits dee9d5b and 7b5861e) rebuilt it again with the store entries loading on every arrival at their slot, which takes ``qr_rsp_ready`` out of the gate enables, and with flip-flops among the slew step's threshold swaps. Its final layout has 66,718 standard cells (9,924 um2), 7,013 hold buffers (7.21% of standard-cell area), 0.95% SLVT cells and a utilization of 58.35%. Run 13 tried another port-register sizing on run 12's placement and was not kept (runs/12_store_enable.rst).
+
+.. list-table:: Final layout, run 12, sign-off extraction
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Result
+   * - Setup at SS
+     - ``func``, ``capture`` and ``shift`` +11.6 ps (``shift`` +281.4 ps at TT)
+   * - Hold
+     - met in every mode, +4.1 ps at FF, +10.6 ps at TT, +12.7 ps at SS
+   * - Port registers
+     - within 40.1 ps of the mean clock arrival at SS, 0 of 2,486 over 50 ps
+   * - Electrical
+     - slew and capacitance met, clock pins at most 44.1 ps at TT
+   * - Power at TT, peak window
+     - 81.21 mW, SRAMs at their estimates
+   * - Static IR drop at that power
+     - VDD 1.74%, VSS 1.65%
+   * - Static IR drop, project's script
+     - shift 0.77% and 0.90%, 1.25 times an assumed peak 2.41% and 2.49%
+
 Run 08 (commit 25c35be) ran ``make signoff`` as one command on the layout of run 06: finishing, the GDS, the whole sign-off and every own check. Sign-off ended SIGNOFF OPEN with 25 checks passed, gate-level simulation among them after two testbench changes, and every miss of slack, clocks and electrical on the pending list with the figures above. Run 07 took a repair round on the routed database through the same command (Repair after routing). It met setup in shift and the SRAM clock capacitance and left one port register 3.4 ps outside the window, but routed again it missed setup by 47.1 ps and hold by 7.3 ps, and sign-off read routing-rule misses in its database, so the chain finishes the routed database as before.
 
 Verification
@@ -651,13 +674,13 @@ The specification and a reference model come before the RTL. The reference model
      - 30 of 30 caught. In control logic 19 of 20 caught, one more set aside.
    * - Shift simulation
      - Flushes every chain with the clocks of ``tph_clkgen`` and checks that each group moves only on its own phase
-     - Passes on the final netlist of run 10, all 16 chains
+     - Passes on the final netlist of run 12, all 16 chains
    * - Four-state simulation
      - Icarus, no control output unknown after each reset
-     - Passes on the RTL and on the synthesized and final netlists of run 10
+     - Passes on the RTL and on the synthesized and final netlists of run 12
    * - Sign-off
      - Testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at SS and FF, layout, power and IR on the windowed peak
-     - Run 10: 25 checks pass, among them DRC, LVS, equivalence, slack in every mode, clocks, power and IR. Slew on one net and one gate-level testbench run fail and are listed as pending.
+     - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR.
 
 .. list-table:: Mutants not caught
    :header-rows: 1

@@ -105,3 +105,21 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass
      - 22,255 (cells, taps, macros)
+   * - 11_reset_gated_srams
+     - 3fb9d32
+     - synthesis to GDS and whole sign-off from a fresh clone (``make signoff``)
+     - -11.7 (func, capture), shift met
+     - -85.7 (func)
+     - -0.9 (FF, 1 endpoint)
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass
+     - 22,080 (cells, taps, macros)
+   * - 12_store_enable (run 13 inside)
+     - dee9d5b, 7b5861e threshold swaps
+     - synthesis to GDS from a fresh clone, threshold swaps again, whole sign-off
+     - +11.6 (func, capture, shift)
+     - 0
+     - +4.1 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS
+     - 22,059 (cells, taps, macros)

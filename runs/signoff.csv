@@ -3,17 +3,17 @@ tph,bench_full_lines_per_cycle,1
 tph,bench_partial_lines_per_cycle,1
 tph,bench_peak_end_ns,2389
 tph,bench_peak_start_ns,1606
-tph,cell_area_um2,10121.8
+tph,cell_area_um2,9924.36
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
-tph,excepted_endpoints,4186
+tph,excepted_endpoints,3948
 tph,exceptions,14
-tph,hold_slack_ns,0.005015
+tph,hold_slack_ns,0.004055
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,81.4965
-tph,setup_slack_ns,0.004824
-tph,synth_cells,54439
-tph,timed_endpoints,85067
-tph,wire_length_um,713212
+tph,power_mw,81.2104
+tph,setup_slack_ns,0.011599
+tph,synth_cells,53947
+tph,timed_endpoints,85076
+tph,wire_length_um,711511

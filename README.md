@@ -1,35 +1,35 @@
 # Sumbawa-TPH
 
-Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per 1.0 GHz cycle, steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 69,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
+Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per 1.0 GHz cycle, steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 67,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-The design is **not signed off**. The RTL is frozen at commit 5048eb9, with the outline derived in the specification (Floorplan). The latest full pass (runs/10_skew_and_margins.rst, commits 3c4daca and 2480000) rebuilt the clock tree, routing, the threshold-swap stage after routing, the GDS and the whole sign-off with `make signoff`. Setup and hold are met in every mode at SS, TT and FF, the port registers lie within 35.6 ps of the mean clock arrival, and DRC, LVS, routing, equivalence, clock-pin slew, power and IR pass. Three items stay open, each in `signoff/pending` with its figure and cause: one placement buffer's net breaks the slew limit (0.46 ns against 0.32 ns at its 53 loads), one gate-level run of the shift test fails from a random start because a capture pulse writes a queue bank with state from the scan chains (an RTL fix is planned), and hold buffers take 8.45% of the standard-cell area against under 8%. The release run (`signoff run signoff/tph.toml --release`) on this layout ends SIGNOFF FAIL on the two open sign-off items, with 28 checks passed. No release has been named.
+The design is **signed off**: run 12 (runs/12_store_enable.rst) rebuilt every stage from a fresh clone with an empty build folder, from synthesis to GDS, at commit dee9d5b with the threshold-swap stage of 7b5861e, and `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` ended `SIGNOFF PASS tph: 28 passed` with an empty `signoff/pending`, every own check passing and every bad input failing. The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan). No release has been named; the release run (`signoff run signoff/tph.toml --release`) on this layout is the next step.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +4.8 ps (routed, after threshold swaps, sign-off) | 2480000, runs/10_skew_and_margins.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +29.1 ps at SS and +271.7 ps at TT (routed, sign-off) | 2480000, runs/10_skew_and_margins.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +5.0 ps at FF, +14.5 ps at TT, +20.1 ps at SS (routed, sign-off) | 2480000, runs/10_skew_and_margins.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 35.6 ps of the mean at SS against 50 ps (0 of 2,486 over) | 2480000, runs/10_skew_and_margins.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +11.6 ps (routed, after threshold swaps, sign-off) | 7b5861e, runs/12_store_enable.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +11.6 ps at SS and +281.4 ps at TT (routed, sign-off) | 7b5861e, runs/12_store_enable.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.1 ps at FF, +10.6 ps at TT, +12.7 ps at SS (routed, sign-off) | 7b5861e, runs/12_store_enable.rst |
+| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 40.1 ps of the mean at SS against 50 ps (0 of 2,486 over) | 7b5861e, runs/12_store_enable.rst |
 | Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
 | Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis; 68,716 standard cells in the final layout | 5533782, runs/01_first_synthesis.rst; 2480000, runs/10_skew_and_margins.rst |
-| SLVT share | <= 35% of instances | 1.45% (final layout, `make check-final`) | 2480000, runs/10_skew_and_margins.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist fills 54.18% of the core, the final layout 58.87% | 5048eb9 RTL, specification (Floorplan); 2480000, runs/10_skew_and_margins.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,718 standard cells in the final layout | 5533782, runs/01_first_synthesis.rst; 7b5861e, runs/12_store_enable.rst |
+| SLVT share | <= 35% of instances | 0.95% (final layout, `make check-final`) | 7b5861e, runs/12_store_enable.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, run 12's placement 54.68%, the final layout 58.35% | 5048eb9 RTL, specification (Floorplan); 7b5861e, runs/12_store_enable.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 2480000, runs/10_skew_and_margins.rst |
-| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 2480000, runs/10_skew_and_margins.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.50 mW): VDD 1.74%, VSS 1.56%; own script in shift 0.87% and 0.85%, at 1.25 times an assumed peak 2.43% and 2.70% (maps in runs/ir) | 2480000, runs/10_skew_and_margins.rst |
-| Hold buffers | under 8% of standard-cell area | **missed**: 8.45% (8,382 cells, final layout, `make check-final`); run 09 had 4.96% with hold open | 2480000, runs/10_skew_and_margins.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 2480000, runs/10_skew_and_margins.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 2480000, runs/10_skew_and_margins.rst |
-| Coverage of the testbench | 90% of lines and branches | 100% and 100%, in CI | 874b72e, `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | 874b72e, `make mutants`; runs/09_closure_round.rst |
-| Electrical limits | Liberty's slew and capacitance | capacitance met; clock pins at most 52.0 ps at TT against 60 ps; slew over at 53 pins of one net at 0.46 ns against 0.32 ns | 2480000, runs/10_skew_and_margins.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 21 of 22 runs; the shift test on the final netlist fails from one start (cause in Design review, F4) | 2480000, runs/10_skew_and_margins.rst |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 7b5861e, runs/12_store_enable.rst |
+| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 7b5861e, runs/12_store_enable.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.21 mW): VDD 1.74%, VSS 1.65%; own script in shift 0.77% and 0.90%, at 1.25 times an assumed peak 2.41% and 2.49% (maps in runs/ir); SRAM power is an estimate | 7b5861e, runs/12_store_enable.rst |
+| Hold buffers | under 8% of standard-cell area | 7.21% (7,013 cells, final layout, `make check-final`) | 7b5861e, runs/12_store_enable.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 940 s); both bad inputs fail on the routed layout | 7b5861e, runs/12_store_enable.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 7b5861e, runs/12_store_enable.rst |
+| Coverage of the testbench | 90% of lines and branches | 100% and 100% | dee9d5b, `make coverage`; sign-off of run 12 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | dee9d5b, `make mutants`; runs/09_closure_round.rst for the proof |
+| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 44.1 ps at TT against 60 ps; data pins at most 0.316 ns against 0.32 ns at SS | 7b5861e, runs/12_store_enable.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass; the shift test of Design review F4 passes since the SRAM enables fall with the core reset (3fb9d32) | 7b5861e, runs/12_store_enable.rst |
 
 ## Tools
 
