@@ -81,6 +81,38 @@ if {$step eq "model"} {
 }
 
 # constraints of one mode as read on the final layout
+# write_sdc lists the derates of library cells in an order that changes from
+# one session to the next, and once for each loaded corner, so that the SDC
+# of an unchanged layout differed between two builds (run 14). Each run of
+# such lines is written sorted, each line once; the derates are of distinct
+# cells, so their order does not matter.
+proc sort_lib_cell_derates {text} {
+  set lines [split $text "\n"]
+  set result {}
+  set run {}
+  set sorted 0
+  foreach line $lines {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+      lappend run $line
+      continue
+    }
+    if {[llength $run] > 0} {
+      lappend result {*}[lsort -unique $run]
+      set run {}
+      incr sorted
+    }
+    lappend result $line
+  }
+  if {[llength $run] > 0} {
+    lappend result {*}[lsort -unique $run]
+    incr sorted
+  }
+  if {$sorted != 1} {
+    error "views: expected one run of library-cell derates in the written constraints, found $sorted"
+  }
+  return [join $result "\n"]
+}
+
 # Both corners are loaded, so that the reference pins of the port delays are
 # the registers nearest the mean arrival at each of them.
 if {$step eq "sdc"} {
@@ -99,7 +131,7 @@ if {$step eq "sdc"} {
 
   set written $work_dir/tph_$mode.sdc
   write_sdc -no_timestamp $written
-  set text [read_text $written]
+  set text [sort_lib_cell_derates [read_text $written]]
   if {[regexp {sdc\.tcl|at_mean_arrival} $text]} {
     error "views: the written constraints of $mode still need the sign-off helpers"
   }
