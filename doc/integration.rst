@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7).
+``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -317,7 +317,7 @@ Hand-off views
      - Signal nets of the final layout. The platform's extraction rules have one corner, so the same file serves SS and FF.
    * - SDC, ``tph_func.sdc``, ``tph_capture.sdc``, ``tph_shift.sdc``
      - Each mode's constraints read on the final layout with SS and FF loaded, and written out with ``write_sdc``
-     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival, so the files serve this netlist alone.
+     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival, so the files serve this netlist alone. Sign-off times one corner at a time. With SS and FF in one OpenSTA session the fast corner's generated clocks take the slow corner's latency up to their gates, and the slack read there is not sign-off's; a reading one corner at a time has not been compared with sign-off.
    * - Scan chains, ``tph_scan_chains.txt``
      - The stitching report traced again through the final netlist by ``flow/views.tcl``
      - The four groups with their shift clocks, phases, flip-flop counts and gates, the two flip-flops held out of the chains, and each chain's ports, length, flip-flops in order and polarity. Stitching also writes the chains as a DEF ``SCANCHAINS`` section (``build/tph/reports/scan_chains.def``, one partition per group).
@@ -333,5 +333,10 @@ The views come from the layout of run 12, which sign-off passed.
 Open items
 ----------
 
-The layout of run 12 passed the whole sign-off run with nothing in ``signoff/pending``. No release has been named, and the release run on this layout has not been recorded yet. The SRAM power, and with it the power and IR figures, stays an estimate.
+The layout of run 12 passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.0 rests on it: the release run on commit 5ba6202 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst). What stays open:
 
+- The SRAMs are the platform's placeholder macros, with a typical timing view only and no layout. Arcs through them are estimates, their cells are empty in the GDS, and their power is assumed (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so the power and IR figures and maps are estimates.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck. Its DRC ran on 88 of the die's 437 windows in the release run.
+- The SDC views have been read back only with both corners in one session (see Hand-off views).
+- After the fix of the SDC line order, the whole ``make signoff`` has not run again from a fresh clone; run 14's build was brought up to it with ``make views`` and the ``rebuilt`` check.
+- The chip's two-cycle AXI paths are the chip's to state where it uses the Liberty models (Clocks).

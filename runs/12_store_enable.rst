@@ -103,4 +103,4 @@ After the second round of threshold swaps, ``make views`` and ``make views-updat
      - passes, 969 s
      - passes, 940 s; both bad inputs fail
 
-The figures of this run are in ``runs/signoff.csv``, written by ``--record``. The release run (``signoff run signoff/tph.toml --release``) on this layout had not been run when this record was written.
+The figures of this run are in ``runs/signoff.csv``, written by ``--record``. The release run (``signoff run signoff/tph.toml --release``) on this layout is recorded in runs/14_release.rst.

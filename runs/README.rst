@@ -123,3 +123,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS
      - 22,059 (cells, taps, macros)
+   * - 14_release
+     - f3ea993 built from a fresh clone; 5ba6202 views fix and release run
+     - synthesis to GDS, views and whole sign-off from a fresh clone (``make signoff``), the same layout as run 12; release run
+     - +11.6 (func, capture, shift)
+     - 0
+     - +4.1 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF FAIL on ``rebuilt`` (SDC line order) before the views fix, SIGNOFF PASS in the release run (30 passed) after it
+     - 22,059 (cells, taps, macros)

@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-The design is **signed off**: run 12 (runs/12_store_enable.rst) rebuilt every stage from a fresh clone with an empty build folder, from synthesis to GDS, at commit dee9d5b with the threshold-swap stage of 7b5861e, and `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` ended `SIGNOFF PASS tph: 28 passed` with an empty `signoff/pending`, every own check passing and every bad input failing. The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan). No release has been named; the release run (`signoff run signoff/tph.toml --release`) on this layout is the next step.
+**Release 1.0** is the commit that names it in this paragraph. Its figures come from run 12 (runs/12_store_enable.rst): the layout of commit dee9d5b with the threshold-swap stage of 7b5861e, which `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed off with `SIGNOFF PASS tph: 28 passed`, an empty `signoff/pending`, every own check passing and every bad input failing. Run 14 (runs/14_release.rst) is the release build: from a fresh clone of f3ea993 with an empty build folder and an empty HOME, the README's `make signoff` rebuilt the same layout (the same DEF and netlist byte for byte, the GDS and SPEF differing only in their time stamps) and the same sign-off figures, and found the SDC views written in a varying line order, which commits a732a21 and 5ba6202 fix. The release run, `signoff run signoff/tph.toml --release`, then ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` at commit 5ba6202 (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
 
 ## Targets and results
 
@@ -30,6 +30,18 @@ The design is **signed off**: run 12 (runs/12_store_enable.rst) rebuilt every st
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | dee9d5b, `make mutants`; runs/09_closure_round.rst for the proof |
 | Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 44.1 ps at TT against 60 ps; data pins at most 0.316 ns against 0.32 ns at SS | 7b5861e, runs/12_store_enable.rst |
 | Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass; the shift test of Design review F4 passes since the SRAM enables fall with the core reset (3fb9d32) | 7b5861e, runs/12_store_enable.rst |
+
+## Closed and open
+
+Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.0 and their checksums are in runs/14_release.rst.
+
+Open, and written down where they stand:
+- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck, and its DRC judged 88 of the die's 437 windows (release run).
+- The SDC views were read back only with SS and FF in one session; those slack figures are not sign-off's, and no one-corner reading of them has been compared with sign-off (runs/14_release.rst).
+- The mutant that survives the testbench is proved unobservable only in `tph_split`; the rest of the block is argued from the RTL (specification, Verification).
+- The assertion `hold_on_axi_edge` fails in the first cycle of an all-ones start, before any reset (specification, Verification).
+- After the views fix, the whole `make signoff` has not run again from a fresh clone; run 14's build was brought up to it with `make views` and the `rebuilt` check.
 
 ## Tools
 
