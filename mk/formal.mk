@@ -32,3 +32,46 @@ formal-mutant-fails: $(FORMAL_OBSERVABLE:%=$(FORMAL_DIR)/%/tph_split_mutant.sv)
 	  grep -q "failed assertion tph_split_miter\.equal_" $(FORMAL_DIR)/$$variant/sby.log; \
 	done
 	@echo "formal-mutant-fails: every observable change gave a counterexample"
+
+# axi_hold.sby names the changed copy, so these do not follow BUILD either
+AXI_HOLD_DIR := build/formal_axi_hold
+AXI_HOLD_SBY := tests/formal/axi_hold.sby
+AXI_HOLD_CHANGES := clear_early
+
+.PHONY: formal-axi-hold formal-axi-hold-fails
+
+$(AXI_HOLD_DIR)/%/tph_clkgen.sv: rtl/tph_clkgen.sv tests/formal/axi_hold_mutate.sh
+	tests/formal/axi_hold_mutate.sh $* $@
+
+# k-induction from any state, then each kind of change of the flag reached
+# from a joint reset, which shows that the assumptions leave it room
+formal-axi-hold:
+	mkdir -p $(AXI_HOLD_DIR)/proof $(AXI_HOLD_DIR)/reach
+	status=0; \
+	  sby -f -j 2 -d $(AXI_HOLD_DIR)/proof/sby $(AXI_HOLD_SBY) proof \
+	    > $(AXI_HOLD_DIR)/proof/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(AXI_HOLD_DIR)/proof/sby.log || true; \
+	  test $$status -eq 0
+	grep -q "^PASS 0 " $(AXI_HOLD_DIR)/proof/sby/status
+	grep -q "successful proof by k-induction" $(AXI_HOLD_DIR)/proof/sby.log
+	status=0; \
+	  sby -f -j 2 -d $(AXI_HOLD_DIR)/reach/sby $(AXI_HOLD_SBY) reach \
+	    > $(AXI_HOLD_DIR)/reach/sby.log 2>&1 || status=$$?; \
+	  grep -E "reached cover|DONE" $(AXI_HOLD_DIR)/reach/sby.log || true; \
+	  test $$status -eq 0
+	grep -q "^PASS 0 " $(AXI_HOLD_DIR)/reach/sby/status
+	test "$$(grep -c "summary: *reached cover statement" $(AXI_HOLD_DIR)/reach/sby.log)" -eq 3
+
+# each change must give a counterexample trace that breaks the property itself
+formal-axi-hold-fails: $(AXI_HOLD_CHANGES:%=$(AXI_HOLD_DIR)/%/tph_clkgen.sv)
+	for variant in $(AXI_HOLD_CHANGES); do \
+	  status=0; \
+	  sby -f -j 2 -d $(AXI_HOLD_DIR)/$$variant/sby $(AXI_HOLD_SBY) $$variant \
+	    > $(AXI_HOLD_DIR)/$$variant/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(AXI_HOLD_DIR)/$$variant/sby.log || true; \
+	  test $$status -eq 2; \
+	  grep -q "^FAIL 2 " $(AXI_HOLD_DIR)/$$variant/sby/status; \
+	  test -s $(AXI_HOLD_DIR)/$$variant/sby/engine_0/trace.vcd; \
+	  grep -q "failed assertion tph_axi_hold_check\.flag_on_axi_edge " $(AXI_HOLD_DIR)/$$variant/sby.log; \
+	done
+	@echo "formal-axi-hold-fails: every change gave a counterexample"
