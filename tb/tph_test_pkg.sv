@@ -1070,6 +1070,95 @@ package tph_test_pkg;
       check_counters(values);
       check_status(0);
 
+      // lowest free entries
+      // held east lines take every entry and returns then free a chosen set. a local pair takes the lowest
+      // two of the set and the east line right behind it the third, because the pair keeps its entries
+      // until its merged writes are issued
+      read_counters(earlier);
+      for (int round = 0; round < 96; round++) begin
+        bit chosen [INFLIGHT_ENTRIES];
+        int free [$];
+        logic [57:0] behind;
+        int seen;
+
+        credit_hold = 1;
+        for (int f = 0; f < INFLIGHT_ENTRIES; f++) send(full_line(3'(f % SLICES), random_line()));
+        wait_sent();
+        cycles(10);
+        foreach (credits_scheduled[i])
+          if (credits_scheduled[i].tag != 6'(i))
+            board.fail($sformatf("east line %0d into an empty in-flight table left with eg_tag %0d", i,
+                                 credits_scheduled[i].tag));
+
+        // entries 0 to 2 in every combination, each below one of the entries 4n + 3, then random sets
+        foreach (chosen[e]) chosen[e] = 0;
+        if (round < 64) begin
+          for (int e = 0; e < 3; e++) chosen[e] = round[e];
+          chosen[4 * (round / 8) + 3] = 1;
+        end else begin
+          foreach (chosen[e]) chosen[e] = $urandom_range(3) == 0;
+        end
+        do begin
+          free.delete();
+          foreach (chosen[e]) if (chosen[e]) free.push_back(e);
+          if (free.size() < 3) chosen[$urandom_range(INFLIGHT_ENTRIES - 1, 3)] = 1;
+        end while (free.size() < 3);
+
+        for (int i = credits_scheduled.size() - 1; i >= 0; i--) begin
+          if (chosen[credits_scheduled[i].tag]) begin
+            credits_injected.push_back(credits_scheduled[i]);
+            credits_scheduled.delete(i);
+          end
+        end
+        while (credits_injected.size() > 0) cycles(1);
+        cycles(4);
+        check_status(INFLIGHT_ENTRIES - free.size());
+
+        behind = random_line();
+        send(directed_beat(DEST_LOCAL, local_line($urandom_range(510)), $urandom_range(15, 1), 16, random_be(),
+                           random_be()));
+        send(full_line(3'(round % SLICES), behind));
+        wait_sent();
+        cycles(12);
+        seen = -1;
+        foreach (credits_scheduled[i]) if (credits_scheduled[i].line == behind) seen = credits_scheduled[i].tag;
+        if (seen != free[2])
+          board.fail($sformatf("east line behind a local pair left with eg_tag %0d, expected %0d (free entries %p)", seen,
+                               free[2], free));
+        credit_hold = 0;
+        drain();
+      end
+      read_counters(values);
+      if (values[HIT_STALLS] != earlier[HIT_STALLS] || values[ENTRY_STALLS] != earlier[ENTRY_STALLS] ||
+          values[CREDIT_STALLS] != earlier[CREDIT_STALLS])
+        board.fail($sformatf("stall counters rose by %0d, %0d and %0d (hit, entry, credit) while no line had to wait",
+                             values[HIT_STALLS] - earlier[HIT_STALLS], values[ENTRY_STALLS] - earlier[ENTRY_STALLS],
+                             values[CREDIT_STALLS] - earlier[CREDIT_STALLS]));
+
+      // local pairs back to back
+      // each pair waits one cycle for its banks, which no counter counts. a pair on the lines of the pair
+      // before it also waits that cycle on their entries, which HIT_STALLS counts
+      read_counters(earlier);
+      for (int i = 0; i < 64; i++)
+        send(directed_beat(DEST_LOCAL, local_line(4 * i), $urandom_range(15, 1), 16, random_be(), random_be()));
+      wait_sent();
+      drain();
+      read_counters(values);
+      if (values[HIT_STALLS] != earlier[HIT_STALLS])
+        board.fail($sformatf("HIT_STALLS rose by %0d over local pairs on distinct lines",
+                             values[HIT_STALLS] - earlier[HIT_STALLS]));
+      read_counters(earlier);
+      for (int i = 0; i < 32; i++)
+        send(directed_beat(DEST_LOCAL, local_line(300), $urandom_range(15, 1), 16, random_be(), random_be()));
+      wait_sent();
+      drain();
+      read_counters(values);
+      if (values[HIT_STALLS] - earlier[HIT_STALLS] != 31)
+        board.fail($sformatf("HIT_STALLS rose by %0d over 32 local pairs on one line pair, not 31",
+                             values[HIT_STALLS] - earlier[HIT_STALLS]));
+      check_counters(values);
+      check_status(0);
+
       // returns to drop
       credit_hold = 1;
       for (int i = 0; i < 6; i++) send(full_line(3'(i), random_line()));
