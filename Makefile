@@ -22,6 +22,7 @@ SIGNOFF_CONFIG := signoff/tph.toml
 -include mk/ir_maps.mk
 -include mk/formal.mk
 -include mk/views.mk
+-include mk/spare_trial.mk
 
 .PHONY: help
 help:
@@ -31,11 +32,14 @@ help:
 	@echo "make synth        Yosys synthesis to $(BUILD)/tph/1_synth.v"
 	@echo "make floorplan    floorplan, pins, macros, keep-out, taps and grid"
 	@echo "make place        scan swap, global placement, stitching, repair"
+	@echo "make spares       spare-cell clusters placed and fixed, with their picture"
 	@echo "make check-placed floorplan and scan targets on the placed design"
 	@echo "make early        signoff --early on the placed database"
 	@echo "make cts, route, finish, gds   clock tree, routing, fill and GDS"
 	@echo "make check-final  SLVT share, hold-buffer area, scan balance and utilization of the final layout"
 	@echo "make ir-shift, make ir-peak   static IR drop in shift and at 1.25 times the functional peak"
 	@echo "make eco          repair of the routed database and routing again (not in the chain)"
+	@echo "make spare-trial  metal-only ECO of TRIAL_CHANGE on the final database, to GDS"
+	@echo "make spare-trial-signoff   the ECO's own sign-off run with the base layers frozen"
 	@echo "make signoff      every stage to GDS, the whole sign-off run and the project's own checks"
 	@echo "make ci           what CI runs"

@@ -16,6 +16,10 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 STANDARD_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 HOLD_NAME = re.compile(r"^hold\d+")
+SPARE_CLUSTERS = 42
+SPARE_ROLES = {"flop", "mux", "muxs", "nand2", "nor2", "and2", "or2", "xor2", "aoi21", "oai21",
+               "inv0", "inv1", "buf0", "buf1", "tielo", "tiehi"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
@@ -76,7 +80,7 @@ if block is not None:
         if HOLD_NAME.match(inst.getName()):
             counts["hold"] += 1
             areas["hold"] += area
-        if name.startswith("SDFH"):
+        if name.startswith("SDFH") and not SPARE_NAME.match(inst.getName()):
             scan_flops.add(inst.getName().replace("\\", ""))
 
     check(not unknown, f"every master is a macro or an ASAP7 standard cell ({len(unknown)} others"
@@ -100,6 +104,54 @@ if block is not None:
         notes.append(f"utilization {utilization:.2f}% of the core (cells, taps and macros), planned"
                      f" {PLANNED_UTILIZATION_PCT}% at placement and held there by check_placed")
     notes.append("standard cells exclude macros, taps, fillers and decaps in the SLVT and hold-buffer figures")
+
+# spare cells
+# Each cluster has the whole mix, fixed in place. Every input is on the
+# cluster's tie-low net, but the mux's inverted select, and no output reaches
+# a cell outside the cluster.
+if block is not None:
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = inst
+    incomplete = sorted(cluster for cluster, cells in clusters.items() if set(cells) != SPARE_ROLES)
+    spare_count = sum(len(cells) for cells in clusters.values())
+    check(len(clusters) == SPARE_CLUSTERS and not incomplete,
+          f"{len(clusters)} spare clusters of {len(SPARE_ROLES)} cells ({spare_count} cells), planned"
+          f" {SPARE_CLUSTERS}, {len(incomplete)} without the whole mix")
+    loose = []
+    untied = []
+    leaking = []
+    for cluster, cells in sorted(clusters.items()):
+        members = set(inst.getName() for inst in cells.values())
+        tie = cells.get("tielo")
+        tie_net = tie.findITerm("L").getNet() if tie is not None else None
+        select = cells.get("muxs")
+        select_net = select.findITerm("Y").getNet() if select is not None else None
+        for role, inst in sorted(cells.items()):
+            if inst.getPlacementStatus() != "FIRM":
+                loose.append(inst.getName())
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                if iterm.isInputSignal():
+                    wanted = select_net if (role, pin) == ("mux", "A2") else tie_net
+                    if net is None or wanted is None or net.getName() != wanted.getName():
+                        untied.append(f"{inst.getName()}/{pin}")
+                elif net is not None:
+                    outside = [other.getInst().getName() for other in net.getITerms()
+                               if other.getInst().getName() not in members]
+                    if outside or net.getBTerms():
+                        leaking.append(f"{inst.getName()}/{pin}")
+    check(clusters and not loose, f"every spare cell is FIRM ({len(loose)} not"
+          f"{': ' + ', '.join(loose[:3]) if loose else ''})")
+    check(clusters and not untied, f"every spare input is tied in its cluster ({len(untied)} not"
+          f"{': ' + ', '.join(untied[:3]) if untied else ''})")
+    check(clusters and not leaking, f"no spare output leaves its cluster ({len(leaking)} do"
+          f"{': ' + ', '.join(leaking[:3]) if leaking else ''})")
 
 # scan chains
 records = [

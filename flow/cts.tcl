@@ -304,7 +304,7 @@ if {[info exists ::env(REPAIR)]} {
   exit
 }
 
-read_design 3_place ss
+read_design 3_spares ss
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_wires

@@ -85,9 +85,10 @@ if {$toggle_period <= 0} {
 }
 
 # Every register and gate must see a clock, or the power engine fails on its clock pin.
+# The spare flip-flops' clocks are tied low, and are left out.
 set unclocked 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {![llength [get_property $pin clocks]]} {
+  if {![llength [get_property $pin clocks]] && ![string match spare_* [get_full_name [get_property $pin instance]]]} {
     incr unclocked
   }
 }

@@ -16,7 +16,7 @@ BACKEND_LIBS := $(filter %_SS_nldm_211120.lib %_SS_nldm_220122.lib %_SS_nldm_220
   $(patsubst %,$(LIB_DIR)/%.lib,$(MACRO_LIBS))
 BACKEND_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/ports.tcl
 
-CTS_INPUTS := $(BACKEND_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/eco_skew.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
+CTS_INPUTS := $(BACKEND_DIR)/3_spares.odb flow/setup.tcl flow/cts.tcl flow/eco_skew.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
 GLOBAL_ROUTE_INPUTS := $(BACKEND_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
 DETAILED_ROUTE_INPUTS := $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl
 FINISH_INPUTS := $(BACKEND_DIR)/5_eco.odb flow/setup.tcl flow/finish.tcl $(BACKEND_LIBS)

@@ -13,7 +13,8 @@ check-final: $(FINAL_DIR)/6_final.odb
 	$(CHECK_FINAL) $(FINAL_DIR)/6_final.odb --chains $(FINAL_CHAINS) \
 	  2>&1 | tee $(FINAL_DIR)/reports/check_final.txt | grep -E "^(pass|FAIL|note|check_final)"
 
-# the check must fail on too many SLVT cells and hold buffers, and on one short chain
+# the check must fail on too many SLVT cells and hold buffers, on one short
+# chain, and on a floating spare input and a spare that can move
 check-final-fails: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(FINAL_WORK)
 	FINAL_DB=$(FINAL_DIR)/6_final.odb BAD_DB=$(FINAL_WORK)/slvt_and_hold_cells.odb \
@@ -28,3 +29,10 @@ check-final-fails: $(FINAL_DIR)/6_final.odb
 	  > $(FINAL_WORK)/check_short_chain.txt 2>&1; then \
 	  echo "check_final passed a short chain"; exit 1; fi
 	grep "^FAIL  chain lengths" $(FINAL_WORK)/check_short_chain.txt
+	FINAL_DB=$(FINAL_DIR)/6_final.odb BAD_DB=$(FINAL_WORK)/loose_spares.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/loose_spares.tcl > $(FINAL_WORK)/loose_spares.log
+	if $(CHECK_FINAL) $(FINAL_WORK)/loose_spares.odb --chains $(FINAL_CHAINS) \
+	  > $(FINAL_WORK)/check_loose_spares.txt 2>&1; then \
+	  echo "check_final passed a floating spare input"; exit 1; fi
+	grep "^FAIL  every spare input is tied" $(FINAL_WORK)/check_loose_spares.txt
+	grep "^FAIL  every spare cell is FIRM" $(FINAL_WORK)/check_loose_spares.txt

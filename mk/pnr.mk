@@ -24,7 +24,7 @@ PLACE_INPUTS := $(PNR_DIR)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/sc
   constraints/func.sdc constraints/ports.tcl $(PNR_LIBS)
 PLACE_MODES := func capture shift
 
-.PHONY: floorplan place check-placed check-placed-fails picture
+.PHONY: floorplan place spares check-placed check-placed-fails picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 
@@ -51,6 +51,22 @@ $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha256
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	$(OPENROAD) -log $(PNR_DIR)/logs/3_place.log flow/place.tcl | { grep -E "^(Error|\[ERROR)" || true; }
+
+# spare cells, placed and fixed before the clock tree
+SPARES_INPUTS := $(PNR_DIR)/3_place.odb flow/setup.tcl flow/spares.tcl $(PNR_LIBS)
+
+spares: $(PNR_DIR)/3_spares.odb $(PNR_DIR)/reports/spares.png
+
+$(PNR_DIR)/3_spares.sha256: FORCE $(SPARES_INPUTS)
+	@mkdir -p $(@D)
+	@sha256sum $(SPARES_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/3_spares.odb: $(PNR_DIR)/3_spares.sha256
+	$(OPENROAD) -log $(PNR_DIR)/logs/3_spares.log flow/spares.tcl | { grep -E "^(Error|\[ERROR)" || true; }
+
+$(PNR_DIR)/reports/spares.png: $(PNR_DIR)/3_spares.odb flow/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(PNR_THREADS) -log $(PNR_DIR)/logs/spares_picture.log flow/spares_picture.tcl | { grep -E "^(Error|\[ERROR)" || true; }
 
 $(PNR_DIR)/reports/place_timing_%.txt: $(PNR_DIR)/3_place.odb constraints/%.sdc
 	MODE=$* $(OPENROAD) -log $(PNR_DIR)/logs/3_place_timing_$*.log flow/place.tcl | { grep -E "^(Error|\[ERROR)" || true; }

@@ -29,6 +29,8 @@ step mutants make mutants
 step coverage make coverage
 step bench-window make bench-window
 step bench-idle-fails make bench-idle-fails
+step formal-axi-hold make formal-axi-hold
+step formal-axi-hold-fails make formal-axi-hold-fails
 
 # synthesis and the constraints of every mode on its netlist
 step synth make synth
@@ -40,6 +42,7 @@ step power-sources make check-power-sources
 step check-placed make check-placed
 step check-placed-fails make check-placed-fails
 step early make early
+step spares make spares
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
