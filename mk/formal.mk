@@ -75,3 +75,40 @@ formal-axi-hold-fails: $(AXI_HOLD_CHANGES:%=$(AXI_HOLD_DIR)/%/tph_clkgen.sv)
 	  grep -q "failed assertion tph_axi_hold_check\.flag_on_axi_edge " $(AXI_HOLD_DIR)/$$variant/sby.log; \
 	done
 	@echo "formal-axi-hold-fails: every change gave a counterexample"
+
+# inflight_east.sby names these paths as well
+INFLIGHT_EAST_DIR := build/formal_inflight_east
+INFLIGHT_EAST_SBY := tests/formal/inflight_east.sby
+
+.PHONY: formal-inflight-east formal-inflight-east-fails
+
+$(INFLIGHT_EAST_DIR)/proof/tph_inflight_mutant.sv: rtl/tph_inflight.sv tests/formal/inflight_mutate.sh
+	tests/formal/inflight_mutate.sh mutant $@
+
+$(INFLIGHT_EAST_DIR)/local_sent/tph_inflight.sv: rtl/tph_inflight.sv tests/formal/inflight_mutate.sh
+	tests/formal/inflight_mutate.sh local_sent $@
+
+$(INFLIGHT_EAST_DIR)/local_sent/tph_inflight_mutant.sv: rtl/tph_inflight.sv tests/formal/inflight_mutate.sh
+	tests/formal/inflight_mutate.sh local_sent_mutant $@
+
+# mutant 21 against tph_inflight, with the east flag invariant of every entry
+formal-inflight-east: $(INFLIGHT_EAST_DIR)/proof/tph_inflight_mutant.sv
+	status=0; \
+	  sby -f -j 2 -d $(INFLIGHT_EAST_DIR)/proof/sby $(INFLIGHT_EAST_SBY) proof \
+	    > $(INFLIGHT_EAST_DIR)/proof/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(INFLIGHT_EAST_DIR)/proof/sby.log || true; \
+	  test $$status -eq 0
+	grep -q "^PASS 0 " $(INFLIGHT_EAST_DIR)/proof/sby/status
+	grep -q "successful proof by k-induction" $(INFLIGHT_EAST_DIR)/proof/sby.log
+
+# a local line marked as sent must break the invariant in a trace from reset
+formal-inflight-east-fails: $(INFLIGHT_EAST_DIR)/local_sent/tph_inflight.sv $(INFLIGHT_EAST_DIR)/local_sent/tph_inflight_mutant.sv
+	status=0; \
+	  sby -f -j 2 -d $(INFLIGHT_EAST_DIR)/local_sent/sby $(INFLIGHT_EAST_SBY) local_sent \
+	    > $(INFLIGHT_EAST_DIR)/local_sent/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(INFLIGHT_EAST_DIR)/local_sent/sby.log || true; \
+	  test $$status -eq 2
+	grep -q "^FAIL 2 " $(INFLIGHT_EAST_DIR)/local_sent/sby/status
+	test -s $(INFLIGHT_EAST_DIR)/local_sent/sby/engine_0/trace.vcd
+	grep -q "failed assertion tph_inflight_miter\.\\\\gen_entry\[[0-9]*\]\.sent_is_east " $(INFLIGHT_EAST_DIR)/local_sent/sby.log
+	@echo "formal-inflight-east-fails: the changed design gave a counterexample"

@@ -31,6 +31,8 @@ step bench-window make bench-window
 step bench-idle-fails make bench-idle-fails
 step formal-axi-hold make formal-axi-hold
 step formal-axi-hold-fails make formal-axi-hold-fails
+step formal-inflight-east make formal-inflight-east
+step formal-inflight-east-fails make formal-inflight-east-fails
 
 # synthesis and the constraints of every mode on its netlist
 step synth make synth
