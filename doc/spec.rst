@@ -258,7 +258,9 @@ The core reset ``core_rst`` is the register after the synchronizer and the stret
 
 The joint reset alone resets the ``axi_clk`` divider and ``axi_clk_phase``. A reset of either domain alone therefore leaves ``axi_clk`` running with its phase unbroken. If the divider were reset by the core reset, ``axi_clk`` would stop or run at the core rate during the reset, and half of all core resets would restart it one core cycle out of phase.
 
-During a joint reset ``axi_clk`` is stopped, and the AXI synchronizer cannot clock the reset in. A hold flag in ``tph_clkgen`` (``hold``, a ``core_clk`` register) therefore keeps the AXI domain in reset and its ready and valid outputs low. The joint reset sets the flag, and a three-bit counter clears it after four rising edges of ``axi_clk``, whatever state the AXI synchronizer powered up in. The flag changes only at a core edge where ``axi_clk`` rises, or at the end of the second cycle of a joint reset, so the next rising edge of ``axi_clk`` is at least two core edges away. The assertions ``hold_on_axi_edge`` and ``hold_then_phase_low`` check this. The port constraints give the five AXI handshake outputs (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``) a two-cycle setup path from the flag on that basis. The AXI port gating also takes the synchronized AXI reset request in every mode (``axi_port_reset``), so no reset pin reaches an AXI output through logic alone. The resulting restart of ``axi_clk`` and release of the AXI domain are given in Interface, Resets.
+During a joint reset ``axi_clk`` is stopped, and the AXI synchronizer cannot clock the reset in. A hold flag in ``tph_clkgen`` (``hold``, a ``core_clk`` register) therefore keeps the AXI domain in reset and its ready and valid outputs low. The joint reset sets the flag, and a three-bit counter clears it after four rising edges of ``axi_clk``, whatever state the AXI synchronizer powered up in. The flag changes only at a core edge where ``axi_clk`` rises, or at the end of the second cycle of a joint reset, so the next rising edge of ``axi_clk`` is at least two core edges away. The assertions ``hold_on_axi_edge`` and ``hold_then_phase_low`` check this in simulation, and ``make formal-axi-hold`` proves it (Verification). The port constraints give the five AXI handshake outputs (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``) a two-cycle setup path from the flag on that basis. The AXI port gating also takes the synchronized AXI reset request in every mode (``axi_port_reset``), so no reset pin reaches an AXI output through logic alone. The resulting restart of ``axi_clk`` and release of the AXI domain are given in Interface, Resets.
+
+Before the first joint reset every register of ``tph_clkgen`` may hold any value, the hold flag and the registered joint reset among them. From the second core edge after power-up the flag changes only where ``axi_clk`` rises or would have risen. At the first edge a registered joint reset that powered up high can set the flag where ``axi_clk`` neither rises nor would have, and ``axi_clk`` still does not rise at the next core edge. The chip does not rely on that edge, because Interface, Resets requires a joint reset of at least four core cycles at power-up, which sets the flag again before the AXI domain is released.
 
 In ``test_mode`` the synchronizers are bypassed and the reset inputs act directly, so the tester controls every reset in one cycle. The AXI port gating still follows ``axi_rst_n`` through its synchronizer.
 
@@ -376,6 +378,47 @@ Standard cells are placed by timing-driven and routability-driven global placeme
      - ``scan_in`` and ``scan_out`` of chains 0 to 7, the clock, resets and test controls below the keep-out, then chains 8 to 15
 
 The pins of each group are spread evenly along their part of the edge and alternate between the edge's two layers. In run 02 the placement check passes all 16 of its checks, which cover utilization, aspect, the keep-out, the edge and layer of every port, macro positions and orientations, the top routing layer and the scan balance. Run 05 routed this floorplan globally with no overflow.
+
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates in its base layers, so that a later logic change can be made in metal alone. The changes expected after tape-out are to the steering rules, the register map, the counters and the in-flight and credit control, which need gates rather than datapath. The spares come in 42 clusters of 16 cells each, 672 cells in all, about 1% of the 66,718 standard cells of release 1.0. They take 77.77 um2, 0.21% of the core.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Name
+     - Cell
+     - Use
+   * - ``flop``
+     - ``SDFHx2_ASAP7_75t_R``
+     - Scan flip-flop. Its clock and every input are tied low, and it is on no scan chain.
+   * - ``mux``, ``muxs``
+     - ``AO22x2_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - 2:1 mux. The kit has no mux cell, so the AO22 is wired with its own select inverter (``muxs`` drives ``A2``). The data inputs are ``A1`` and ``B1``, and the select drives ``muxs/A`` and ``B2``.
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``
+     - ``NAND2x2``, ``NOR2x2``, ``AND2x2``, ``OR2x2``, ``XOR2x2`` (RVT)
+     - Two-input gates
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - Complex gates
+   * - ``inv0``, ``inv1``
+     - ``INVx2``, ``INVx4`` (RVT)
+     - Inverters
+   * - ``buf0``, ``buf1``
+     - ``BUFx2``, ``BUFx4`` (RVT)
+     - Buffers, the larger one for a net that crosses a cluster's reach
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - The tie-low cell drives every spare input of the cluster. The tie-high cell is a spare constant, its output open.
+
+Every cell is named ``spare_NN_ROLE``, with NN the cluster from 00 to 41, and the cluster's nets ``spare_NN_tielo`` and ``spare_NN_mux_select``. Outputs are left open. The gates are x2 (x1 for the AOI and OAI, the smallest allowed), with one inverter and one buffer of x4, so that a spare can drive a net across a cluster's reach, about half of the 8 to 27 um between neighbouring clusters.
+
+``flow/spares.tcl`` places the clusters after placement and before the clock tree, from ``build/tph/3_place.odb`` into ``3_spares.odb``. The core is cut into 4 um bins. A bin is refused where it lies within 3 um of a macro or the keep-out, within 2 um of the core edge, in a payload channel or in the C5 match region, or where it holds no cell. The payload channels are the 18 um channels between the facing lanes of the queue memory, over the whole height of the core, and the corridor between the two banks, from their west edge to the core's east edge, which carries the merged lines to every lane and the read data to the egress. The C5 match region holds the worst setup paths of release 1.0 (``c4_line_b`` to ``u_inflight.match_b``). It is found from the fan-in cone of the ``u_inflight.match_*`` registers, 9,467 gates, as every bin where the cone is over a quarter of the cells and two bins around it. Each cluster then takes the free bin farthest from the clusters already placed, with the distance weighted by up to 2.5 times by the control registers within 14 um (counters, tables, steering, AXI, egress, queue-read control and the in-flight table outside its match logic), and no two clusters are closer than 8 um. Detailed placement legalizes the cells, at most 3.5 um from their bin's centre, and they are then fixed (``FIRM``), so that repair and legalization never move them. Every spare but the flip-flop is ``dont_touch``, and so is every spare net, so that no repair sizes, buffers or removes them. The flip-flop is left free of ``dont_touch``, because the tree builder stops on a register marked so, and nothing else touches a register without a timing path. The supplies are connected before ``dont_touch`` is set, because ``global_connect`` skips such cells.
+
+The clusters lie west of the queue memory, denser in the north-west, where the counters, the tables, the AXI port and the steering control are placed, and around the in-flight control west of the match logic. ``make spares`` writes ``build/tph/reports/spares.txt`` (each cluster's place and the control registers around it) and a picture of the clusters (``runs/spares.png``). ``make check-final`` requires 42 full clusters, every spare cell fixed, every spare input on its cluster's tie net (the mux's ``A2`` on its select) and no spare output reaching a cell outside its cluster, and ``make check-final-fails`` shows it failing on a floating spare input and a spare that can move. The spare flip-flops are left out of the scan-chain comparison, and no spare is counted as a hold buffer. How an ECO uses them is given in the integration notes (Spare cells and metal-only changes).
 
 Power
 -----
@@ -696,8 +739,12 @@ The specification and a reference model come before the RTL. The reference model
        The rest of the block is argued from the RTL and is not machine-checked. ``tph_inflight``, ``tph_egress`` and ``tph_merge`` use the C5 outputs only in cycles with ``take``, which needs ``c5_valid``, so with ``scan_en`` low every output of the block is equal in every cycle. In shift mode the open clock gates load ``eg_line``, ``eg_be`` and ``eg_data`` at every edge, so the mutant changes them while ``eg_valid`` is low, where Interface defines no value. The scan-inserted netlist shifts its chains there instead, so no test is written for it.
    * - ``u_clkgen``, ``shift_phase == g`` stuck at 1 in the group gate enable
      - Set aside by sign-off as a change in scan mode only
+   * - ``u_inflight``, ``gen_entry[21].east`` stuck at 1 in the credit return match (mutant 21 of the draw with ``--seed 2``)
+     - Survived, and stays listed. The mutant lets a credit return that names tag 21 free that entry without checking its east flag. An entry is marked sent only in the cycle after an east allocation, and every allocation clears the sent flag, so from a reset every sent entry holds an east line and no sequence at the ports of the block can tell the mutant from the design. With a reset in the first cycle and every other input, ``scan_en`` included, free, ``make formal-inflight-east`` proves by k-induction in SymbiYosys that this holds in each of the 32 entries and that ``tph_inflight`` and the mutant give equal outputs in every cycle. It passes at depth 2 in 70 s, and ``make formal-inflight-east-fails`` requires a counterexample (step 3) when a local line is also marked sent.
 
-The assertion ``hold_on_axi_edge`` in ``tph_clkgen`` fails in the first cycle when the RTL starts from all ones (Verilator's ``+verilator+rand+reset+1``), before any reset has acted, because its past values are not yet defined. The sign-off testbench runs on the RTL start from zeros, and its netlist runs carry no assertions, so no sign-off check sees this. It is listed as a weakness of the assertion, not of the design.
+``make formal-axi-hold`` proves by k-induction in SymbiYosys, on ``tph_clkgen`` with the clock gate model and ``scan_en`` low, that the hold flag changes only at a core edge where ``axi_clk`` rises or would have risen had the joint reset not stopped it, from the second core edge after any start. It also proves that ``axi_clk`` never rises at the core edge after a change of the flag, which is the basis of the two-cycle path to the AXI handshake outputs, and the assertions ``hold_on_axi_edge`` and ``hold_then_phase_low`` from the second core edge. Each formal step is half a core period, every register starts free, and the joint reset is free in every step, which covers both settings of ``test_mode``. The proof passes at a depth of four core cycles in about 1 s, together with covers that reach each kind of change of the flag after a joint reset. ``make formal-axi-hold-fails`` requires a counterexample when the flag also loads once its count has run out, which clears it one core edge before the fifth ``axi_clk`` edge. Shift mode, and ``scan_en`` changing during a run, are outside the proof. In shift mode ``scan_en`` holds the AXI handshake outputs low (``port_enable``), so the flag does not reach them there.
+
+The simulation assertion ``hold_on_axi_edge`` fails in the first cycle whenever the hold flag powers up high, as from an all-ones start (Verilator's ``+verilator+rand+reset+1``) and from some random starts, before any reset has acted, because Verilator's ``$past`` starts at 0 and the assertion sees a change that did not happen. The sign-off testbench runs on the RTL start from zeros, and its netlist runs carry no assertions, so no sign-off check sees this. It stays listed as a weakness of the assertion, since the proof above covers the same property from the second edge.
 
 Each counterexample of the protocol models becomes a testbench case. The runs that cover each review finding are listed in Design review.
 
