@@ -122,9 +122,11 @@ if {$step eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
 
-  # figures that views-check must find again from the written copy
+  # clocks and check_setup, which views-check must find again from the written copy
+  # Slack is not taken here, because a generated clock mixes the corners in
+  # this session. views-check compares it with sign-off's own report instead.
   source flow/views_timing.tcl
-  lassign [timing_figures {ss ff}] figures found
+  lassign [timing_figures] figures found
   set out [open $work_dir/tph_$mode.figures w]
   puts $out $figures
   close $out

@@ -31,17 +31,18 @@ proc read_text {path} {
 }
 
 # constraints of one mode, read by OpenSTA on the written netlist and SPEF
+# Each session holds one corner, as sign-off's do. With both corners loaded, a
+# generated clock takes its source latency up to its gate from whichever
+# corner is worse for the check, and slack read up to 190 ps short.
 if {$step eq "sdc"} {
   set mode $::env(MODE)
+  set corner $::env(CORNER)
   set sdc $views_dir/tph_$mode.sdc
-  puts "views-check sdc: $sdc on $views_dir/tph.v and $views_dir/tph.spef, corners ss and ff"
-  puts "note  Both corners share one session, as when the SDC was written. The fast corner's"
-  puts "note  generated clocks then take the slow corner's latency up to their gates, so the"
-  puts "note  figures below serve to compare the two readings and are not sign-off figures."
+  puts "views-check sdc: $sdc on $views_dir/tph.v and $views_dir/tph.spef at $corner alone"
   judge {![regexp {sdc\.tcl|at_mean_arrival} [read_text $sdc]]} "$sdc needs no sign-off helper"
 
   suppress_msg 1212
-  read_libraries {ss ff}
+  read_libraries $corner
   read_verilog $views_dir/tph.v
   link_design tph
   read_spef $views_dir/tph.spef
@@ -51,8 +52,9 @@ if {$step eq "sdc"} {
   set messages [string trim [sta::redirect_string_end]]
   judge {$messages eq ""} "read_sdc gives no message[expr {$messages eq "" ? "" : ": [lindex [split $messages \n] 0]"}]"
 
+  # clocks and check_setup as the layout's constraints gave them
   source flow/views_timing.tcl
-  lassign [timing_figures {ss ff}] figures found
+  lassign [timing_figures] figures found
   set expected [string trim [read_text $::env(VIEWS_FIGURES)]]
   foreach line [split $figures \n] want [split $expected \n] {
     judge {$line eq $want} "$line[expr {$line eq $want ? "" : " (the layout's constraints gave: $want)"}]"
@@ -60,7 +62,28 @@ if {$step eq "sdc"} {
   if {$found ne ""} {
     puts "check_setup -verbose:\n$found"
   }
-  finish "views-check sdc $mode"
+
+  # worst slack against sign-off's, which is in ns
+  set signoff {}
+  foreach line [split [string trim [read_text $::env(VIEWS_SIGNOFF)]] \n] {
+    dict set signoff {*}$line
+  }
+  foreach {side check} {max setup min hold} {
+    set read [sta::worst_slack -$side]
+    set key ${check}_slack_${mode}_[string toupper $corner]_ns
+    if {![dict exists $signoff $key] || ![string is double -strict [dict get $signoff $key]]} {
+      judge 0 "sign-off gives $key"
+      continue
+    }
+    set reference [expr {[dict get $signoff $key] * 1000.0}]
+    set difference [expr {$read - $reference}]
+    judge {abs($difference) <= 2.0} [format "worst %s slack at %s %.2f ps, sign-off %.2f ps, difference %+.2f ps" \
+      $check $corner $read $reference $difference]
+  }
+  puts ""
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+  finish "views-check sdc $mode $corner"
 }
 
 if {$step ne "block"} {

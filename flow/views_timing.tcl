@@ -1,20 +1,11 @@
-# figures that a written SDC must give again: clocks, slack and check_setup
-proc timing_figures {corners} {
+# figures that a written SDC must give again: clocks and check_setup
+proc timing_figures {} {
   # a generated clock has its period only once timing is updated
   sta::worst_slack -max
   set lines {}
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
     lappend lines [format "clock %s period_ps %.1f" $clock $period]
-  }
-  foreach corner $corners {
-    foreach {side check} {max setup min hold} {
-      lappend lines [format "%s_%s_wns_ps %.2f" $corner $check [sta::worst_slack -corner $corner -$side]]
-      lappend lines [format "%s_%s_tns_ps %.2f" $corner $check [sta::total_negative_slack -corner $corner -$side]]
-    }
-  }
-  foreach {side check} {max setup min hold} {
-    lappend lines "${check}_violators [sta::endpoint_violation_count $side]"
   }
   sta::redirect_string_begin
   check_setup -verbose

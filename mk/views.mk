@@ -69,7 +69,8 @@ views-update: views
 
 # each view read once by a tool that uses it: the abstract and both models in
 # a test top in OpenROAD, and each mode's SDC in OpenSTA on the netlist and
-# SPEF, where it must give the figures that the layout's constraints gave
+# SPEF, one corner a session, where its worst setup and hold must come within
+# 2 ps of sign-off's in that mode and corner
 VIEWS_CHECKED := $(VIEWS_WORK)/check
 VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_CHECKED)
 VIEWS_STA := sta -no_init -no_splash -threads 2 -exit
@@ -80,33 +81,68 @@ $(VIEWS_CHECKED)/block.txt: $(addprefix $(VIEWS_DIR)/,tph.lef tph_ss.lib tph_ff.
 	  || { mv $@.part $(VIEWS_CHECKED)/block.failed; tail -n 20 $(VIEWS_CHECKED)/block.failed; exit 1; }
 	mv $@.part $@
 
-$(VIEWS_CHECKED)/sdc_%.txt: $(addprefix $(VIEWS_DIR)/,tph_%.sdc tph.v tph.spef) $(VIEWS_WORK)/tph_%.figures \
-  flow/views_check.tcl flow/views_timing.tcl
+# sign-off's slack in each mode and corner, from a slack run of its own on the final layout
+# A failed slack check still reports its figures, so only an error (exit 2) stops here.
+VIEWS_SIGNOFF := $(BUILD)/signoff/views-slack
+VIEWS_SIGNOFF_SLACK := $(VIEWS_CHECKED)/signoff_slack.txt
+
+$(VIEWS_SIGNOFF)/report.json: $(VIEWS_DB) $(wildcard signoff/*.toml) $(patsubst %,constraints/%.sdc,$(VIEWS_MODES)) \
+  constraints/ports.tcl
+	@mkdir -p $(VIEWS_WORK)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack --out $(VIEWS_SIGNOFF) \
+	  > $(VIEWS_WORK)/signoff_slack.log 2>&1 || test $$? -eq 1
+	test -s $@
+
+$(VIEWS_SIGNOFF_SLACK): $(VIEWS_SIGNOFF)/report.json
 	@mkdir -p $(VIEWS_CHECKED)
-	CHECK=sdc MODE=$* VIEWS_FIGURES=$(VIEWS_WORK)/tph_$*.figures $(VIEWS_CHECK_ENV) $(VIEWS_STA) flow/views_check.tcl \
-	  > $@.part 2>&1 || { mv $@.part $(VIEWS_CHECKED)/sdc_$*.failed; tail -n 20 $(VIEWS_CHECKED)/sdc_$*.failed; exit 1; }
+	jq -r '.figures | to_entries[] | select(.key | test("^(setup|hold)_slack_.+_ns$$")) | "\(.key) \(.value)"' \
+	  $< > $@.part
 	mv $@.part $@
 
-views-check: $(VIEWS_CHECKED)/block.txt $(patsubst %,$(VIEWS_CHECKED)/sdc_%.txt,$(VIEWS_MODES))
+# one session for each mode and corner
+define views_sdc_reading
+$(VIEWS_CHECKED)/sdc_%_$(1).txt: $(addprefix $(VIEWS_DIR)/,tph_%.sdc tph.v tph.spef) $(VIEWS_WORK)/tph_%.figures \
+  $(VIEWS_SIGNOFF_SLACK) flow/views_check.tcl flow/views_timing.tcl flow/setup.tcl
+	@mkdir -p $(VIEWS_CHECKED)
+	CHECK=sdc MODE=$$* CORNER=$(1) VIEWS_FIGURES=$(VIEWS_WORK)/tph_$$*.figures VIEWS_SIGNOFF=$(VIEWS_SIGNOFF_SLACK) \
+	  $(VIEWS_CHECK_ENV) $(VIEWS_STA) flow/views_check.tcl > $$@.part 2>&1 \
+	  || { mv $$@.part $(VIEWS_CHECKED)/sdc_$$*_$(1).failed; tail -n 20 $(VIEWS_CHECKED)/sdc_$$*_$(1).failed; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_reading,$(corner))))
+
+VIEWS_READINGS := $(foreach mode,$(VIEWS_MODES),$(patsubst %,$(VIEWS_CHECKED)/sdc_$(mode)_%.txt,$(VIEWS_CORNERS)))
+
+views-check: $(VIEWS_CHECKED)/block.txt $(VIEWS_READINGS)
 	cat $^ > $(VIEWS_DIR)/readback.txt
 	grep -h "every item passed" $^
 
-# the check must fail on an abstract that lost a pin and on an SDC that names
-# a port the netlist does not have
+# the check must fail on an abstract that lost a pin, on an SDC that names a
+# port the netlist does not have, and on an SDC that lost the multicycle path
+# of the AXI handshake outputs
 VIEWS_BAD := $(VIEWS_WORK)/bad
+VIEWS_BAD_ENV = VIEWS_FIGURES=$(VIEWS_WORK)/tph_func.figures VIEWS_SIGNOFF=$(VIEWS_SIGNOFF_SLACK) CHECK=sdc MODE=func CORNER=ss
 
-views-check-fails: views
-	@mkdir -p $(VIEWS_BAD)
+views-check-fails: views $(VIEWS_SIGNOFF_SLACK)
+	@mkdir -p $(VIEWS_BAD)/timing
 	cp $(addprefix $(VIEWS_DIR)/,tph_ss.lib tph_ff.lib tph_func.sdc) $(VIEWS_BAD)/
 	ln -sf $(abspath $(VIEWS_DIR)/tph.v $(VIEWS_DIR)/tph.spef) $(VIEWS_BAD)/
+	ln -sf $(abspath $(VIEWS_DIR)/tph.v $(VIEWS_DIR)/tph.spef) $(VIEWS_BAD)/timing/
 	awk '/^  PIN tl_valid$$/ { skip = 1 } !skip { print } /^  END tl_valid$$/ { skip = 0 }' $(VIEWS_DIR)/tph.lef \
 	  > $(VIEWS_BAD)/tph.lef
 	sed -i '0,/get_ports {tl_valid}/s//get_ports {tl_valid_lost}/' $(VIEWS_BAD)/tph_func.sdc
+	awk '/^set_multicycle_path -setup/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' \
+	  $(VIEWS_DIR)/tph_func.sdc > $(VIEWS_BAD)/timing/tph_func.sdc
+	! cmp -s $(VIEWS_DIR)/tph_func.sdc $(VIEWS_BAD)/timing/tph_func.sdc
 	if CHECK=block VIEWS_DIR=$(VIEWS_BAD) VIEWS_WORK=$(VIEWS_BAD) $(VIEWS_OPENROAD) flow/views_check.tcl \
 	  > $(VIEWS_BAD)/block.txt 2>&1; then echo "views-check passed an abstract without tl_valid"; exit 1; fi
 	grep "^FAIL  abstract and SS model" $(VIEWS_BAD)/block.txt
-	if CHECK=sdc MODE=func VIEWS_FIGURES=$(VIEWS_WORK)/tph_func.figures VIEWS_DIR=$(VIEWS_BAD) VIEWS_WORK=$(VIEWS_BAD) \
+	if $(VIEWS_BAD_ENV) VIEWS_DIR=$(VIEWS_BAD) VIEWS_WORK=$(VIEWS_BAD) \
 	  $(VIEWS_STA) flow/views_check.tcl > $(VIEWS_BAD)/sdc_func.txt 2>&1; then \
 	  echo "views-check passed an SDC that names a missing port"; exit 1; fi
 	grep "^FAIL  read_sdc gives no message" $(VIEWS_BAD)/sdc_func.txt
-	@echo "views-check-fails: both bad views failed"
+	if $(VIEWS_BAD_ENV) VIEWS_DIR=$(VIEWS_BAD)/timing VIEWS_WORK=$(VIEWS_BAD)/timing \
+	  $(VIEWS_STA) flow/views_check.tcl > $(VIEWS_BAD)/timing/sdc_func.txt 2>&1; then \
+	  echo "views-check passed an SDC without the multicycle path"; exit 1; fi
+	grep "^FAIL  worst setup slack at ss" $(VIEWS_BAD)/timing/sdc_func.txt
+	@echo "views-check-fails: the three bad views failed"
