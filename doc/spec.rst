@@ -414,7 +414,7 @@ The block carries spare gates in its base layers, so that a later logic change c
      - ``TIELOx1``, ``TIEHIx1`` (RVT)
      - The tie-low cell drives every spare input of the cluster. The tie-high cell is a spare constant, its output open.
 
-Every cell is named ``spare_NN_ROLE``, with NN the cluster from 00 to 41, and the cluster's nets ``spare_NN_tielo`` and ``spare_NN_mux_select``. Outputs are left open. The gates are x2 (x1 for the AOI and OAI, the smallest allowed), with one inverter and one buffer of x4, so that a spare can drive a net across a cluster's reach, about half of the 8 to 27 um between neighbouring clusters.
+Every cell is named ``spare_NN_ROLE``, with NN the cluster from 00 to 41, and the cluster's nets ``spare_NN_tie`` and ``spare_NN_mux_select``. A net never takes the name of an instance, because OpenSTA then reads the net's SPEF nodes (``spare_NN_tielo:74``) as pins of that instance and leaves the net unannotated. Outputs are left open. The gates are x2 (x1 for the AOI and OAI, the smallest allowed), with one inverter and one buffer of x4, so that a spare can drive a net across a cluster's reach, about half of the 8 to 27 um between neighbouring clusters.
 
 ``flow/spares.tcl`` places the clusters after placement and before the clock tree, from ``build/tph/3_place.odb`` into ``3_spares.odb``. The core is cut into 4 um bins. A bin is refused where it lies within 3 um of a macro or the keep-out, within 2 um of the core edge, in a payload channel or in the C5 match region, or where it holds no cell. The payload channels are the 18 um channels between the facing lanes of the queue memory, over the whole height of the core, and the corridor between the two banks, from their west edge to the core's east edge, which carries the merged lines to every lane and the read data to the egress. The C5 match region holds the worst setup paths of release 1.0 (``c4_line_b`` to ``u_inflight.match_b``). It is found from the fan-in cone of the ``u_inflight.match_*`` registers, 9,467 gates, as every bin where the cone is over a quarter of the cells and two bins around it. Each cluster then takes the free bin farthest from the clusters already placed, with the distance weighted by up to 2.5 times by the control registers within 14 um (counters, tables, steering, AXI, egress, queue-read control and the in-flight table outside its match logic), and no two clusters are closer than 8 um. Detailed placement legalizes the cells, at most 3.5 um from their bin's centre, and they are then fixed (``FIRM``), so that repair and legalization never move them. Every spare but the flip-flop is ``dont_touch``, and so is every spare net, so that no repair sizes, buffers or removes them. The flip-flop is left free of ``dont_touch``, because the tree builder stops on a register marked so, and nothing else touches a register without a timing path. The supplies are connected before ``dont_touch`` is set, because ``global_connect`` skips such cells.
 

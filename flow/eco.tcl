@@ -17,6 +17,106 @@ if {$step eq "extract"} {
   exit
 }
 
+# slew after the swaps
+# Routing can leave a net longer or more resistive than its global route
+# promised. In run 15 a 19-load net of the C4 line address, which detours
+# round the monitor keep-out, reached 0.372 ns of slew at its far loads
+# behind an SLVT driver. Buffers split such nets here. The violating nets lose
+# their wires before the global router starts, since it cannot take a split
+# net whose old wires miss the new pins (GRT-0703). The fill is taken out for
+# the new cells and put back, and the nets of moved cells are routed again.
+if {$step eq "repair"} {
+  read_design 5_eco_shift ss
+  read_spef $design_dir/5_eco.spef
+  read_sdc constraints/func.sdc
+  set block [ord::get_db_block]
+  set report [open $report_dir/5_eco_repair.txt w]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set violating_nets [dict create]
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      set pin [get_pins [lindex $line 0]]
+      dict set violating_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  puts $report "slew violators before [regexp -all {VIOLATED} $text], on [dict size $violating_nets] nets"
+  flush $report
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.10
+  remove_fillers
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  foreach name [dict keys $violating_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set moved [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $moved] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "nets of moved cells routed again [dict size $moved]"
+  set fill_masters {}
+  foreach flavour [dict values $flavour_tags] {
+    foreach size {10 6 4 2 1} {
+      lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+
+  detailed_route \
+    -output_drc $report_dir/5_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set markers 0
+  if {[file exists $report_dir/5_eco_drc.rpt]} {
+    set drc [open $report_dir/5_eco_drc.rpt]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $drc
+  }
+  puts $report "router_markers $markers"
+  close $report
+  write_db $design_dir/5_eco.odb
+  if {$markers > 0} {
+    error "eco: detailed routing left $markers markers, see $report_dir/5_eco_drc.rpt"
+  }
+  exit
+}
+
 # Threshold swaps on the routed layout
 # Every flavour of a cell has the same outline and pins, so a swap keeps the
 # routing as it is. Cells on setup paths at ss go to SLVT, cells on hold paths
@@ -208,6 +308,58 @@ if {$mode eq "func"} {
   foreach name [slew_violators] {
     puts $report "  slew still over at $name"
   }
+
+  # port registers that routing took late
+  # A clock net routed 28 um longer than its placement estimate put the
+  # egress data registers 64 ps after the mean in run 15, against 50 ps.
+  # The clock buffers above the latest register go to SLVT one at a time,
+  # nearest the register first, as long as no port register falls more than
+  # 45 ps before the mean, or further than before the swap. Like every swap
+  # here, this keeps the wires.
+  source flow/eco_skew.tcl
+  set registers [eco_skew::port_registers {core_clk axi_clk} {scan_en test_mode core_rst_n axi_rst_n}]
+  set late_limit 35.0
+  set early_limit -45.0
+  set entries [eco_skew::arrivals $registers core_clk]
+  lassign [eco_skew::spread $entries] mean early late
+  puts $report [format "port registers: mean %.1f ps, earliest %+.1f ps, latest %+.1f ps (before)" $mean $early $late]
+  set tried [dict create]
+  set swapped_clock 0
+  while {$late > $late_limit} {
+    set latest [lindex [lsort -real -index 1 $entries] end 0]
+    set candidate ""
+    foreach cell [eco_skew::clock_path $latest] {
+      set ref [[$cell getMaster] getName]
+      if {[dict exists $tried [$cell getName]] || ![regexp {^(BUF|INV|CKINV)} $ref] || [string match *_SL $ref]} {
+        continue
+      }
+      set candidate $cell
+      break
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set name [$candidate getName]
+    dict set tried $name 1
+    set inst [get_cells $name]
+    set flavour [flavour_of $inst]
+    swap $inst SL
+    set entries [eco_skew::arrivals $registers core_clk]
+    lassign [eco_skew::spread $entries] new_mean new_early new_late
+    if {$new_early < min($early_limit, $early) || $new_late >= $late} {
+      swap $inst $flavour
+      set entries [eco_skew::arrivals $registers core_clk]
+    } else {
+      set late $new_late
+      set early $new_early
+      incr swapped_clock
+      puts $report [format "  clock cell %s to SLVT, latest %+.1f ps, earliest %+.1f ps" $name $new_late $new_early]
+    }
+  }
+  lassign [eco_skew::spread $entries] mean early late
+  puts $report [format "port registers: mean %.1f ps, earliest %+.1f ps, latest %+.1f ps (after %d clock cells to SLVT)" \
+    $mean $early $late $swapped_clock]
+  slack_line $report "skew"
 }
 
 # hold at ff

@@ -88,7 +88,7 @@ if {$toggle_period <= 0} {
 # The spare flip-flops' clocks are tied low, and are left out.
 set unclocked 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {![llength [get_property $pin clocks]] && ![string match spare_* [get_full_name [get_property $pin instance]]]} {
+  if {![llength [get_property $pin clocks]] && ![string match spare_*/CLK [get_full_name $pin]]} {
     incr unclocked
   }
 }

@@ -311,7 +311,7 @@ set index 0
 foreach site $sites {
   lassign $site column row x y control
   set prefix [format spare_%02d $index]
-  set tie_net [odb::dbNet_create $block ${prefix}_tielo]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
   set select_net [odb::dbNet_create $block ${prefix}_mux_select]
   set offset 0
   foreach {role master_name} $cluster_cells {

@@ -1,6 +1,7 @@
 # threshold swaps on the routed database: extraction in a session of its own,
-# then a functional round (setup at ss, hold at ff) and a shift round (hold at
-# ff), each keeping every wire
+# then a functional round (setup at ss, slew, port-register skew, hold at ff)
+# and a shift round (hold at ff), each keeping every wire, then buffers on
+# the nets still over the slew limit, routed again
 ECO_THREADS := 4
 
 ECO_INPUTS := $(BACKEND_DIR)/5_route.odb flow/setup.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
@@ -13,13 +14,16 @@ $(BACKEND_DIR)/5_eco.sha256: FORCE $(ECO_INPUTS)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.sha256
-	rm -f $(BACKEND_DIR)/5_eco.spef $(BACKEND_DIR)/5_eco_func.odb $@
+	rm -f $(BACKEND_DIR)/5_eco.spef $(BACKEND_DIR)/5_eco_func.odb $(BACKEND_DIR)/5_eco_shift.odb $@
 	ECO_STEP=extract $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_eco_extract.log \
 	  flow/eco.tcl | { grep -E "^(Error|\[ERROR)" || true; }
 	ECO_STEP=swap ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco_func \
 	  $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_eco_func.log flow/eco.tcl \
 	  | { grep -E "^(Error|\[ERROR)" || true; }
-	ECO_STEP=swap ECO_MODE=shift ECO_INPUT=5_eco_func ECO_OUTPUT=5_eco \
+	ECO_STEP=swap ECO_MODE=shift ECO_INPUT=5_eco_func ECO_OUTPUT=5_eco_shift \
 	  $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_eco_shift.log flow/eco.tcl \
 	  | { grep -E "^(Error|\[ERROR)" || true; }
-	test -s $(BACKEND_DIR)/5_eco_func.odb && test -s $@
+	ECO_STEP=repair $(BACKEND_OPENROAD) -threads $(DETAILED_ROUTE_THREADS) -log $(BACKEND_DIR)/logs/5_eco_repair.log \
+	  flow/eco.tcl | { grep -E "^(Error|\[ERROR)" || true; }
+	test -s $(BACKEND_DIR)/5_eco_func.odb && test -s $(BACKEND_DIR)/5_eco_shift.odb && test -s $@
+	grep -qx "router_markers 0" $(BACKEND_DIR)/reports/5_eco_repair.txt

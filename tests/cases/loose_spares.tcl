@@ -7,6 +7,8 @@ set nand [$block findInst spare_00_nand2]
 if {$nand eq "NULL"} {
   error "no spare_00_nand2 in $::env(FINAL_DB)"
 }
+$nand setDoNotTouch 0
+[[$nand findITerm A] getNet] setDoNotTouch 0
 [$nand findITerm A] disconnect
 [$block findInst spare_01_buf0] setPlacementStatus PLACED
 write_db $::env(BAD_DB)
