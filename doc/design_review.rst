@@ -133,3 +133,33 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Sign-off's gate-level run of ``test=shift`` fails on the final netlist from some random starts. The test shifts 400 core cycles, 100 places of chains 794 and 795 long, so after the shift the merge registers of bank 1 hold what 100 places up their chain held, among them queue-read registers that no reset clears. The first capture pulse then writes the bank with those enables and addresses (row 10, which is line 21, from the failing start), and a later queue read of that line returns the written bytes. The synthesized netlist has no scan paths and passes. The specification promises SRAM contents through shift only, while the test expects them to survive the capture too.
      - Fixed in the RTL for run 11: each SRAM wrapper holds its macro enable low while the core domain is reset as well as in shift, and the test holds ``core_rst_n`` low through its capture pulses, so the bank is not written. The plan recorded with run 10, enables low whenever ``test_mode`` is high, failed the testbench's ``test=shift`` at RTL (20 mismatches on table reads), because the specification lets the block run with ``test_mode`` high and ``scan_en`` low under direct resets, and the test reads tables and queue memory in that state; it was not kept.
      - Sign-off ``gatesim``, ``final/test=shift,seed=9``: fails in runs 09 and 10, passes in run 11 on the final netlist of the fixed RTL (``nothing fails under the pending row``). Before the fix, a probe build of the flattened final netlist, with the same stimulus, found a bank write at the first capture edge from 8 of 13 starts, 3 of them to a line that the test holds, and with each macro enable gated in a patched copy of that netlist all 13 starts passed.
+
+.. list-table:: Findings on the hand-off of release 1.0
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Moderate
+     - Release 1.0 has no spare cells, so a logic change found after tape-out needs every mask.
+     - 42 clusters of 16 fixed spare cells (672 cells, 77.77 um2) are placed after placement and before the clock tree, weighted to the control logic and kept out of the payload channels and the C5 match region (Specification, Spare cells). The metal-only ECO stage ``flow/eco_metal.tcl`` rewires them from a change file on the routed database, and ``signoff/tph_spare_trial.toml`` judges a change with the base layers frozen.
+     - ``make check-final`` and ``make check-final-fails`` on the final layout of run 15; the layout's sign-off and the trial edit in runs/15_spare_cells.rst.
+   * - G2
+     - Moderate
+     - The SDC views were read back only with SS and FF in one session, which gave hold -91.46 ps at SS and -183.91 ps at FF against sign-off's +12.7 and +4.1 ps.
+     - None in the views. With both corners loaded, a generated clock (``axi_clk``, ``shift_clk0`` to ``shift_clk3``) takes its latency up to its gate from the worse corner for each check, with no common-path credit. ``make views-check`` now reads each mode's view one corner a session and holds its worst setup and hold to sign-off's own slack run within 2 ps. ``make views-check-fails`` adds a view without the AXI multicycle path, which must fail.
+     - On the release 1.0 layout rebuilt from its commit, every one of the 12 figures came within 1.1 ps of sign-off's (the FF setup of ``tl_valid``, whose input delay refers to another register pin). Run 15 repeats the reading on the layout with spares.
+   * - G3
+     - Minor
+     - The multicycle paths from ``axi_reset_hold`` to the AXI handshake outputs rested on the assertion ``hold_on_axi_edge``, which fails in the first cycle of an all-ones start.
+     - None in the design. ``make formal-axi-hold`` proves the property by k-induction on ``tph_clkgen`` from the second core edge after any start, and ``make formal-axi-hold-fails`` requires a counterexample from a flag that clears a core edge early. The precondition before the first reset is stated in Specification, Resets. The assertion's all-ones failure stays listed.
+     - Both targets in CI and in ``make signoff``: the proof passes at a depth of four core cycles in about 1 s, the changed design fails at step 19.
+   * - G4
+     - Minor
+     - Sign-off's DRC judged 88 of the die's 437 windows in the release run, and no other draw had been made.
+     - None in the layout. Four further draws of the whole sign-off's drc (``--seed``) on the layout of release 1.1, and one further draw of mutants, whose three survivors got two new testbench checks and a proof.
+     - runs/15_spare_cells.rst (DRC draws). Mutants with ``--seed 2``: 29 of 30 caught after the new checks in ``test=stall``, 20 of 20 in control logic. The one survivor is proved unobservable (``make formal-inflight-east``).

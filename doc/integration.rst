@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF, where it must give the figures that the layout's constraints gave. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
+``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of run 15 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -317,7 +317,7 @@ Hand-off views
      - Signal nets of the final layout. The platform's extraction rules have one corner, so the same file serves SS and FF.
    * - SDC, ``tph_func.sdc``, ``tph_capture.sdc``, ``tph_shift.sdc``
      - Each mode's constraints read on the final layout with SS and FF loaded, and written out with ``write_sdc``
-     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival, so the files serve this netlist alone. Sign-off times one corner at a time. With SS and FF in one OpenSTA session the fast corner's generated clocks take the slow corner's latency up to their gates, and the slack read there is not sign-off's; a reading one corner at a time has not been compared with sign-off.
+     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival, so the files serve this netlist alone. Read one corner at a time, as sign-off times, they give sign-off's worst setup and hold within 2 ps (``make views-check``). With SS and FF in one session the generated clocks mix the corners' latencies, so such a reading is not sign-off's.
    * - Scan chains, ``tph_scan_chains.txt``
      - The stitching report traced again through the final netlist by ``flow/views.tcl``
      - The four groups with their shift clocks, phases, flip-flop counts and gates, the two flip-flops held out of the chains, and each chain's ports, length, flip-flops in order and polarity. Stitching also writes the chains as a DEF ``SCANCHAINS`` section (``build/tph/reports/scan_chains.def``, one partition per group).

@@ -714,7 +714,7 @@ The specification and a reference model come before the RTL. The reference model
      - 100% of lines and branches
    * - Mutants
      - Mutants drawn from all logic and from control logic, each run against the testbench
-     - 30 of 30 caught. In control logic 19 of 20 caught, one more set aside.
+     - Default draw: 30 of 30 caught, in control logic 19 of 20, one more set aside. Draw with ``--seed 2``: 29 of 30 and 20 of 20 after the two checks added to ``test=stall`` (the lowest free in-flight entries through ``eg_tag`` and ``STATUS``, and no ``HIT_STALLS`` for local pairs back to back on distinct lines).
    * - Shift simulation
      - Flushes every chain with the clocks of ``tph_clkgen`` and checks that each group moves only on its own phase
      - Passes on the final netlist of run 12, all 16 chains

@@ -132,3 +132,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF FAIL on ``rebuilt`` (SDC line order) before the views fix, SIGNOFF PASS in the release run (30 passed) after it
      - 22,059 (cells, taps, macros)
+   * - 15_spare_cells
+     - bca5bdf flow, 26455fb views
+     - synthesis to GDS with 672 spare cells, post-route skew swaps and slew buffers, whole sign-off, own checks, trial metal-only edit, four further DRC draws
+     - +19.9 (func, capture, shift)
+     - 0
+     - +0.9 (FF), met in every mode
+     - 0
+     - 0 router markers; sign-off drc (five draws), lvs and routing pass; SIGNOFF FAIL on electrical (one net, 0.432 ns against 0.32 ns)
+     - 22,036 (cells, taps, macros)

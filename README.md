@@ -6,6 +6,10 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 **Release 1.0** is the commit that names it in this paragraph. Its figures come from run 12 (runs/12_store_enable.rst): the layout of commit dee9d5b with the threshold-swap stage of 7b5861e, which `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed off with `SIGNOFF PASS tph: 28 passed`, an empty `signoff/pending`, every own check passing and every bad input failing. Run 14 (runs/14_release.rst) is the release build: from a fresh clone of f3ea993 with an empty build folder and an empty HOME, the README's `make signoff` rebuilt the same layout (the same DEF and netlist byte for byte, the GDS and SPEF differing only in their time stamps) and the same sign-off figures, and found the SDC views written in a varying line order, which commits a732a21 and 5ba6202 fix. The release run, `signoff run signoff/tph.toml --release`, then ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` at commit 5ba6202 (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
 
+**Work towards release 1.1** (this commit) adds 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage and its own sign-off configuration, a one-corner reading of the hand-off constraints, and proofs of the AXI multicycle paths and of a surviving mutant. Its layout, run 15 (runs/15_spare_cells.rst), is not signed off: sign-off ended `SIGNOFF FAIL tph (not signed off): 28 passed; failed: electrical`, with 12 pins of one net over the slew limit (0.432 ns against 0.32 ns), listed in `signoff/pending`. Release 1.1 is not named yet, and the targets table below remains that of release 1.0. Run 15's margins against release 1.0 are in its record.
+
+**Building release 1.0.** Check out commit 41e4a54 into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. From that commit the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of this commit and of 41e4a54 must not share a `build/` folder.
+
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
@@ -36,16 +40,17 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.0 and their checksums are in runs/14_release.rst.
 
 Open, and written down where they stand:
+- Run 15, the layout with spare cells, misses the slew limit on one net of the C4 line address (0.432 ns against 0.32 ns at SS, `signoff/pending`). Its hold at FF is +0.9 ps, against +4.1 ps in release 1.0. Release 1.1 waits for a layout that passes, a new user's `make signoff` of it and the `--release` run.
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
-- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck, and its DRC judged 88 of the die's 437 windows (release run).
-- The SDC views were read back only with SS and FF in one session; those slack figures are not sign-off's, and no one-corner reading of them has been compared with sign-off (runs/14_release.rst).
-- The mutant that survives the testbench is proved unobservable only in `tph_split`; the rest of the block is argued from the RTL (specification, Verification).
-- The assertion `hold_on_axi_edge` fails in the first cycle of an all-ones start, before any reset (specification, Verification).
-- After the views fix, the whole `make signoff` has not run again from a fresh clone; run 14's build was brought up to it with `make views` and the `rebuilt` check.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw; five draws on run 15 passed, and how many different windows they covered together was not counted.
+- The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
+- The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
+
+Closed since release 1.0: the SDC views are read one corner a session and agree with sign-off within 1.2 ps in every mode and corner on run 15 (`make views-check`; the two-corner figures came from generated clocks taking the other corner's latency); the AXI multicycle paths rest on a proof; the `--seed 2` draw of mutants lost its two other survivors to new testbench checks.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off of this design and is not part of the repository. The project's own scripts cover only what it does not measure: the shift and four-state simulations, the SLVT share, the hold-buffer area and scan balance (`make check-final`), IR drop in shift and at 1.25 times the peak (`make ir-shift`, `make ir-peak`) and its maps, the macro activity in the power window (`make bench-window`), the proof of the surviving mutant (`make formal-mutant`) and the read-back of the hand-off views (`make views-check`). Besides it the project needs OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, SymbiYosys with Yices for the mutant proof, and `rumur` for the protocol models.
+The project needs the machine's `signoff` command, which is the sign-off of this design and is not part of the repository. The project's own scripts cover only what it does not measure: the shift and four-state simulations, the SLVT share, the hold-buffer area and scan balance (`make check-final`), IR drop in shift and at 1.25 times the peak (`make ir-shift`, `make ir-peak`) and its maps, the macro activity in the power window (`make bench-window`), the proofs of the surviving mutants and of the AXI hold flag (`make formal-mutant`, `make formal-inflight-east`, `make formal-axi-hold`), the spare-cell check in `make check-final` and the read-back of the hand-off views (`make views-check`). Besides it the project needs OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, SymbiYosys with Yices for the mutant proof, and `rumur` for the protocol models.
 
 ## Use
 
@@ -67,6 +72,10 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make ir-maps` | Pictures of the static IR drop of both rails in both modes, from the reports of `make ir-shift` and `make ir-peak` |
 | `make bench-window`, `make bench-idle-fails` | Every bank and table accesses its macros in every cycle of the power window, and a run with one bank idled that must fail |
 | `make formal-mutant`, `make formal-mutant-fails` | The k-induction proof that mutant 92 is not observable with `scan_en` low, and two observable changes that must give counterexamples |
+| `make formal-axi-hold`, `make formal-axi-hold-fails` | The k-induction proof that the AXI hold flag changes only where `axi_clk` rises or would have risen, and a changed flag that must give a counterexample |
+| `make formal-inflight-east`, `make formal-inflight-east-fails` | The k-induction proof that mutant 21 of the `--seed 2` draw is not observable, and a changed design that must give a counterexample |
+| `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
+| `make spare-trial`, `make spare-trial-signoff` | The metal-only ECO of `TRIAL_CHANGE` (default `eco/trial_inverters.tcl`) on the final database to GDS, and its sign-off with the base layers frozen (`signoff/tph_spare_trial.toml`) |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
 `build/` is a work folder and is never committed. The documents are in `doc/`: the specification, the interface (ports and registers), the integration notes, the design review table and the protocol models.
