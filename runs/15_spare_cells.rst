@@ -81,7 +81,7 @@ The hand-off SDC views, read one corner a session (``make views-check``), gave e
 Trial metal-only edit
 ---------------------
 
-``make spare-trial`` put spare inverters ``spare_17_inv0`` and ``spare_17_inv1`` in series ahead of the data pin of ``u_counters.clear_pending[1]`` (``eco/trial_inverters.tcl``). It touched 3 cells and 4 nets (``_16725_``, ``eco_trial_inverted``, ``eco_trial_restored`` and ``spare_17_tie``), and detailed routing of the touched nets took 1,008 s at 12 threads beside the sign-off run, with 0 markers (``build/tph_trial/reports/eco_summary.txt``). On run 15a's layout the same edit took 583 s. ``signoff run signoff/tph_spare_trial.toml --only frozen,equiv,rtl,routing,drc,lvs,slack`` passed frozen (base layers, pins, outline: 3 of 3), lvs, slack (54 of 54), routing, equiv and rtl; its drc result is given in the closing section. The trial is not released.
+``make spare-trial`` put spare inverters ``spare_17_inv0`` and ``spare_17_inv1`` in series ahead of the data pin of ``u_counters.clear_pending[1]`` (``eco/trial_inverters.tcl``). It touched 3 cells and 4 nets (``_16725_``, ``eco_trial_inverted``, ``eco_trial_restored`` and ``spare_17_tie``), and detailed routing of the touched nets took 1,008 s at 12 threads beside the sign-off run, with 0 markers (``build/tph_trial/reports/eco_summary.txt``). On run 15a's layout the same edit took 583 s. ``signoff run signoff/tph_spare_trial.toml --only frozen,equiv,rtl,routing,drc,lvs,slack`` passed all seven checks (``SIGNOFF PARTIAL tph_spare_trial (not signed off): 7 passed``, since the other checks were left out). Frozen found no change in the base layers, the pins or the outline, with cells_added, cells_removed, cells_resized and cells_moved all 0 and nets_rerouted 4. Slack passed 54 of 54 items, and drc passed on its own draw of 88 windows. The trial is not released.
 
 DRC draws
 ---------
