@@ -21,10 +21,120 @@ if {$step eq "extract"} {
 # Routing can leave a net longer or more resistive than its global route
 # promised. In run 15 a 19-load net of the C4 line address, which detours
 # round the monitor keep-out, reached 0.372 ns of slew at its far loads
-# behind an SLVT driver. Buffers split such nets here. The violating nets lose
-# their wires before the global router starts, since it cannot take a split
-# net whose old wires miss the new pins (GRT-0703). The fill is taken out for
-# the new cells and put back, and the nets of moved cells are routed again.
+# behind an SLVT driver, and repair_design put its one buffer beside the
+# driver, which left the far loads at 0.432 ns. So a net with four loads or
+# more that comes within 30 ps of the slew limit (0.32 ns) is split here by
+# place: its loads fall into groups of at most 20 um from their centre, and
+# each group gets a buffer of its own at the load nearest that centre, so
+# that the driver sees short branches and a few buffer inputs. repair_design
+# then takes what is left. The split nets lose their wires before the global
+# router starts, since it cannot take a split net whose old wires miss the new
+# pins (GRT-0703). The fill is taken out for the new cells and put back, and
+# the nets of moved cells are routed again.
+set split_cell BUFx4f_ASAP7_75t_SL
+set split_radius 20.0
+set split_margin 30.0
+
+# loads of a net in groups: k-means on the load pins' places, seeded by the
+# load farthest from the driver and then by the load farthest from every seed,
+# with the smallest count of groups whose loads all lie within the radius
+# (Manhattan) of their centre; returns a list of groups of {pin x y}
+proc load_groups {driver loads radius} {
+  lassign $driver dx dy
+  for {set k 1} {$k <= [llength $loads]} {incr k} {
+    set centres {}
+    set far {}
+    set far_distance -1
+    foreach load $loads {
+      lassign $load pin x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $x $y]
+      }
+    }
+    lappend centres $far
+    while {[llength $centres] < $k} {
+      set far {}
+      set far_distance -1
+      foreach load $loads {
+        lassign $load pin x y
+        set nearest Inf
+        foreach centre $centres {
+          lassign $centre cx cy
+          set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $far_distance} {
+          set far_distance $nearest
+          set far [list $x $y]
+        }
+      }
+      lappend centres $far
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [lrepeat $k {}]
+      foreach load $loads {
+        lassign $load pin x y
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach centre $centres {
+          lassign $centre cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+          }
+          incr index
+        }
+        lset groups $best [concat [lindex $groups $best] [list $load]]
+      }
+      set moved_centres {}
+      foreach group $groups centre $centres {
+        if {[llength $group] == 0} {
+          lappend moved_centres $centre
+          continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+          set sx [expr {$sx + [lindex $load 1]}]
+          set sy [expr {$sy + [lindex $load 2]}]
+        }
+        lappend moved_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      }
+      if {$moved_centres eq $centres} {
+        break
+      }
+      set centres $moved_centres
+    }
+    set widest 0.0
+    foreach group $groups centre $centres {
+      lassign $centre cx cy
+      foreach load $group {
+        set widest [expr {max($widest, abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy))}]
+      }
+    }
+    if {$widest <= $radius} {
+      break
+    }
+  }
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 0} {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+# the place of a pin in microns: the centre of its cell
+proc pin_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 if {$step eq "repair"} {
   read_design 5_eco_shift ss
   read_spef $design_dir/5_eco.spef
@@ -34,14 +144,37 @@ if {$step eq "repair"} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
+  puts $report "slew violators before [regexp -all {VIOLATED} $text]"
+  # the nets within the margin of the limit: a tighter limit for the reading
+  set_max_transition [expr {320.0 - $split_margin}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320.0 [current_design]
   set violating_nets [dict create]
+  set kept_nets [dict create]
   foreach line [split $text \n] {
     if {[string match *VIOLATED* $line]} {
       set pin [get_pins [lindex $line 0]]
-      dict set violating_nets [get_full_name [get_nets -of_objects $pin]] 1
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      # clock nets and dont_touch nets keep their wires and their loads
+      set clock [expr {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]}]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        dict set kept_nets [$net getName] 1
+      } else {
+        dict set violating_nets [$net getName] 1
+      }
     }
   }
-  puts $report "slew violators before [regexp -all {VIOLATED} $text], on [dict size $violating_nets] nets"
+  foreach name [dict keys $kept_nets] {
+    puts $report "net $name: a clock or dont_touch net, left as it is"
+  }
+  puts $report "pins within [format %.0f $split_margin] ps of the limit or over [regexp -all {VIOLATED} $text], on [dict size $violating_nets] nets"
   flush $report
 
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -61,6 +194,58 @@ if {$step eq "repair"} {
   }
 
   global_route -start_incremental
+  set split_index 0
+  foreach name [lsort [dict keys $violating_nets]] {
+    set net [$block findNet $name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [pin_place $iterm]
+      } else {
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[pin_place $iterm]]
+      }
+    }
+    if {[llength $driver] == 0 || [llength $loads] < 4} {
+      puts $report "net $name: [llength $loads] loads, left to repair_design"
+      continue
+    }
+    set groups [load_groups $driver $loads $split_radius]
+    if {[llength $groups] < 2} {
+      puts $report "net $name: [llength $loads] loads in one group, left to repair_design"
+      continue
+    }
+    puts $report [format "net %s: %d loads in %d groups, driver at %.2f %.2f" \
+      $name [llength $loads] [llength $groups] {*}$driver]
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set place {}
+      set nearest Inf
+      set pins {}
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set place [list $x $y]
+        }
+      }
+      # insert_buffer crashes when it has to make up the names itself
+      incr split_index
+      insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pins] -location $place \
+        -buffer_name eco_split_$split_index -net_name eco_split_net_$split_index
+      puts $report [format "  eco_split_%d at %.2f %.2f: %s" $split_index {*}$place [join $pins " "]]
+    }
+  }
+  flush $report
   repair_design -slew_margin 10
   detailed_placement
   set moved [dict create]
@@ -109,8 +294,17 @@ if {$step eq "repair"} {
     close $drc
   }
   puts $report "router_markers $markers"
-  close $report
   write_db $design_dir/5_eco.odb
+  # a reading of the routed result, after the database is written, since
+  # extraction orders the wires again
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  puts $report "slew violators after [regexp -all {VIOLATED} $text] (extracted at ss)"
+  puts $report [string trim $text]
+  close $report
   if {$markers > 0} {
     error "eco: detailed routing left $markers markers, see $report_dir/5_eco_drc.rpt"
   }

@@ -1,7 +1,8 @@
 # threshold swaps on the routed database: extraction in a session of its own,
 # then a functional round (setup at ss, slew, port-register skew, hold at ff)
-# and a shift round (hold at ff), each keeping every wire, then buffers on
-# the nets still over the slew limit, routed again
+# and a shift round (hold at ff), each keeping every wire; then the nets over
+# the slew limit or within 30 ps of it are split by place with buffers, and
+# routed again
 ECO_THREADS := 4
 
 ECO_INPUTS := $(BACKEND_DIR)/5_route.odb flow/setup.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
