@@ -147,12 +147,12 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Moderate
      - Release 1.0 has no spare cells, so a logic change found after tape-out needs every mask.
      - 42 clusters of 16 fixed spare cells (672 cells, 77.77 um2) are placed after placement and before the clock tree, weighted to the control logic and kept out of the payload channels and the C5 match region (Specification, Spare cells). The metal-only ECO stage ``flow/eco_metal.tcl`` rewires them from a change file on the routed database, and ``signoff/tph_spare_trial.toml`` judges a change with the base layers frozen.
-     - ``make check-final`` and ``make check-final-fails`` on the final layout of run 15; the layout's sign-off and the trial edit in runs/15_spare_cells.rst.
+     - ``make check-final`` and ``make check-final-fails`` on the final layouts of runs 15 and 16; run 16's sign-off (SIGNOFF PASS) in runs/16_slew_split.rst, the trial edit in runs/15_spare_cells.rst and runs/16_slew_split.rst.
    * - G2
      - Moderate
      - The SDC views were read back only with SS and FF in one session, which gave hold -91.46 ps at SS and -183.91 ps at FF against sign-off's +12.7 and +4.1 ps.
      - None in the views. With both corners loaded, a generated clock (``axi_clk``, ``shift_clk0`` to ``shift_clk3``) takes its latency up to its gate from the worse corner for each check, with no common-path credit. ``make views-check`` now reads each mode's view one corner a session and holds its worst setup and hold to sign-off's own slack run within 2 ps. ``make views-check-fails`` adds a view without the AXI multicycle path, which must fail.
-     - On the release 1.0 layout rebuilt from its commit, every one of the 12 figures came within 1.1 ps of sign-off's (the FF setup of ``tl_valid``, whose input delay refers to another register pin). Run 15 repeats the reading on the layout with spares.
+     - On the release 1.0 layout rebuilt from its commit, every one of the 12 figures came within 1.1 ps of sign-off's (the FF setup of ``tl_valid``, whose input delay refers to another register pin). Runs 15 and 16 repeat the reading on the layout with spares, every figure within 1.2 ps.
    * - G3
      - Minor
      - The multicycle paths from ``axi_reset_hold`` to the AXI handshake outputs rested on the assertion ``hold_on_axi_edge``, which fails in the first cycle of an all-ones start.
@@ -161,5 +161,5 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
    * - G4
      - Minor
      - Sign-off's DRC judged 88 of the die's 437 windows in the release run, and no other draw had been made.
-     - None in the layout. Four further draws of the whole sign-off's drc (``--seed``) on the layout of release 1.1, and one further draw of mutants, whose three survivors got two new testbench checks and a proof.
+     - None in the layout. Four further draws of the whole sign-off's drc (``--seed``) on the layout of run 15, and one further draw of mutants, whose three survivors got two new testbench checks and a proof.
      - runs/15_spare_cells.rst (DRC draws). Mutants with ``--seed 2``: 29 of 30 caught after the new checks in ``test=stall``, 20 of 20 in control logic. The one survivor is proved unobservable (``make formal-inflight-east``).

@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of run 15 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
+``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of runs 15 and 16 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
 
 .. list-table:: Hand-off views
    :header-rows: 1

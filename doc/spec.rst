@@ -236,7 +236,7 @@ Timing is repaired in sessions of one mode each: setup at SS, hold with SS and F
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-The routed database is repaired by threshold swaps alone (``flow/eco.tcl``, ``make eco``). Every flavour of a cell has the same outline and pins, so a swap keeps every wire, and the finishing stage reads the swapped database. Repair that adds cells was dropped after run 07, where rerouting the whole layout moved setup by 50 ps and hold by 12 ps.
+The routed database is repaired by threshold swaps (``flow/eco.tcl``, ``make eco``) and, since run 15, by a slew step that adds buffers on a few nets (below). Every flavour of a cell has the same outline and pins, so a swap keeps every wire, and the finishing stage reads the swapped database. Repair that adds cells and reroutes the whole layout was dropped after run 07, where it moved setup by 50 ps and hold by 12 ps.
 
 The stage extracts the routed layout with the kit's rules in a session that writes no database, because extraction orders the wires again and drops the router's patches. On the routed database of run 06 a DEF written after extraction had 1,981 patch rectangles against 105,268 before, which accounts for the routing-rule misses that sign-off read in run 07. The swaps follow in two sessions on that extraction:
 
@@ -244,6 +244,13 @@ The stage extracts the routed layout with the kit's rules in a session that writ
 * ``shift``, FF alone, hold only, with a floor of 400 ps of setup slack at FF for each swap.
 
 On the routed database of run 06 the two sessions took setup from -42.4 ps to +6.1 ps with 261 cells to SLVT, hold at FF from -7.9 ps to +3.5 ps with 170 cells to RVT, and shift hold from -1.7 ps to +4.0 ps with 32 more. The extraction is the one that sign-off's figures agree with: the session read -42.4 ps before the swaps, as sign-off did.
+
+Since run 15 the stage has two more parts, and the second adds cells:
+
+* In the ``func`` session the clock buffers above the latest port register go to SLVT, one at a time, as long as no port register falls further before the mean. In run 15 this moved the latest port register from +71.8 to +34.9 ps in an OpenROAD reading.
+* A last session splits by place the nets whose slew, in the stage's extraction at SS, is over the limit of 0.32 ns or within 30 ps of it. The loads of each such net with four loads or more fall into groups, none wider than 20 um from its centre (k-means seeded by the load farthest from the driver), and each group gets an SLVT ``BUFx4f`` at the load nearest its centre. Clock and ``dont_touch`` nets are left as they are. ``repair_design`` then takes the nets with fewer loads. Only the split nets and the nets of cells that legalization moved lose their wires. They are routed again incrementally, with the fill taken out and put back, and the stage fails on any router marker.
+
+In run 15 that last session had only ``repair_design``. It put one buffer beside the driver of a 19-load net that detours round the keep-out, and the far loads read 0.432 ns. On the same database (run 16, runs/16_slew_split.rst) the split took 14 nets, with 21 buffers, and ``repair_design`` added 7 more. The 14 nets, the new ones and 60 nets of moved cells were routed again, with 0 router markers and no pin over the limit after extraction. Sign-off read a worst data slew of 0.288 ns at SS.
 
 Resets
 ~~~~~~

@@ -141,3 +141,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers; sign-off drc (five draws), lvs and routing pass; SIGNOFF FAIL on electrical (one net, 0.432 ns against 0.32 ns)
      - 22,036 (cells, taps, macros)
+   * - 16_slew_split
+     - 2886034 flow, 327f81a views
+     - run 15's swapped routed database, slew split after routing, finishing, GDS, views, whole sign-off and own checks (``make signoff``)
+     - +22.5 (func, capture, shift)
+     - 0
+     - +4.2 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (29 passed)
+     - 22,037 (cells, taps, macros)
