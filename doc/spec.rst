@@ -690,6 +690,29 @@ Run 11 (commit 3fb9d32) rebuilt the block from synthesis after the RTL fix of De
    * - Static IR drop, project's script
      - shift 0.77% and 0.90%, 1.25 times an assumed peak 2.41% and 2.49%
 
+Run 15 (commits 9e83b0f to bca5bdf) rebuilt the block with 672 spare cells between placement and the clock tree (Spare cells), and missed the slew limit on one net (runs/15_spare_cells.rst). Run 16 (commit 2886034) took run 15's swapped routed database through the slew split of the post-route stage (Repair after routing). Its final layout, release 1.1's, has 66,417 standard cells (9,902 um2), 6,013 hold buffers (6.20% of standard-cell area), 1.18% SLVT cells and a utilization of 58.29%.
+
+.. list-table:: Final layout, run 16, sign-off extraction
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Result
+   * - Setup at SS
+     - ``func``, ``capture`` and ``shift`` +22.5 ps (``shift`` +281.2 ps at TT)
+   * - Hold
+     - met in every mode, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS
+   * - Port registers
+     - within 42.3 ps of the mean clock arrival at SS, 0 of 2,486 over 50 ps
+   * - Electrical
+     - slew and capacitance met, data pins at most 0.288 ns at SS, clock pins at most 46.8 ps at TT
+   * - Power at TT, peak window
+     - 81.13 mW, SRAMs at their estimates
+   * - Static IR drop at that power
+     - VDD 1.72%, VSS 1.64%
+   * - Static IR drop, project's script
+     - shift 0.78% and 0.91%, 1.25 times an assumed peak 2.40% and 2.51%
+
 Run 08 (commit 25c35be) ran ``make signoff`` as one command on the layout of run 06: finishing, the GDS, the whole sign-off and every own check. Sign-off ended SIGNOFF OPEN with 25 checks passed, gate-level simulation among them after two testbench changes, and every miss of slack, clocks and electrical on the pending list with the figures above. Run 07 took a repair round on the routed database through the same command (Repair after routing). It met setup in shift and the SRAM clock capacitance and left one port register 3.4 ps outside the window, but routed again it missed setup by 47.1 ps and hold by 7.3 ps, and sign-off read routing-rule misses in its database, so the chain finishes the routed database as before.
 
 Verification
@@ -724,10 +747,10 @@ The specification and a reference model come before the RTL. The reference model
      - Default draw: 30 of 30 caught, in control logic 19 of 20, one more set aside. Draw with ``--seed 2``: 29 of 30 and 20 of 20 after the two checks added to ``test=stall`` (the lowest free in-flight entries through ``eg_tag`` and ``STATUS``, and no ``HIT_STALLS`` for local pairs back to back on distinct lines).
    * - Shift simulation
      - Flushes every chain with the clocks of ``tph_clkgen`` and checks that each group moves only on its own phase
-     - Passes on the final netlist of run 12, all 16 chains
+     - Passes on the final netlists of runs 12 and 16, all 16 chains
    * - Four-state simulation
      - Icarus, no control output unknown after each reset
-     - Passes on the RTL and on the synthesized and final netlists of run 12
+     - Passes on the RTL and on the synthesized and final netlists of runs 12 and 16
    * - Sign-off
      - Testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at SS and FF, layout, power and IR on the windowed peak
      - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR. Run 14 rebuilt the same layout from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst).
