@@ -328,7 +328,7 @@ Hand-off views
      - Written by the project
      - Simulation models of the three macros, which write plainly where the platform's models OR each write into the old word
 
-The views come from the layout of run 12, which sign-off passed.
+The views of release 1.1 come from the layout of run 16, which sign-off passed; those of release 1.0 came from run 12's.
 
 
 Spare cells and metal-only changes
@@ -341,10 +341,8 @@ A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal
 Open items
 ----------
 
-The layout of run 12 passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.0 rests on it: the release run on commit 5ba6202 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst). What stays open:
+The layout of run 16 passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.1 rests on it: the release run on commit 3cf97a8 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst). Release 1.0 rests on run 12's layout (runs/14_release.rst). What stays open:
 
 - The SRAMs are the platform's placeholder macros, with a typical timing view only and no layout. Arcs through them are estimates, their cells are empty in the GDS, and their power is assumed (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so the power and IR figures and maps are estimates.
-- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck. Its DRC ran on 88 of the die's 437 windows in the release run.
-- The SDC views have been read back only with both corners in one session (see Hand-off views).
-- After the fix of the SDC line order, the whole ``make signoff`` has not run again from a fresh clone; run 14's build was brought up to it with ``make views`` and the ``rebuilt`` check.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw; besides each release run's draw, four further draws passed on the layouts of runs 15 and 16, and the number of different windows that the draws covered together was not counted.
 - The chip's two-cycle AXI paths are the chip's to state where it uses the Liberty models (Clocks).

@@ -753,7 +753,7 @@ The specification and a reference model come before the RTL. The reference model
      - Passes on the RTL and on the synthesized and final netlists of runs 12 and 16
    * - Sign-off
      - Testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at SS and FF, layout, power and IR on the windowed peak
-     - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR. Run 14 rebuilt the same layout from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst).
+     - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR. Run 14 rebuilt the same layout from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst). Run 16, the layout of release 1.1: SIGNOFF PASS, 29 checks pass with nothing pending. Run 17 rebuilt it from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst).
 
 .. list-table:: Mutants not caught
    :header-rows: 1

@@ -108,3 +108,13 @@ Sign-off and own checks
 The worst hold path at FF in run 15, ``c5_line_b[38]`` to the scan input of ``c4_line_a[34]``, was on one of the split nets (``eco_split_4`` now drives that scan input), and that input is no longer the worst at FF. The hand-off SDC views, read one corner a session (``make views-check``), gave every worst setup and hold within 1.2 ps of sign-off's: setup +22.52 ps at SS in every mode, hold +11.63 ps at SS and +3.80 ps against +4.18 ps at FF, and FF setup 211.37 ps against 212.55 ps in func and capture.
 
 Sign-off's drc judged its own draw of 88 windows, with no marker.
+
+Trial metal-only edit on this layout
+------------------------------------
+
+``make spare-trial`` made the trial edit of run 15 on run 16's final database: spare inverters ``spare_17_inv0`` and ``spare_17_inv1`` in series ahead of the data pin of ``u_counters.clear_pending[1]`` (``eco/trial_inverters.tcl``). It touched 3 cells and 4 nets, and detailed routing of the touched nets took 572 s at 12 threads, with 0 markers (``build/tph_trial/reports/eco_summary.txt``). This time the trial's configuration ran whole rather than with ``--only``.
+
+- ``make spare-trial-signoff`` ended ``SIGNOFF FAIL tph_spare_trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults``. ``record`` failed because ``runs/signoff.csv`` had no row for the trial configuration.
+- ``signoff run signoff/tph_spare_trial.toml -j 4 --record`` then ended ``SIGNOFF PASS tph_spare_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and wrote the trial's rows into ``runs/signoff.csv``.
+- Frozen passed 3 of 3 (base layers, pins and outline unchanged), with cells_added, cells_removed, cells_resized and cells_moved all 0 and nets_rerouted 4. The trial's setup, hold and power equal run 16's (+22.5 ps, +4.2 ps, 81.13 mW).
+- The trial is not released.

@@ -150,3 +150,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (29 passed)
      - 22,037 (cells, taps, macros)
+   * - 17_release_1_1
+     - 327f81a built from a fresh clone; 3cf97a8 release run
+     - synthesis to GDS, views, whole sign-off and own checks from a fresh clone (``make signoff``), the same layout as run 16; release run; four further DRC draws
+     - +22.5 (func, capture, shift)
+     - 0
+     - +4.2 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (29 passed) in the clone, SIGNOFF PASS in the release run (30 passed)
+     - 22,037 (cells, taps, macros)

@@ -4,49 +4,50 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 1.0** is the commit that names it in this paragraph. Its figures come from run 12 (runs/12_store_enable.rst): the layout of commit dee9d5b with the threshold-swap stage of 7b5861e, which `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed off with `SIGNOFF PASS tph: 28 passed`, an empty `signoff/pending`, every own check passing and every bad input failing. Run 14 (runs/14_release.rst) is the release build: from a fresh clone of f3ea993 with an empty build folder and an empty HOME, the README's `make signoff` rebuilt the same layout (the same DEF and netlist byte for byte, the GDS and SPEF differing only in their time stamps) and the same sign-off figures, and found the SDC views written in a varying line order, which commits a732a21 and 5ba6202 fix. The release run, `signoff run signoff/tph.toml --release`, then ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` at commit 5ba6202 (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
+**Release 1.1** is the commit that names it in this paragraph. It adds 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage with its own sign-off configuration, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. Its figures come from run 16 (runs/16_slew_split.rst): the layout of commit 2886034, which `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed off with `SIGNOFF PASS tph: 29 passed`, an empty `signoff/pending`, every own check passing and every bad input failing. Run 17 (runs/17_release_1_1.rst) is the release build: from a fresh clone of 327f81a with an empty build folder and an empty HOME, the README's `make signoff SIGNOFF_JOBS=12` rebuilt the same layout (the same DEF and final netlist byte for byte) and ended `SIGNOFF PASS tph: 29 passed` with every own check passing (`lock` had no lock folder beside the clone). The release run, `signoff run signoff/tph.toml --release`, then ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` at commit 3cf97a8 (runs/release_1.1_signoff.txt). Run 15 (runs/15_spare_cells.rst) built the layout with spares and missed the slew limit on one net, which run 16 mends.
 
-**Work towards release 1.1** (this commit) adds 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage and its own sign-off configuration, a one-corner reading of the hand-off constraints, and proofs of the AXI multicycle paths and of a surviving mutant. Its layout, run 15 (runs/15_spare_cells.rst), is not signed off: sign-off ended `SIGNOFF FAIL tph (not signed off): 28 passed; failed: electrical`, with 12 pins of one net over the slew limit (0.432 ns against 0.32 ns), listed in `signoff/pending`. Release 1.1 is not named yet, and the targets table below remains that of release 1.0. Run 15's margins against release 1.0 are in its record.
+**Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has the same RTL and outline and no spare cells. `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed it off with `SIGNOFF PASS tph: 28 passed`, and its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
 
-**Building release 1.0.** Check out commit 41e4a54 into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. From that commit the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of this commit and of 41e4a54 must not share a `build/` folder.
+**Building a release.** For release 1.1, check out the commit that names it into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. For release 1.0, do the same with commit 41e4a54. From that commit the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of the two releases must not share a `build/` folder.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +11.6 ps (routed, after threshold swaps, sign-off) | 7b5861e, runs/12_store_enable.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +11.6 ps at SS and +281.4 ps at TT (routed, sign-off) | 7b5861e, runs/12_store_enable.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.1 ps at FF, +10.6 ps at TT, +12.7 ps at SS (routed, sign-off) | 7b5861e, runs/12_store_enable.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 40.1 ps of the mean at SS against 50 ps (0 of 2,486 over) | 7b5861e, runs/12_store_enable.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +22.5 ps (routed, after the post-route stage, sign-off) | 2886034, runs/16_slew_split.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +22.5 ps at SS and +281.2 ps at TT (routed, sign-off) | 2886034, runs/16_slew_split.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (routed, sign-off) | 2886034, runs/16_slew_split.rst |
+| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 42.3 ps of the mean at SS against 50 ps (0 of 2,486 over) | 2886034, runs/16_slew_split.rst |
 | Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
 | Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,718 standard cells in the final layout | 5533782, runs/01_first_synthesis.rst; 7b5861e, runs/12_store_enable.rst |
-| SLVT share | <= 35% of instances | 0.95% (final layout, `make check-final`) | 7b5861e, runs/12_store_enable.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, run 12's placement 54.68%, the final layout 58.35% | 5048eb9 RTL, specification (Floorplan); 7b5861e, runs/12_store_enable.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,417 standard cells in the final layout, 672 spare cells among them | 5533782, runs/01_first_synthesis.rst; 2886034, runs/16_slew_split.rst |
+| SLVT share | <= 35% of instances | 1.18% (final layout, `make check-final`) | 2886034, runs/16_slew_split.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, the placement 54.68%, the final layout 58.29% | 5048eb9 RTL, specification (Floorplan); 2886034, runs/16_slew_split.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 7b5861e, runs/12_store_enable.rst |
-| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 7b5861e, runs/12_store_enable.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.21 mW): VDD 1.74%, VSS 1.65%; own script in shift 0.77% and 0.90%, at 1.25 times an assumed peak 2.41% and 2.49% (maps in runs/ir); SRAM power is an estimate | 7b5861e, runs/12_store_enable.rst |
-| Hold buffers | under 8% of standard-cell area | 7.21% (7,013 cells, final layout, `make check-final`) | 7b5861e, runs/12_store_enable.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 940 s); both bad inputs fail on the routed layout | 7b5861e, runs/12_store_enable.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 7b5861e, runs/12_store_enable.rst |
-| Coverage of the testbench | 90% of lines and branches | 100% and 100% | dee9d5b, `make coverage`; sign-off of run 12 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | dee9d5b, `make mutants`; runs/09_closure_round.rst for the proof |
-| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 44.1 ps at TT against 60 ps; data pins at most 0.316 ns against 0.32 ns at SS | 7b5861e, runs/12_store_enable.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass; the shift test of Design review F4 passes since the SRAM enables fall with the core reset (3fb9d32) | 7b5861e, runs/12_store_enable.rst |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 2886034, runs/16_slew_split.rst |
+| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 2886034, runs/16_slew_split.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.13 mW): VDD 1.72%, VSS 1.64%; own script in shift 0.78% and 0.91%, at 1.25 times an assumed peak 2.40% and 2.51% (maps in runs/ir); SRAM power is an estimate | 2886034, runs/16_slew_split.rst |
+| Hold buffers | under 8% of standard-cell area | 6.20% (6,013 cells, final layout, `make check-final`) | 2886034, runs/16_slew_split.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 480 s); both bad inputs fail on the routed layout | 2886034, runs/16_slew_split.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 2886034, runs/16_slew_split.rst |
+| Coverage of the testbench | 90% of lines and branches | 100% and 100% | dee9d5b, `make coverage`; sign-off of run 16 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); with `--seed 2`, 29 of 30 and 20 of 20, the survivor proved unobservable (`make formal-inflight-east`) | dee9d5b, `make mutants`, sign-off of run 16; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
+| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 46.8 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | 2886034, runs/16_slew_split.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass | 2886034, runs/16_slew_split.rst |
+| Spare cells (release 1.1) | spares for metal-only changes | 42 clusters of 16, 672 cells, whole, fixed and tied (`make check-final`); a trial metal-only change passes sign-off with the base layers frozen | 2886034, runs/16_slew_split.rst (spares and trial) |
 
 ## Closed and open
 
-Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.0 and their checksums are in runs/14_release.rst.
+Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.1 and their checksums are in runs/17_release_1_1.rst, those of release 1.0 in runs/14_release.rst.
+
+Closed since release 1.0: the spare cells and the metal-only ECO stage with its trial (Design review G1); the SDC views are read one corner a session and agree with sign-off within 1.2 ps in every mode and corner on runs 15 and 16 (`make views-check`, G2; the two-corner figures came from generated clocks taking the other corner's latency); the AXI multicycle paths rest on a proof (G3); four further DRC draws and a `--seed 2` draw of mutants, whose survivors got two new testbench checks and a proof (G4); the slew miss of run 15, mended by the place split after routing (run 16).
 
 Open, and written down where they stand:
-- Run 15, the layout with spare cells, misses the slew limit on one net of the C4 line address (0.432 ns against 0.32 ns at SS, `signoff/pending`). Its hold at FF is +0.9 ps, against +4.1 ps in release 1.0. Release 1.1 waits for a layout that passes, a new user's `make signoff` of it and the `--release` run.
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
-- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw; five draws on run 15 passed, and how many different windows they covered together was not counted.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw. Five draws passed on run 15's layout. On run 16's layout the whole run's draw passed in runs 16 and 17 and in the release run, and four further draws (`--seed 11` to `14`) passed too (runs/17_release_1_1.rst). How many different windows the draws covered together was not counted.
 - The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
-
-Closed since release 1.0: the SDC views are read one corner a session and agree with sign-off within 1.2 ps in every mode and corner on run 15 (`make views-check`; the two-corner figures came from generated clocks taking the other corner's latency); the AXI multicycle paths rest on a proof; the `--seed 2` draw of mutants lost its two other survivors to new testbench checks.
+- Hold at FF has 4.2 ps of margin in release 1.1 (4.1 ps in release 1.0); the post-route stage's own hold reading loads both corners, and sign-off reads one a session.
 
 ## Tools
 
@@ -67,7 +68,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make check-final`, `make check-final-fails` | SLVT share, hold-buffer area, scan balance and utilization of the final layout, and the bad inputs that the check must reject |
 | `make ir-shift`, `make ir-peak`, `make ir-fails` | Static IR drop in shift and at 1.25 times the functional peak, and a grid fed at one point that must fail |
 | `make check-power-sources`, `make power-sources` | Compare and renew the committed bump feed points that sign-off reads |
-| `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF); finishing reads its result |
+| `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF, clock buffers above late port registers to SLVT), then buffers that split by place the nets over the slew limit or within 30 ps of it, routed again; finishing reads its result |
 | `make views`, `make views-check`, `make views-check-fails`, `make views-update` | The hand-off views of the final layout (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS), read back in OpenROAD and OpenSTA, the bad views that the read-back must reject, and the copy of the small views into `views/` |
 | `make ir-maps` | Pictures of the static IR drop of both rails in both modes, from the reports of `make ir-shift` and `make ir-peak` |
 | `make bench-window`, `make bench-idle-fails` | Every bank and table accesses its macros in every cycle of the power window, and a run with one bank idled that must fail |
