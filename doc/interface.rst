@@ -299,11 +299,11 @@ The PASID hits when ``pasid_valid`` is set, the entry is valid and its ``tag`` e
 2. ``pasid_valid`` is set and the PASID misses: ``CTRL.DEFAULT_DEST``, counted in ``PASID_MISS``.
 3. The PASID hits and ``force`` is set: the entry's ``dest``.
 4. ``th`` is set and the steering entry is valid: the steering entry's destination for ``ph``.
-5. ``th`` is set and the steering entry is invalid: counted in ``ST_INVALID``, then rule 6 or 7.
+5. ``th`` is set and the steering entry is invalid: counted in ``ST_INVALID``. Local queue memory (destination 7) if ``CTRL.ST_INVALID_LOCAL`` is set, rule 6 or 7 otherwise.
 6. The PASID hits: the entry's ``dest``.
 7. Otherwise: ``CTRL.DEFAULT_DEST``.
 
-``ST_INVALID`` is counted only when rule 5 is reached. ``STEER_EN`` and ``DEFAULT_DEST`` are sampled when a write is steered, which is also when ``WRITES_DISABLED``, ``PASID_MISS`` and ``ST_INVALID`` are counted. ``STEER_EN`` resets to 0, so no write after power-up is steered by uninitialized table contents. Software loads both tables and then sets it. The egress ``eg_ph`` is ``ph`` when ``th`` is set and 0 otherwise.
+``ST_INVALID`` is counted only when rule 5 is reached, whatever ``ST_INVALID_LOCAL`` holds. ``STEER_EN``, ``ST_INVALID_LOCAL`` and ``DEFAULT_DEST`` are sampled when a write is steered, which is also when ``WRITES_DISABLED``, ``PASID_MISS`` and ``ST_INVALID`` are counted. ``STEER_EN`` resets to 0, so no write after power-up is steered by uninitialized table contents. Software loads both tables and then sets it. The egress ``eg_ph`` is ``ph`` when ``th`` is set and 0 otherwise.
 
 Lines
 -----
@@ -346,13 +346,13 @@ The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address,
    * - 0x000
      - ``ID``
      - RO
-     - 0x5450_0100
-     - Block identifier and version
+     - 0x5450_0101
+     - Bits 31:16 block identifier 0x5450; bits 15:8 version, 0x01; bits 7:0 metal revision, 0x01 from release 1.2 (0x00 in releases 1.0 and 1.1)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``STEER_EN``; bits 6:4 ``DEFAULT_DEST``; other bits read 0. Honours ``wstrb[0]``
+     - Bit 0 ``STEER_EN``; bit 1 ``ST_INVALID_LOCAL``; bits 6:4 ``DEFAULT_DEST``; other bits read 0. Honours ``wstrb[0]``
    * - 0x008
      - ``STATUS``
      - RO
@@ -489,7 +489,7 @@ Each reset input may change at any time. It is sampled by a two-stage synchroniz
    * - ``core_rst_n`` alone
      - The core domain is reset and stays in reset for at least 16 core cycles after the synchronized reset is released. During that time ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low and ``eg_reset`` is high. Lines in the pipeline and queue reads not yet answered are lost. The in-flight table is emptied, every slice gets its 16 credits back and the event counters clear. Queue memory and tables keep their contents: the SRAMs are disabled in every cycle of the reset, so an access that was due in the cycle the reset took effect is dropped. Register port accesses to a table answer SLVERR, counter reads return 0, and ``STATUS.CORE_RESET`` reads 1. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - ``axi_rst_n`` alone
-     - The AXI domain is reset: ``CTRL`` clears, so ``STEER_EN`` is 0 and every following write is dropped until software sets it again. The staging registers clear. The AXI ready and valid outputs are low during the reset, and a transaction in progress is lost. Lines already steered complete. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
+     - The AXI domain is reset: ``CTRL`` clears, so ``STEER_EN`` and ``ST_INVALID_LOCAL`` are 0 and every following write is dropped until software sets it again. The staging registers clear. The AXI ready and valid outputs are low during the reset, and a transaction in progress is lost. Lines already steered complete. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - both
      - Both domains are reset as above. The ``axi_clk`` divider and ``axi_clk_phase`` are reset too: ``axi_clk`` stops low and ``axi_clk_phase`` is low. When the joint reset ends, the first rising edge of ``axi_clk`` comes at the fourth or fifth core edge after the first of the two inputs is released, and the AXI domain stays in reset for 8 core cycles after that edge, with the AXI ready and valid outputs low, whatever state its synchronizer powered up in.
 

@@ -90,6 +90,7 @@ module tph #(
   // register port
   logic steer_en;
   logic [2:0] default_dest;
+  logic st_invalid_local;
   logic tbl_req;
   logic tbl_sel;
   logic tbl_write;
@@ -230,6 +231,7 @@ module tph #(
     .in(decode_out),
     .steer_en(steer_en),
     .default_dest(default_dest),
+    .st_invalid_local(st_invalid_local),
     .tbl_req(tbl_req),
     .tbl_sel(tbl_sel),
     .tbl_write(tbl_write),
@@ -450,6 +452,7 @@ module tph #(
     .s_axil_rresp(s_axil_rresp),
     .steer_en(steer_en),
     .default_dest(default_dest),
+    .st_invalid_local(st_invalid_local),
     .core_rst(core_rst),
     .inflight_used(inflight_used),
     .cnt_clear(cnt_clear),

@@ -27,6 +27,7 @@ module tph_axil
 
   output logic        steer_en,
   output logic [2:0]  default_dest,
+  output logic        st_invalid_local,
   input  logic        core_rst,
   input  logic [5:0]  inflight_used,
 
@@ -44,7 +45,9 @@ module tph_axil
   input  logic [33:0] tbl_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5450_0100;
+  // block identifier 0x5450 in bits 31:16, version 1 in bits 15:8 and the
+  // metal revision in bits 7:0
+  localparam logic [31:0] BLOCK_ID = 32'h5450_0101;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -94,6 +97,7 @@ module tph_axil
   logic [11:2] table_addr;
 
   logic enable;
+  logic invalid_local;
   logic [2:0] destination;
   logic [15:0] clear;
   logic [1:0] pasid_high_write;
@@ -200,6 +204,7 @@ module tph_axil
     end
     else if (ar_addr == ADDR_CTRL) begin
       register_data[0] = enable;
+      register_data[1] = invalid_local;
       register_data[6:4] = destination;
     end
     else if (ar_addr == ADDR_STATUS) begin
@@ -309,6 +314,18 @@ module tph_axil
   assign tbl_index = table_addr[11] ? table_addr[10:3] : table_addr[9:2];
   assign tbl_wdata = {pasid_high_write, w_data};
 
+  // ST_INVALID_LOCAL, added in the metal revision on a spare flip-flop that
+  // has no reset pin: the reset clears it through its data input, as it does
+  // every register here, since axi_clk runs while the AXI reset is held
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      invalid_local <= 1'b0;
+    end
+    else if (start_write & (aw_addr == ADDR_CTRL) & w_strb[0]) begin
+      invalid_local <= w_data[1];
+    end
+  end
+
   // control, clear and staging registers
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
@@ -343,6 +360,7 @@ module tph_axil
 
   assign steer_en = enable;
   assign default_dest = destination;
+  assign st_invalid_local = invalid_local;
   assign cnt_clear = clear;
 
 endmodule

@@ -11,6 +11,7 @@ module tph_steer
 
   input  logic        steer_en,
   input  logic [2:0]  default_dest,
+  input  logic        st_invalid_local,
 
   input  logic        tbl_req,
   input  logic        tbl_sel,
@@ -253,7 +254,10 @@ module tph_steer
     end
     else begin
       st_invalid = write.th;
-      if (pasid_hit) begin
+      if (write.th & st_invalid_local) begin
+        dest_read = DEST_LOCAL;
+      end
+      else if (pasid_hit) begin
         dest_read = pasid_dest;
       end
       else begin

@@ -33,7 +33,7 @@ package tph_ref_pkg;
   localparam logic [11:0] REG_COUNTER = 12'h100;
   localparam logic [11:0] REG_ST_ENTRY = 12'h400;
   localparam logic [11:0] REG_PASID = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h5450_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5450_0101;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -168,6 +168,7 @@ package tph_ref_pkg;
     logic [33:0] pasid_entry [256];
     bit pasid_known [256];
     bit steer_en;
+    bit st_invalid_local;
     logic [2:0] default_dest;
     logic [1:0] pasid_write_stage;
     logic [1:0] pasid_read_stage;
@@ -185,6 +186,7 @@ package tph_ref_pkg;
 
     function void reset_axi();
       steer_en = 0;
+      st_invalid_local = 0;
       default_dest = '0;
       pasid_write_stage = '0;
       pasid_read_stage = '0;
@@ -227,7 +229,13 @@ package tph_ref_pkg;
         result.dest = st_word[3 * decoded.ph +: 3];
         return result;
       end
-      if (decoded.th) result.st_invalid = 1;
+      if (decoded.th) begin
+        result.st_invalid = 1;
+        if (st_invalid_local) begin
+          result.dest = DEST_LOCAL;
+          return result;
+        end
+      end
       if (hit) result.dest = pasid_word[15:13];
       else result.dest = default_dest;
       return result;
@@ -266,6 +274,7 @@ package tph_ref_pkg;
       end
       if (word == REG_CTRL && strb[0]) begin
         steer_en = data[0];
+        st_invalid_local = data[1];
         default_dest = data[6:4];
       end
       return RESP_OKAY;
@@ -312,7 +321,7 @@ package tph_ref_pkg;
       end
       case (word)
         REG_ID: result.data = ID_VALUE;
-        REG_CTRL: result.data = {25'd0, default_dest, 3'd0, steer_en};
+        REG_CTRL: result.data = {25'd0, default_dest, 2'd0, st_invalid_local, steer_en};
         REG_STATUS: begin
           result.is_status = 1;
           result.mask = 32'h0000_3f01;

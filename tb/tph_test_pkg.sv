@@ -524,9 +524,9 @@ package tph_test_pkg;
         board.fail($sformatf("first AXI read after the joint reset waited %0d axi_clk edges, not 5", result.edges));
     endtask
 
-    task enable_steering(logic [2:0] default_dest);
+    task enable_steering(logic [2:0] default_dest, bit invalid_local = 0);
       wait_sent();
-      reg_write(REG_CTRL, {25'd0, default_dest, 3'd0, 1'b1});
+      reg_write(REG_CTRL, {25'd0, default_dest, 2'd0, invalid_local, 1'b1});
     endtask
 
     function void start_measure();
@@ -700,7 +700,7 @@ package tph_test_pkg;
         while (live_st.size() > 48) void'(live_st.pop_back());
         while (live_pasid.size() > 24) void'(live_pasid.pop_back());
         new_epoch();
-        enable_steering(3'($urandom_range(7)));
+        enable_steering(3'($urandom_range(7)), epoch % 2 == 1);
         ingress_gap_pct = $urandom_range(30);
         read_ready_pct = (epoch % 2 == 0) ? ready_pct : 60;
         start_agent(80, 1);
@@ -809,7 +809,8 @@ package tph_test_pkg;
       axi_result_t result;
       int pasid_index;
       load_tables(32, 16);
-      enable_steering(DEST_LOCAL);
+      enable_steering(DEST_LOCAL, 1);
+      expect_read(REG_CTRL, 32'h0000_0073);
       credit_delay_min = 10;
       credit_delay_max = 30;
       pasid_index = live_pasid[0];
@@ -839,7 +840,8 @@ package tph_test_pkg;
         // first access
         axi_read(REG_CTRL, result);
         if (!result.done || result.resp != RESP_OKAY || result.data != 0)
-          board.fail($sformatf("first CTRL read after the AXI reset gave %08x response %0d", result.data, result.resp));
+          board.fail($sformatf("first CTRL read after the AXI reset gave %08x response %0d, expected 0 with STEER_EN and ST_INVALID_LOCAL clear",
+                               result.data, result.resp));
         // two or three axi_clk cycles, then arready
         if (result.edges > 3)
           board.fail($sformatf("first AXI read after the AXI reset waited %0d axi_clk edges", result.edges));
@@ -851,7 +853,7 @@ package tph_test_pkg;
         expect_read(REG_PASID + 12'(8 * live_pasid[1]) + 12'd4, 32'h0);
         reg_write(REG_PASID + 12'(8 * pasid_index), board.model.pasid_entry[pasid_index][31:0]);
         check_pasid(pasid_index);
-        enable_steering(DEST_LOCAL);
+        enable_steering(DEST_LOCAL, 1);
         for (int i = 0; i < 100; i++) send(random_beat(2));
         drain();
         check_counters(values);
@@ -867,7 +869,8 @@ package tph_test_pkg;
       axi_result_t result;
       int index;
       load_tables(32, 16);
-      enable_steering(DEST_LOCAL);
+      enable_steering(DEST_LOCAL, 1);
+      expect_read(REG_CTRL, 32'h0000_0073);
       credit_delay_min = 30;
       credit_delay_max = 120;
       index = live_st[1];
@@ -900,13 +903,14 @@ package tph_test_pkg;
           end
         join_none
         first_access_after_joint_reset();
+        expect_read(REG_CTRL, 32'h0);
         while (resets_seen < round + 2) cycles(1);
         expect_read(REG_ST_ENTRY + 12'(4 * index), board.model.st_entry[index]);
         wait_sent();
         drain();
         check_counters(values);
         if (values[WRITES_DISABLED] == 0) board.fail("no write was dropped after the joint reset");
-        enable_steering(DEST_LOCAL);
+        enable_steering(DEST_LOCAL, 1);
         for (int i = 0; i < 100; i++) send(random_beat(2));
         drain();
         check_counters(values);
@@ -1216,11 +1220,20 @@ package tph_test_pkg;
       expect_read(12'h003, ID_VALUE);
       expect_read(REG_CTRL, 32'h0);
       reg_write(REG_CTRL, 32'hffff_ffff);
-      expect_read(REG_CTRL, 32'h0000_0071);
+      expect_read(REG_CTRL, 32'h0000_0073);
       reg_write(REG_CTRL, 32'h0000_0020, 4'he);
+      expect_read(REG_CTRL, 32'h0000_0073);
+      reg_write(REG_CTRL, 32'hffff_fffd, 4'h1);
       expect_read(REG_CTRL, 32'h0000_0071);
+      reg_write(REG_CTRL, 32'h0000_0002, 4'h1);
+      expect_read(REG_CTRL, 32'h0000_0002);
+      reg_write(REG_CTRL, 32'h0000_0000, 4'he);
+      expect_read(REG_CTRL, 32'h0000_0002);
       reg_write(REG_CTRL, 32'h0000_0020, 4'h1);
       expect_read(12'h006, 32'h0000_0020);
+      // addresses one bit away from CTRL
+      for (int k = 2; k < 12; k++) reg_write(REG_CTRL ^ 12'(1 << k), 32'hffff_ffff);
+      expect_read(REG_CTRL, 32'h0000_0020);
       unmapped = '{12'h00c, 12'h014, 12'h0fc, 12'h140, 12'h3fc};
       foreach (unmapped[i]) begin
         reg_write(unmapped[i], 32'hffff_ffff);
@@ -1326,6 +1339,52 @@ package tph_test_pkg;
       end
       drain();
       check_counters(values);
+
+      // invalid steering entry with ST_INVALID_LOCAL clear, then set
+      for (int invalid_local = 0; invalid_local < 2; invalid_local++) begin
+        logic [31:0] earlier [COUNTERS];
+        logic [31:0] control;
+        int local_lines;
+        int east_lines;
+        control = {25'd0, 3'd3, 2'd0, 1'(invalid_local), 1'b1};
+        reg_write(REG_CTRL, control);
+        expect_read(REG_CTRL, control);
+        read_counters(earlier);
+        for (int ph = 0; ph < 4; ph++) begin
+          // rule 5, then 6 or 7 while the bit is clear
+          send(make_beat({random_line(), 6'd0}, 1, 4'h1, 4'h0, 8'd11, 2'(ph), 1'b1, 20'h12314, 1'b1, 1'b0));
+          send(make_beat({random_line(), 6'd0}, 16, 4'hf, 4'hf, 8'd11, 2'(ph), 1'b1, 20'h00000, 1'b0, 1'b0));
+          send(make_beat({random_line(), 6'd40}, 8, 4'he, 4'h7, 8'd11, 2'(ph), 1'b1, 20'h12314, 1'b1, 1'b0));
+          // rules 2, 3 and 4
+          send(make_beat({random_line(), 6'd0}, 1, 4'h2, 4'h0, 8'd11, 2'(ph), 1'b1, 20'h12414, 1'b1, 1'b0));
+          send(make_beat({random_line(), 6'd0}, 1, 4'h4, 4'h0, 8'd11, 2'(ph), 1'b1, 20'h45615, 1'b1, 1'b0));
+          send(make_beat({random_line(), 6'd0}, 1, 4'h8, 4'h0, 8'd10, 2'(ph), 1'b1, 20'h00000, 1'b0, 1'b0));
+          send(make_beat({random_line(), 6'd0}, 1, 4'h3, 4'h0, 8'd10, 2'(ph), 1'b1, 20'h12314, 1'b1, 1'b0));
+          // th clear, rules 6 and 7
+          send(make_beat({random_line(), 6'd0}, 1, 4'hc, 4'h0, 8'd11, 2'(ph), 1'b0, 20'h12314, 1'b1, 1'b0));
+          send(make_beat({random_line(), 6'd0}, 1, 4'h9, 4'h0, 8'd11, 2'(ph), 1'b0, 20'h00000, 1'b0, 1'b0));
+        end
+        drain();
+        check_counters(values);
+        local_lines = invalid_local ? 16 : 0;
+        east_lines = invalid_local ? 24 : 40;
+        if (values[ST_INVALID] - earlier[ST_INVALID] != 12)
+          board.fail($sformatf("ST_INVALID rose by %0d over 12 writes to an invalid entry, ST_INVALID_LOCAL %0d",
+                               values[ST_INVALID] - earlier[ST_INVALID], invalid_local));
+        if (values[PASID_MISS] - earlier[PASID_MISS] != 4)
+          board.fail($sformatf("PASID_MISS rose by %0d, not 4, ST_INVALID_LOCAL %0d",
+                               values[PASID_MISS] - earlier[PASID_MISS], invalid_local));
+        if (values[LINES_EAST] - earlier[LINES_EAST] != 32'(east_lines))
+          board.fail($sformatf("LINES_EAST rose by %0d, not %0d, ST_INVALID_LOCAL %0d",
+                               values[LINES_EAST] - earlier[LINES_EAST], east_lines, invalid_local));
+        if (values[LINES_LOCAL_FULL] + values[LINES_LOCAL_PARTIAL] - earlier[LINES_LOCAL_FULL] -
+            earlier[LINES_LOCAL_PARTIAL] != 32'(local_lines))
+          board.fail($sformatf("%0d local lines written, not %0d, ST_INVALID_LOCAL %0d",
+                               values[LINES_LOCAL_FULL] + values[LINES_LOCAL_PARTIAL] - earlier[LINES_LOCAL_FULL] -
+                               earlier[LINES_LOCAL_PARTIAL], local_lines, invalid_local));
+      end
+      readback(512);
+      enable_steering(3'd6);
 
       // malformed beats, 32-bit wrap, STEER_EN clear
       live_st = '{10};
