@@ -1,8 +1,11 @@
 yosys -import
 source flow/setup.tcl
 
+if {[info exists ::env(DESIGN_DIR)]} {
+    set design_dir $::env(DESIGN_DIR)
+}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set work_dir build/synth_work
+set work_dir [expr {[info exists ::env(SYNTH_WORK)] ? $::env(SYNTH_WORK) : "build/synth_work"}]
 set report_dir $design_dir/reports
 file mkdir $work_dir $report_dir
 
