@@ -18,6 +18,10 @@ set touched_cells [dict create]
 proc eco_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
+    # only nets named eco_* are new, so a misspelt existing net stops the change
+    if {![string match eco_* $name]} {
+      error "eco: no net $name"
+    }
     set net [odb::dbNet_create $::block $name]
     puts "eco: net $name created"
   }

@@ -1,10 +1,10 @@
 BUILD ?= build
 
 # scan shift and four-state simulations, run outside CI
-DFT_DIR := $(BUILD)/tph
+DFT_DIR := $(RELEASE_DIR)
 DFT_WORK := $(BUILD)/dft
-DFT_LAYOUT ?= $(firstword $(wildcard $(DFT_DIR)/6_final.odb) $(DFT_DIR)/3_place.odb)
-SCAN_CHAINS ?= $(DFT_DIR)/reports/scan_chains.txt
+DFT_LAYOUT ?= $(firstword $(wildcard $(DFT_DIR)/6_final.odb) $(BUILD)/tph/3_place.odb)
+SCAN_CHAINS ?= $(BUILD)/tph/reports/scan_chains.txt
 DFT_RTL := $(if $(RTL_FILES),$(RTL_FILES),rtl/tph_pkg.sv $(filter-out rtl/tph_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 .PHONY: shift-sim shift-sim-negative xcheck-sim xcheck-sim-negative

@@ -1,9 +1,10 @@
 BUILD ?= build
 
-FINAL_DIR := $(BUILD)/tph
+FINAL_DIR := $(RELEASE_DIR)
 FINAL_WORK := $(BUILD)/final_work
-FINAL_CHAINS := $(FINAL_DIR)/reports/scan_chains.txt
-CHECK_FINAL := openroad -exit -no_init -threads 1 -python flow/check_final.py
+FINAL_CHAINS := $(BUILD)/tph/reports/scan_chains.txt
+FINAL_ECO := $(FINAL_DIR)/reports/eco_summary.txt
+CHECK_FINAL := openroad -exit -no_init -threads 1 -python flow/check_final.py --eco-summary $(FINAL_ECO)
 
 .PHONY: check-final check-final-fails
 
@@ -14,7 +15,8 @@ check-final: $(FINAL_DIR)/6_final.odb
 	  2>&1 | tee $(FINAL_DIR)/reports/check_final.txt | grep -E "^(pass|FAIL|note|check_final)"
 
 # the check must fail on too many SLVT cells and hold buffers, on one short
-# chain, and on a floating spare input and a spare that can move
+# chain, on a floating spare input and a spare that can move, and on a change
+# summary that names a free spare in place of one in use
 check-final-fails: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(FINAL_WORK)
 	FINAL_DB=$(FINAL_DIR)/6_final.odb BAD_DB=$(FINAL_WORK)/slvt_and_hold_cells.odb \
@@ -36,3 +38,11 @@ check-final-fails: $(FINAL_DIR)/6_final.odb
 	  echo "check_final passed a floating spare input"; exit 1; fi
 	grep "^FAIL  every spare input is tied" $(FINAL_WORK)/check_loose_spares.txt
 	grep "^FAIL  every spare cell is FIRM" $(FINAL_WORK)/check_loose_spares.txt
+	sed -e '/^cells_touched /s/ spare_00_nand2 / spare_01_xor2 /' $(FINAL_ECO) > $(FINAL_WORK)/eco_summary_swapped.txt
+	! cmp -s $(FINAL_ECO) $(FINAL_WORK)/eco_summary_swapped.txt
+	if openroad -exit -no_init -threads 1 -python flow/check_final.py --eco-summary $(FINAL_WORK)/eco_summary_swapped.txt \
+	  $(FINAL_DIR)/6_final.odb --chains $(FINAL_CHAINS) > $(FINAL_WORK)/check_swapped_spares.txt 2>&1; then \
+	  echo "check_final passed a change summary that names the wrong spare"; exit 1; fi
+	grep "^FAIL  every spare input is tied" $(FINAL_WORK)/check_swapped_spares.txt
+	grep "^FAIL  the .* spare cells that the metal change lists are rewired (1 not: spare_01_xor2)" \
+	  $(FINAL_WORK)/check_swapped_spares.txt

@@ -2,9 +2,9 @@ BUILD ?= build
 
 # static IR drop in shift and at 1.25 times the functional peak, on the final layout
 # unless IR_DB points at another database
-IR_DB ?= $(BUILD)/tph/6_final.odb
+IR_DB ?= $(RELEASE_DIR)/6_final.odb
 IR_SOURCES ?= $(BUILD)/tph/reports/power_sources.toml
-IR_REPORTS ?= $(BUILD)/tph/reports
+IR_REPORTS ?= $(RELEASE_DIR)/reports
 IR_WORK := $(BUILD)/ir
 IR_OPENROAD := openroad -exit -no_init -threads 4
 IR_MODES := shift peak

@@ -1,8 +1,8 @@
 BUILD ?= build
 
 # IR-drop maps of both rails in each mode, from the reports of make ir-shift and ir-peak
-IR_REPORTS ?= $(BUILD)/tph/reports
-IR_MAP_DEF ?= $(BUILD)/tph/6_final.def
+IR_REPORTS ?= $(RELEASE_DIR)/reports
+IR_MAP_DEF ?= $(RELEASE_DIR)/6_final.def
 IR_MAP_BUMPS ?= $(BUILD)/tph/reports/bumps.toml
 
 # Qt draws the text, so klayout runs with its GUI classes on the offscreen platform.

@@ -34,6 +34,6 @@ SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails
 SIGNOFF_LANES ?= 3
 
 # the IR maps are drawn from the reports of ir-shift and ir-peak
-signoff: $(BUILD)/tph/6_final.gds
+signoff: $(RELEASE_DIR)/6_final.gds
 	status=0; $(MAKE) -k -j $(SIGNOFF_LANES) $(SIGNOFF_STEPS) || status=$$?; \
 	  $(MAKE) ir-maps || status=1; exit $$status

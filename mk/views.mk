@@ -1,17 +1,17 @@
 BUILD ?= build
 
-# hand-off views of the final layout
-VIEWS_DIR := $(BUILD)/tph/views
+# hand-off views of the release layout
+VIEWS_DIR := $(RELEASE_DIR)/views
 VIEWS_WORK := $(BUILD)/views_work
-VIEWS_DB := $(BUILD)/tph/6_final.odb
-VIEWS_SPEF := $(BUILD)/tph/6_final.spef
-VIEWS_GDS := $(BUILD)/tph/6_final.gds
+VIEWS_DB := $(RELEASE_DIR)/6_final.odb
+VIEWS_SPEF := $(RELEASE_DIR)/6_final.spef
+VIEWS_GDS := $(RELEASE_DIR)/6_final.gds
 VIEWS_CHAINS := $(BUILD)/tph/reports/scan_chains.txt
 VIEWS_OPENROAD := openroad -exit -no_init -threads 2
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func capture shift
 VIEWS_NOTE ?= sign-off state of this layout: the README and signoff/pending of the commit that made it
-VIEWS_ENV = DESIGN_DIR=$(BUILD)/tph VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+VIEWS_ENV = DESIGN_DIR=$(RELEASE_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
   VIEWS_CHAINS=$(VIEWS_CHAINS) VIEWS_NOTE="$(VIEWS_NOTE)"
 
 # the small views are committed under views/, the large ones only summed

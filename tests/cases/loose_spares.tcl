@@ -3,9 +3,9 @@
 read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 
-set nand [$block findInst spare_00_nand2]
+set nand [$block findInst spare_01_nand2]
 if {$nand eq "NULL"} {
-  error "no spare_00_nand2 in $::env(FINAL_DB)"
+  error "no spare_01_nand2 in $::env(FINAL_DB)"
 }
 $nand setDoNotTouch 0
 [[$nand findITerm A] getNet] setDoNotTouch 0
