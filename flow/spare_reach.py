@@ -1,0 +1,355 @@
+import argparse
+import os
+import re
+import statistics
+import sys
+
+SPARE_KINDS = {"flop", "mux", "muxs", "nand2", "nor2", "and2", "or2", "xor2", "aoi21", "oai21",
+               "inv0", "inv1", "buf0", "buf1", "tielo", "tiehi"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+REGISTER_MASTER = re.compile(r"^(SDF|DFF|ICG)")
+
+# units by instance name, first match wins
+UNIT_RULES = [
+    (re.compile(r"^u_egress\.gen_slice\["), "u_egress credit"),
+    (re.compile(r"^gen_bank\[\d+\]\.u_merge\."), "u_merge"),
+    (re.compile(r"^(u_\w+)\."), None),
+]
+
+# Flattening leaves the registers behind a unit's output ports at the top level,
+# named after their net, so these are given to the unit that drives the net.
+TOP_REGISTERS = {
+    "u_ingress": ["ingress_valid", "ingress_hdr", "ingress_data"],
+    "u_hdr_decode": ["decode_valid", "decode_out"],
+    "u_steer": ["decode_ready", "tbl_ack", "tbl_err", "tbl_rdata", "ev_table_access"],
+    "u_split": ["c4_line_a", "c4_line_b", "c5_valid", "c5_line_a", "c5_line_b", "c5_be_a", "c5_two",
+                "c5_local", "c5_full_a", "c5_dest", "c5_ph", "c5_data"],
+    "u_inflight": ["inflight_used"],
+    "u_egress": ["eg_data", "eg_be", "eg_line", "eg_tag", "eg_dest", "eg_ph", "eg_reset", "ev_line_east"],
+    "u_egress credit": ["ret_valid", "ret_tag", "ret_dest"],
+    "u_qread": ["qr_rsp_data"],
+    "u_axil": ["steer_en", "default_dest", "st_invalid_local", "tbl_req", "tbl_write", "tbl_wdata",
+               "cnt_clear", "cnt_index", "s_axil_rdata", "s_axil_rresp", "s_axil_bresp"],
+    "u_clkgen": ["axi_reset_hold", "axi_clk_phase"],
+    "u_reset_sync": ["axi_port_reset"],
+}
+TOP_UNIT = {net: unit for unit, nets in TOP_REGISTERS.items() for net in nets}
+
+UNIT_ORDER = ["u_ingress", "u_hdr_decode", "u_steer", "u_split", "u_inflight", "u_egress", "u_egress credit",
+              "u_merge", "u_qread", "u_counters", "u_axil", "u_clkgen", "u_reset_sync"]
+
+# def statements
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ WEIGHT \d+)?"
+                       r" \+ (?:(PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW)|UNPLACED)\s*;$")
+NET_OPTION = r"\+ (?:USE|SOURCE|WEIGHT|NONDEFAULTRULE|PATTERN) \S+"
+NET_HEAD = re.compile(rf"^\s*- (\S+)((?: \( \S+ \S+ \))*)((?: {NET_OPTION})*)\s*(;)?$")
+NET_MORE = re.compile(rf"^\s*((?:\( \S+ \S+ \)\s*)*)((?:{NET_OPTION}\s*)*)(;)?\s*$")
+POINT = r"\( (?:-?\d+|\*) (?:-?\d+|\*)(?: -?\d+)? \)"
+ROUTE = re.compile(rf"^\s*(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) \w+(?: TAPER| TAPERRULE \S+| STYLE \d+)*"
+                   rf"(?: {POINT}| RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)| VIRTUAL {POINT}| MASK \d+| [A-Za-z]\w*)*\s*(;)?$")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--lef", action="append", default=[], required=True)
+parser.add_argument("--rst", required=True)
+parser.add_argument("--threshold", type=float, default=50.0)
+args = parser.parse_args()
+
+failures = []
+
+
+def finish():
+    for text in failures:
+        print(f"FAIL  {text}")
+    print(f"spare_reach: {len(failures)} failed")
+    if failures and os.path.isfile(args.rst):
+        os.remove(args.rst)
+    sys.exit(1 if failures else 0)
+
+
+def read_lef(path):
+    macro = None
+    pin = None
+    name = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) > 1:
+            macro = masters.setdefault(words[1], {"size": None, "pins": {}})
+        elif macro is None:
+            continue
+        elif words[0] == "SIZE" and len(words) >= 4:
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN" and len(words) > 1:
+            name = words[1]
+            pin = macro["pins"].setdefault(name, {"DIRECTION": None, "USE": "SIGNAL"})
+        elif words[0] in ("DIRECTION", "USE") and pin is not None and len(words) > 1:
+            pin[words[0]] = words[1]
+        elif words[0] == "END" and len(words) > 1:
+            if pin is not None and words[1] == name:
+                pin = None
+            elif masters.get(words[1]) is macro:
+                macro = None
+                pin = None
+
+
+# cell sizes and pins
+masters = {}
+for path in args.lef:
+    if not os.path.isfile(path):
+        failures.append(f"cell library {path} not found")
+    else:
+        read_lef(path)
+if not os.path.isfile(args.def_file):
+    failures.append(f"layout {args.def_file} not found")
+if failures:
+    finish()
+
+# components and nets
+dbu = None
+components = {}
+spare_pins = {}
+spare_nets = {}
+connected = set()
+declared = {}
+sections = set()
+unparsed = []
+section = None
+in_net = False
+net = None
+nets = 0
+for number, line in enumerate(open(args.def_file), 1):
+    if section is None:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4:
+            dbu = int(words[3])
+        elif words[:1] in (["COMPONENTS"], ["NETS"]) and len(words) == 3 and words[1].isdigit():
+            section = words[0]
+            sections.add(section)
+            declared[section] = int(words[1])
+        continue
+    if not line.strip():
+        continue
+    if line.strip() == f"END {section}":
+        if in_net:
+            unparsed.append(number)
+        section = None
+        in_net = False
+        continue
+
+    if section == "COMPONENTS":
+        match = COMPONENT.match(line)
+        if not match:
+            unparsed.append(number)
+            continue
+        name, master, status, x, y, orient = match.groups()
+        components[name] = (master, status, x, y, orient)
+        continue
+
+    if not in_net:
+        match = NET_HEAD.match(line)
+        if not match:
+            unparsed.append(number)
+            continue
+        net = match.group(1)
+        nets += 1
+        connections = match.group(2)
+        in_net = not match.group(4)
+    else:
+        match = NET_MORE.match(line)
+        if match:
+            connections = match.group(1)
+            in_net = not match.group(3)
+        else:
+            match = ROUTE.match(line)
+            if not match:
+                unparsed.append(number)
+                continue
+            connections = ""
+            in_net = not match.group(1)
+    for instance, pin in CONNECTION.findall(connections):
+        if instance.startswith("spare_"):
+            spare_pins[(instance, pin)] = net
+        if net.startswith("spare_"):
+            spare_nets.setdefault(net, []).append(instance)
+        if instance != "PIN":
+            connected.add(instance)
+
+for section in ("COMPONENTS", "NETS"):
+    if section not in sections:
+        failures.append(f"no {section} section in {args.def_file}")
+if dbu is None:
+    failures.append(f"no UNITS DISTANCE MICRONS line in {args.def_file}")
+if unparsed:
+    failures.append(f"{len(unparsed)} lines of COMPONENTS and NETS not parsed, first at line {unparsed[0]}")
+if "COMPONENTS" in declared and declared["COMPONENTS"] != len(components):
+    failures.append(f"{len(components)} components, {declared['COMPONENTS']} declared")
+if "NETS" in declared and declared["NETS"] != nets:
+    failures.append(f"{nets} nets, {declared['NETS']} declared")
+unknown = sorted(connected - set(components))
+if unknown:
+    failures.append(f"{len(unknown)} instances on nets are not components (first {unknown[0]})")
+if dbu is None or "COMPONENTS" not in sections:
+    finish()
+
+
+def outline(name):
+    master, status, x, y, orient = components[name]
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height
+
+
+def centre(name):
+    left, bottom, right, top = outline(name)
+    return (left + right) / 2, (bottom + top) / 2
+
+
+# spare clusters
+clusters = {}
+for name in components:
+    match = SPARE_NAME.match(name)
+    if match:
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+if not clusters:
+    failures.append("no spare clusters in the layout")
+incomplete = sorted(cluster for cluster, cells in clusters.items() if set(cells) != SPARE_KINDS)
+if incomplete:
+    failures.append(f"{len(incomplete)} spare clusters without the whole mix of {len(SPARE_KINDS)} kinds"
+                    f" (spare_{', spare_'.join(incomplete[:4])})")
+spare_masters = {components[name][0] for cells in clusters.values() for name in cells.values()}
+register_masters = {master for master, *rest in components.values() if REGISTER_MASTER.match(master)}
+unsized = sorted(master for master in spare_masters | register_masters
+                 if master not in masters or masters[master]["size"] is None)
+if unsized:
+    failures.append(f"{len(unsized)} masters not in the cell libraries (first {unsized[0]})")
+unplaced = sorted(name for name, (master, status, *rest) in components.items()
+                  if status is None and (master in register_masters or SPARE_NAME.match(name)))
+if unplaced:
+    failures.append(f"{len(unplaced)} registers or spare cells not placed (first {unplaced[0]})")
+
+# registers by unit
+units = {}
+unassigned = []
+for name, (master, *rest) in components.items():
+    if not REGISTER_MASTER.match(master) or SPARE_NAME.match(name):
+        continue
+    plain = name.replace("\\", "")
+    unit = None
+    for pattern, label in UNIT_RULES:
+        match = pattern.match(plain)
+        if match:
+            unit = label or match.group(1)
+            break
+    if unit is None:
+        unit = TOP_UNIT.get(re.split(r"[\[$]", plain)[0])
+    if unit is None:
+        unassigned.append(plain)
+        continue
+    units.setdefault(unit, []).append(name)
+if unassigned:
+    failures.append(f"{len(unassigned)} registers in no unit (first {unassigned[0]})")
+if failures:
+    finish()
+
+# free cells
+# A cell is free while it is exactly as placed: every input on the cluster's tie
+# net, the mux's A2 on its select net, the tie-low and select inverter outputs
+# on those nets with no cell from outside the cluster, and no other output used.
+in_use = {}
+for cluster, cells in clusters.items():
+    tie = f"spare_{cluster}_tie"
+    select = f"spare_{cluster}_mux_select"
+    members = set(cells.values())
+    for kind, name in cells.items():
+        used = []
+        for pin, entry in masters[components[name][0]]["pins"].items():
+            if entry["USE"] in ("POWER", "GROUND"):
+                continue
+            net = spare_pins.get((name, pin))
+            if entry["DIRECTION"] == "INPUT":
+                wanted = select if (kind, pin) == ("mux", "A2") else tie
+            elif (kind, pin) == ("tielo", "L"):
+                wanted = tie
+            elif (kind, pin) == ("muxs", "Y"):
+                wanted = select
+            else:
+                wanted = None
+            if net != wanted or (net is not None and set(spare_nets.get(net, [])) - members):
+                used.append(pin)
+        if used:
+            in_use[name] = used
+
+# cluster centres
+cluster_centres = {}
+for cluster, cells in clusters.items():
+    boxes = [outline(name) for name in cells.values()]
+    cluster_centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+whole = [cluster for cluster, cells in clusters.items() if not any(name in in_use for name in cells.values())]
+flop_free = [cluster for cluster, cells in clusters.items() if cells["flop"] not in in_use]
+
+
+def nearest(point, chosen):
+    if not chosen:
+        return float("inf")
+    return min(abs(point[0] - cluster_centres[cluster][0]) + abs(point[1] - cluster_centres[cluster][1])
+               for cluster in chosen)
+
+
+# distances
+rows = []
+for unit in UNIT_ORDER + sorted(set(units) - set(UNIT_ORDER)):
+    if unit not in units:
+        continue
+    points = {name: centre(name) for name in units[unit]}
+    to_whole = {name: nearest(point, whole) for name, point in points.items()}
+    to_flop = {name: nearest(point, flop_free) for name, point in points.items()}
+    farthest = max(to_whole, key=to_whole.get)
+    rows.append({"unit": unit, "count": len(points),
+                 "figures": [statistics.median(to_whole.values()), to_whole[farthest],
+                             statistics.median(to_flop.values()), max(to_flop.values())],
+                 "farthest": farthest, "at": points[farthest],
+                 "beyond": [sum(value > args.threshold for value in to_whole.values()),
+                            sum(value > args.threshold for value in to_flop.values())]})
+
+
+def figure(value):
+    return "none" if value == float("inf") else f"{value:.1f}"
+
+
+# table
+headings = ["Unit", "Registers", "Median, whole cluster", "Worst, whole cluster",
+            "Median, free flop", "Worst, free flop"]
+lines = [".. list-table:: Manhattan distance in um from register centres to the nearest free spare cluster",
+         "   :header-rows: 1", ""]
+for cells in [headings] + [[row["unit"], str(row["count"])] + [figure(value) for value in row["figures"]]
+                           for row in rows]:
+    lines.append(f"   * - {cells[0]}")
+    lines += [f"     - {cell}" for cell in cells[1:]]
+os.makedirs(os.path.dirname(os.path.abspath(args.rst)), exist_ok=True)
+with open(args.rst, "w") as table:
+    table.write("\n".join(lines) + "\n")
+
+# summary
+print(f"layout {args.def_file}")
+print(f"clusters {len(clusters)}, wholly free {len(whole)}, flop free {len(flop_free)},"
+      f" spare cells in use {len(in_use)}")
+for name, pins in sorted(in_use.items()):
+    print(f"in use {name} ({' '.join(pins)})")
+print(f"{'':<16} {'':>9} {'whole cluster':>17} {'free flop':>17}")
+print(f"{'unit':<16} {'registers':>9} {'median':>8} {'worst':>8} {'median':>8} {'worst':>8}")
+for row in rows:
+    print(f"{row['unit']:<16} {row['count']:>9} " + " ".join(f"{figure(value):>8}" for value in row["figures"]))
+for row in rows:
+    if row["figures"][1] > args.threshold:
+        print(f"beyond {args.threshold:g} um {row['unit']}: {row['beyond'][0]} of {row['count']} registers from a"
+              f" whole free cluster, {row['beyond'][1]} from a free flop, farthest"
+              f" {row['farthest'].replace(chr(92), '')} at ({row['at'][0]:.1f}, {row['at'][1]:.1f})")
+far = [row["unit"] for row in rows if row["figures"][1] > args.threshold]
+print(f"units beyond {args.threshold:g} um: {', '.join(far) or 'none'}")
+print(f"table {args.rst}")
+finish()
