@@ -52,16 +52,18 @@ eco_connect spare_17_inv1/Y eco_ctrl_read
 eco_move_loads _20377_ eco_ctrl_read
 eco_connect spare_17_aoi21/B _20377_
 
-# ID bit 0, cluster 7
+# ID bit 0, cluster 07
 # _19400_ decodes the ID and counter addresses and _19357_ is the inverted
-# counter decode, so their AND is the ID read.
-eco_connect spare_07_and2/A _19400_
-eco_connect spare_07_and2/B _19357_
-eco_connect spare_07_and2/Y eco_id_read
-eco_connect spare_07_or2/B eco_id_read
-eco_connect spare_07_or2/Y eco_id_data
-eco_move_loads _20415_ eco_id_data
-eco_connect spare_07_or2/A _20415_
+# counter decode, so their NAND is low on an ID read. _20415_ is read data
+# bit 0 inverted, since the register stores it through an AOI21, so the ID
+# read clears it.
+eco_connect spare_07_nand2/A _19400_
+eco_connect spare_07_nand2/B _19357_
+eco_connect spare_07_nand2/Y eco_id_read_n
+eco_connect spare_07_and2/B eco_id_read_n
+eco_connect spare_07_and2/Y eco_id_data_n
+eco_move_loads _20415_ eco_id_data_n
+eco_connect spare_07_and2/A _20415_
 
 # rule 5 to local memory, cluster 0
 # The four factors of the ST_INVALID event (fresh lookup, no forced hit, no

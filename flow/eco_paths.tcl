@@ -42,7 +42,7 @@ proc measure {dir nets} {
         dict set rows "driver [$iterm getName]" [list [slack_of $pin max] [slack_of $pin min] -]
       } elseif {[string match clknet* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
         set arrival [get_property $pin arrival_max_rise]
-        set data [get_pins -quiet [$iterm getInst]/D]
+        set data [get_pins -quiet [[$iterm getInst] getName]/D]
         set row [list - - [format %.1f $arrival]]
         if {[llength $data]} {
           set row [list [slack_of $data max] [slack_of $data min] [format %.1f $arrival]]
