@@ -8,6 +8,19 @@ SPARE_KINDS = {"flop", "mux", "muxs", "nand2", "nor2", "and2", "or2", "xor2", "a
                "inv0", "inv1", "buf0", "buf1", "tielo", "tiehi"}
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|ICG)")
+CLOCK_GATE_MASTER = re.compile(r"^ICG")
+
+# register kinds from flow/spares.tcl
+# The patterns are copied because the Tcl cannot be sourced here. A run fails
+# when payload_pattern or match_pattern there no longer equals the copy.
+PATTERNS = {
+    "payload_pattern": (r"data|_be|skid|steered|\.spare|gen_store|gen_coarse|gen_bank|c4_line|c5_line|eg_line"
+                        r"|decode_out|ingress_hdr"),
+    "match_pattern": r"^u_inflight\.(match_|entry_line)",
+}
+PAYLOAD = re.compile(PATTERNS["payload_pattern"])
+MATCH = re.compile(PATTERNS["match_pattern"])
+TCL_PATTERN = re.compile(r"^set (payload_pattern|match_pattern) \{(.*)\}\s*$")
 
 # units by instance name, first match wins
 UNIT_RULES = [
@@ -53,6 +66,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", default=[], required=True)
 parser.add_argument("--rst", required=True)
+parser.add_argument("--spares", required=True)
 parser.add_argument("--threshold", type=float, default=50.0)
 args = parser.parse_args()
 
@@ -104,6 +118,21 @@ for path in args.lef:
         read_lef(path)
 if not os.path.isfile(args.def_file):
     failures.append(f"layout {args.def_file} not found")
+
+# patterns against the spare placement
+if not os.path.isfile(args.spares):
+    failures.append(f"spare placement script {args.spares} not found")
+else:
+    found = {}
+    for line in open(args.spares):
+        match = TCL_PATTERN.match(line)
+        if match:
+            found.setdefault(match.group(1), match.group(2))
+    for variable, pattern in PATTERNS.items():
+        if variable not in found:
+            failures.append(f"no {variable} in {args.spares}")
+        elif found[variable] != pattern:
+            failures.append(f"{variable} in {args.spares} is not the one copied here")
 if failures:
     finish()
 
@@ -233,6 +262,7 @@ if unplaced:
 
 # registers by unit
 units = {}
+kinds = {}
 unassigned = []
 for name, (master, *rest) in components.items():
     if not REGISTER_MASTER.match(master) or SPARE_NAME.match(name):
@@ -250,6 +280,14 @@ for name, (master, *rest) in components.items():
         unassigned.append(plain)
         continue
     units.setdefault(unit, []).append(name)
+    if CLOCK_GATE_MASTER.match(master):
+        kinds[name] = "clock gate"
+    elif MATCH.search(plain):
+        kinds[name] = "match"
+    elif PAYLOAD.search(plain):
+        kinds[name] = "payload"
+    else:
+        kinds[name] = "control"
 if unassigned:
     failures.append(f"{len(unassigned)} registers in no unit (first {unassigned[0]})")
 if failures:
@@ -300,34 +338,57 @@ def nearest(point, chosen):
                for cluster in chosen)
 
 
+def reach(names):
+    if not names:
+        return {"count": 0, "figures": [None] * 4, "beyond": [0, 0]}
+    to_whole = {name: nearest(points[name], whole) for name in names}
+    to_flop = {name: nearest(points[name], flop_free) for name in names}
+    farthest = max(to_whole, key=to_whole.get)
+    return {"count": len(names), "to_whole": to_whole, "to_flop": to_flop,
+            "figures": [statistics.median(to_whole.values()), to_whole[farthest],
+                        statistics.median(to_flop.values()), max(to_flop.values())],
+            "farthest": farthest, "at": points[farthest],
+            "beyond": [sum(value > args.threshold for value in to_whole.values()),
+                       sum(value > args.threshold for value in to_flop.values())]}
+
+
 # distances
+points = {name: centre(name) for names in units.values() for name in names}
 rows = []
 for unit in UNIT_ORDER + sorted(set(units) - set(UNIT_ORDER)):
     if unit not in units:
         continue
-    points = {name: centre(name) for name in units[unit]}
-    to_whole = {name: nearest(point, whole) for name, point in points.items()}
-    to_flop = {name: nearest(point, flop_free) for name, point in points.items()}
-    farthest = max(to_whole, key=to_whole.get)
-    rows.append({"unit": unit, "count": len(points),
-                 "figures": [statistics.median(to_whole.values()), to_whole[farthest],
-                             statistics.median(to_flop.values()), max(to_flop.values())],
-                 "farthest": farthest, "at": points[farthest],
-                 "beyond": [sum(value > args.threshold for value in to_whole.values()),
-                            sum(value > args.threshold for value in to_flop.values())]})
+    rows.append({"unit": unit, "all": reach(units[unit]),
+                 "control": reach([name for name in units[unit] if kinds[name] == "control"]),
+                 "gates": sum(kinds[name] == "clock gate" for name in units[unit])})
 
 
 def figure(value):
+    if value is None:
+        return "-"
     return "none" if value == float("inf") else f"{value:.1f}"
+
+
+def far(row, kind):
+    worst = row[kind]["figures"][1]
+    return worst is not None and worst > args.threshold
+
+
+def signal(name):
+    plain = name.replace("\\", "").split("$")[0]
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\[\d+\]$", "", plain))
 
 
 # table
 headings = ["Unit", "Registers", "Median, whole cluster", "Worst, whole cluster",
-            "Median, free flop", "Worst, free flop"]
+            "Median, free flop", "Worst, free flop", "Clock gates", "Control registers",
+            "Control median, whole cluster", "Control worst, whole cluster",
+            "Control median, free flop", "Control worst, free flop"]
 lines = [".. list-table:: Manhattan distance in um from register centres to the nearest free spare cluster",
          "   :header-rows: 1", ""]
-for cells in [headings] + [[row["unit"], str(row["count"])] + [figure(value) for value in row["figures"]]
-                           for row in rows]:
+for cells in [headings] + [[row["unit"], str(row["all"]["count"])] + [figure(value) for value in row["all"]["figures"]]
+                           + [str(row["gates"]), str(row["control"]["count"])]
+                           + [figure(value) for value in row["control"]["figures"]] for row in rows]:
     lines.append(f"   * - {cells[0]}")
     lines += [f"     - {cell}" for cell in cells[1:]]
 os.makedirs(os.path.dirname(os.path.abspath(args.rst)), exist_ok=True)
@@ -340,16 +401,45 @@ print(f"clusters {len(clusters)}, wholly free {len(whole)}, flop free {len(flop_
       f" spare cells in use {len(in_use)}")
 for name, pins in sorted(in_use.items()):
     print(f"in use {name} ({' '.join(pins)})")
-print(f"{'':<16} {'':>9} {'whole cluster':>17} {'free flop':>17}")
-print(f"{'unit':<16} {'registers':>9} {'median':>8} {'worst':>8} {'median':>8} {'worst':>8}")
+print(f"registers {len(kinds)}: " + ", ".join(f"{kind} {list(kinds.values()).count(kind)}"
+                                             for kind in ("control", "payload", "match", "clock gate")))
+print(f"{'':<16} {'':>9} {'whole cluster':>17} {'free flop':>17} {'':>6} {'':>7}"
+      f" {'control, whole':>17} {'control, flop':>17}")
+print(f"{'unit':<16} {'registers':>9} {'median':>8} {'worst':>8} {'median':>8} {'worst':>8} {'gates':>6}"
+      f" {'control':>7} {'median':>8} {'worst':>8} {'median':>8} {'worst':>8}")
 for row in rows:
-    print(f"{row['unit']:<16} {row['count']:>9} " + " ".join(f"{figure(value):>8}" for value in row["figures"]))
+    print(f"{row['unit']:<16} {row['all']['count']:>9} "
+          + " ".join(f"{figure(value):>8}" for value in row["all"]["figures"])
+          + f" {row['gates']:>6} {row['control']['count']:>7} "
+          + " ".join(f"{figure(value):>8}" for value in row["control"]["figures"]))
+
+# registers beyond the threshold
+for kind, noun in (("all", "registers"), ("control", "control registers")):
+    for row in rows:
+        if far(row, kind):
+            figures = row[kind]
+            label = row["unit"] if kind == "all" else f"{row['unit']} control"
+            print(f"beyond {args.threshold:g} um {label}: {figures['beyond'][0]} of {figures['count']} {noun}"
+                  f" from a whole free cluster, {figures['beyond'][1]} from a free flop, farthest"
+                  f" {figures['farthest'].replace(chr(92), '')} at ({figures['at'][0]:.1f}, {figures['at'][1]:.1f})")
+
+# control signals beyond the threshold
 for row in rows:
-    if row["figures"][1] > args.threshold:
-        print(f"beyond {args.threshold:g} um {row['unit']}: {row['beyond'][0]} of {row['count']} registers from a"
-              f" whole free cluster, {row['beyond'][1]} from a free flop, farthest"
-              f" {row['farthest'].replace(chr(92), '')} at ({row['at'][0]:.1f}, {row['at'][1]:.1f})")
-far = [row["unit"] for row in rows if row["figures"][1] > args.threshold]
-print(f"units beyond {args.threshold:g} um: {', '.join(far) or 'none'}")
+    if not far(row, "control"):
+        continue
+    figures = row["control"]
+    signals = {}
+    for name in figures["to_whole"]:
+        signals.setdefault(signal(name), []).append(name)
+    for name, bits in sorted(signals.items()):
+        beyond = [bit for bit in bits if figures["to_whole"][bit] > args.threshold]
+        if beyond:
+            print(f"far control {row['unit']} {name}: {len(beyond)} of {len(bits)} bits,"
+                  f" worst {figure(max(figures['to_whole'][bit] for bit in bits))} um to a whole free cluster,"
+                  f" {figure(max(figures['to_flop'][bit] for bit in bits))} um to a free flop")
+
+print(f"units beyond {args.threshold:g} um: {', '.join(row['unit'] for row in rows if far(row, 'all')) or 'none'}")
+print(f"units with control beyond {args.threshold:g} um:"
+      f" {', '.join(row['unit'] for row in rows if far(row, 'control')) or 'none'}")
 print(f"table {args.rst}")
 finish()

@@ -1,12 +1,12 @@
 BUILD ?= build
 
 # distance from every unit's registers to the spare clusters still free, on a final layout
-SPARE_REACH_DEF ?= $(BUILD)/tph/6_final.def
-SPARE_REACH_RST := $(BUILD)/tph/reports/spare_reach.rst
+SPARE_REACH_DEF ?= $(RELEASE_DIR)/6_final.def
+SPARE_REACH_RST := $(RELEASE_DIR)/reports/spare_reach.rst
 SPARE_REACH_THRESHOLD ?= 50
 SPARE_REACH_WORK := $(BUILD)/spare_reach
 SPARE_REACH_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-SPARE_REACH := python3 flow/spare_reach.py $(addprefix --lef ,$(SPARE_REACH_LEFS))
+SPARE_REACH := python3 flow/spare_reach.py $(addprefix --lef ,$(SPARE_REACH_LEFS)) --spares flow/spares.tcl
 SPARE_REACH_FAULTS := no_spares short_cluster stray_register unparsed_line
 
 .PHONY: spare-reach spare-reach-fails
@@ -18,7 +18,8 @@ spare-reach:
 	  | tee $(SPARE_REACH_RST:.rst=.txt)
 
 # the script must fail on a missing layout, on one without spare cells, with a
-# cluster short of a cell, with a register in no unit and with a line it cannot read
+# cluster short of a cell, with a register in no unit, with a line it cannot read
+# and with register patterns that differ from those of the spare placement
 spare-reach-fails:
 	@mkdir -p $(SPARE_REACH_WORK)
 	if $(SPARE_REACH) $(SPARE_REACH_WORK)/absent.def --rst $(SPARE_REACH_WORK)/absent.rst \
@@ -36,4 +37,9 @@ spare-reach-fails:
 	grep "^FAIL  1 spare clusters without the whole mix .*spare_07" $(SPARE_REACH_WORK)/short_cluster.txt
 	grep "^FAIL  1 registers in no unit (first steer_enable" $(SPARE_REACH_WORK)/stray_register.txt
 	grep "^FAIL  1 lines of COMPONENTS and NETS not parsed" $(SPARE_REACH_WORK)/unparsed_line.txt
-	@echo "spare-reach-fails: every broken layout failed"
+	awk -v fault=stale_pattern -f tests/cases/spare_reach_faults.awk flow/spares.tcl > $(SPARE_REACH_WORK)/spares.tcl
+	if $(SPARE_REACH:flow/spares.tcl=$(SPARE_REACH_WORK)/spares.tcl) $(SPARE_REACH_DEF) \
+	  --rst $(SPARE_REACH_WORK)/stale_pattern.rst > $(SPARE_REACH_WORK)/stale_pattern.txt 2>&1; then \
+	  echo "spare_reach passed a payload pattern that differs from the spare placement"; exit 1; fi
+	grep "^FAIL  payload_pattern in .* is not the one copied here" $(SPARE_REACH_WORK)/stale_pattern.txt
+	@echo "spare-reach-fails: every broken input failed"

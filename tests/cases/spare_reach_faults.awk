@@ -1,5 +1,5 @@
-# the final layout with one fault, chosen by the variable fault, that
-# spare_reach.py must refuse
+# the final layout, or the spare placement script, with one fault chosen by
+# the variable fault that spare_reach.py must refuse
 /^COMPONENTS / {
   section = "components"
 }
@@ -25,6 +25,11 @@ fault == "stray_register" && section == "components" && /^ *- steer_en\$_/ {
 # a net statement that is not DEF
 fault == "unparsed_line" && /^END NETS/ {
   print "    - stray_net ( u_axil.bvalid CLK ) + USE SIGNAL +"
+}
+
+# flow/spares.tcl with payload that the copied pattern does not know
+fault == "stale_pattern" && /^set payload_pattern / {
+  sub(/\|ingress_hdr\}/, "|ingress_hdr|entry_dest}")
 }
 
 {
