@@ -160,14 +160,13 @@ if block is not None:
                             rewired.add(inst.getName())
                         else:
                             untied.append(f"{inst.getName()}/{pin}")
+                elif net is not None and inst.getName() in used:
+                    rewired.add(inst.getName())
                 elif net is not None:
                     outside = [other.getInst().getName() for other in net.getITerms()
                                if other.getInst().getName() not in members]
                     if outside or net.getBTerms():
-                        if inst.getName() in used:
-                            rewired.add(inst.getName())
-                        else:
-                            leaking.append(f"{inst.getName()}/{pin}")
+                        leaking.append(f"{inst.getName()}/{pin}")
     check(clusters and not loose, f"every spare cell is FIRM ({len(loose)} not"
           f"{': ' + ', '.join(loose[:3]) if loose else ''})")
     check(clusters and not untied, f"every spare input is tied in its cluster ({len(untied)} not"
