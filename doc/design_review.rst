@@ -163,3 +163,28 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Sign-off's DRC judged 88 of the die's 437 windows in the release run, and no other draw had been made.
      - None in the layout. Four further draws of the whole sign-off's drc (``--seed``) on the layout of run 15, and one further draw of mutants, whose three survivors got two new testbench checks and a proof.
      - runs/15_spare_cells.rst (DRC draws). Mutants with ``--seed 2``: 29 of 30 caught after the new checks in ``test=stall``, 20 of 20 in control logic. The one survivor is proved unobservable (``make formal-inflight-east``).
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Moderate
+     - The spares had never held state. The spare flip-flop's clock was tied low and the trial edit used two inverters, so no change that needs a register had been made in metal.
+     - Release 1.2 builds ``CTRL.ST_INVALID_LOCAL`` on the spare flip-flop of cluster 17, its clock joined to the ``axi_clk`` leaf net of ``STEER_EN``, and its reset through its data input (Specification, Metal revision 1).
+     - Run 18: equivalence with the changed RTL's netlist and with the RTL, ``frozen`` with 0 cells added, removed, resized and moved, slack in every mode with the flip-flop as a clock sink (arrival 311.0 ps at FF and 535.6 ps at SS, as its leaf neighbours), gate-level simulation of the changed testbench on the patched netlist. The first routed change left the ``ID`` bit unchanged, which ``equiv`` found (``s_axil_rdata[0]``), and was corrected.
+   * - H2
+     - Minor
+     - Spare reach was not measured. All 42 clusters lie west of the queue memory, and nothing told an ECO planner how far each unit's registers are from a spare.
+     - ``make spare-reach`` measures each unit's median and worst distance to a whole free cluster and to a free flip-flop, for all registers and for control registers. The table and the changes that need long wires are in the integration notes (Spare reach).
+     - Run 18's layout; ``make spare-reach-fails`` requires a failure on a missing layout, a layout without spares, a short cluster, an unassigned register, an unparsed line and a stale pattern.
+   * - H3
+     - Minor
+     - Hold at FF had 4.2 ps of margin in release 1.1, so a metal change beside the clock tree could spend it.
+     - None in the layout. ``make release-timing`` times every net that the change touched, and every register of the ``axi_clk`` leaf net that it joined, on release 1.1's layout and on the changed one.
+     - Run 18: the worst hold at FF stays +4.2 ps, on a path that the change does not touch. On the touched nets and sinks hold at FF lost at most 22.4 ps, at the held write data bit 1 (76.5 to 54.1 ps), because it now also feeds the new flip-flop, and the smallest touched figure is +5.6 ps at ``cnt_index[3]`` (+6.1 ps before).

@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of runs 15 and 16 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
+``make views`` writes the views of the release layout into ``build/tph_1_2/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of runs 15 and 16 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -328,7 +328,7 @@ Hand-off views
      - Written by the project
      - Simulation models of the three macros, which write plainly where the platform's models OR each write into the old word
 
-The views of release 1.1 come from the layout of run 16, which sign-off passed; those of release 1.0 came from run 12's.
+The views of release 1.2 come from the layout of run 18, release 1.1's with the metal change. Its LEF and scan chains equal release 1.1's byte for byte, and its Liberty models differ by a few femtoseconds. In its SDC views the AXI port delays refer to ``cnt_clear[9]`` in place of ``s_axil_rdata[28]``, because the new flip-flop on the ``axi_clk`` tree moved the mean arrival a little. The views of release 1.1 came from the layout of run 16 and those of release 1.0 from run 12's.
 
 
 Spare cells and metal-only changes
@@ -336,7 +336,121 @@ Spare cells and metal-only changes
 
 The layout carries 42 clusters of spare cells in its base layers, 672 cells named ``spare_NN_ROLE``, placed west of the queue memory and denser beside the counters, tables, AXI port, steering and in-flight control (Specification, Spare cells, and ``runs/spares.png``). Each cluster holds a scan flip-flop, a 2:1 mux made of an AO22 and its select inverter, NAND2, NOR2, AND2, OR2 and XOR2, AOI21 and OAI21, two inverters, two buffers and a tie-low and a tie-high cell. Every spare input is on the cluster's tie-low net ``spare_NN_tie``, the spare flip-flop's clock too, and every output is open. The spares are fixed in place and, but for the flip-flops, ``dont_touch``.
 
-A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal.tcl`` on the routed database. The change is a Tcl file of ``eco_connect PIN NET`` lines, each moving one pin to a net, which is created if it does not exist. A spare's pin may leave only its cluster's own nets, and any other pin moved must be a load. The stage reads the final database, applies the change inside an incremental global route, removes the wires of every net that a pin left or joined, routes those nets again, and refuses a change that adds, removes, moves or resizes a cell. ``make spare-trial TRIAL_CHANGE=FILE`` runs the stage into ``build/tph_trial``, then the finishing step (final views and extraction) and the GDS, and ``make spare-trial-signoff`` runs sign-off with ``signoff/tph_spare_trial.toml``. That configuration shares the block's modes, ports and limits with the release one and freezes the base layers, the pins and the outline against the released database (``[frozen]``). A functional change also gives sign-off the resynthesized netlist of the changed RTL as ``files.synth``, so that ``equiv`` compares the patched layout with it.
+A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal.tcl`` on the routed database. The change is a Tcl file of ``eco_connect PIN NET`` lines, each moving one pin to a net. A net that does not exist is created only if its name begins with ``eco_``, so that a misspelt existing net stops the change. A spare's pin may leave only its cluster's own nets, and any other pin moved must be a load. The stage reads the final database, applies the change inside an incremental global route, removes the wires of every net that a pin left or joined, routes those nets again, and refuses a change that adds, removes, moves or resizes a cell. ``make spare-trial TRIAL_CHANGE=FILE`` runs the stage into ``build/tph_trial``, then the finishing step (final views and extraction) and the GDS, and ``make spare-trial-signoff`` runs sign-off with ``signoff/tph_spare_trial.toml``. That configuration shares the block's modes, ports and limits with the release one and freezes the base layers, the pins and the outline against the released database (``[frozen]``). A functional change also gives sign-off the resynthesized netlist of the changed RTL as ``files.synth``, so that ``equiv`` compares the patched layout with it.
+
+Release 1.2 is the first functional change made this way (Specification, Metal revision 1). Its base layout is release 1.1's, rebuilt by the make flow from release 1.1's own sources: ``release/1.1/rtl`` keeps the three RTL files that changed since, and ``release/1.1/rtl.sha256`` the checksums of all 21 files of release 1.1. ``make synth`` first checks the base's sources against those checksums (``make base-sources-check``) and then synthesizes them into ``build/tph``, where every stage to the final database runs as before. ``make release`` applies ``eco/st_invalid_local.tcl`` to that database and finishes the result in ``build/tph_1_2``, and ``make release-synth`` synthesizes the changed RTL in ``rtl/`` into ``build/tph_1_2/1_synth.v``, which sign-off compares with the patched layout (``files.synth``). ``signoff/tph.toml`` reads the layout in ``build/tph_1_2`` and freezes its base layers, pins and outline against ``build/tph/6_final.odb``. The views, IR drop, the shift and four-state simulations and ``make check-final`` read the release layout too. ``make release-timing`` times every net that the change touched, and every register on the ``axi_clk`` leaf net that it joined, on both layouts at SS and FF.
+
+The flip-flop of ``ST_INVALID_LOCAL`` is on no scan chain. In capture, a pattern generator takes it as unknown, so ``CTRL`` read data bit 1 and the rule-5 destination are not tested where the bit reaches them, and faults in front of its data input are observed by no chain. The stuck-at coverage of those few gates is lost. The four groups keep 3,177 flip-flops each and the chains 794 and 795, as in release 1.1 (``make check-final``).
+
+Spare reach
+~~~~~~~~~~~
+
+``make spare-reach`` (``flow/spare_reach.py``) measures, on the final DEF, how far each unit's registers lie from the nearest cluster that still has all its kinds free and from the nearest free spare flip-flop. Control registers are the registers that are neither payload nor C5 match registers, by the patterns of ``flow/spares.tcl``. The figures below are from the release 1.2 layout (run 18), where clusters 00, 07 and 17 are in use and 39 clusters are whole. The distances to a free flip-flop are those to a whole cluster, or shorter by up to 15 um where a used cluster's flip-flop is still free (the counters, the steering and the AXI port).
+
+.. list-table:: Manhattan distance in um from register centres to the nearest whole free cluster, release 1.2
+   :header-rows: 1
+   :widths: 20 12 12 14 14 14 14
+
+   * - Unit
+     - Registers
+     - Control registers
+     - Median, all
+     - Worst, all
+     - Median, control
+     - Worst, control
+   * - Steering (``u_steer``)
+     - 1,295
+     - 25
+     - 7.0
+     - 25.8
+     - 8.8
+     - 21.7
+   * - AXI port (``u_axil``)
+     - 126
+     - 56
+     - 10.3
+     - 23.8
+     - 11.8
+     - 23.8
+   * - Counters (``u_counters``)
+     - 546
+     - 546
+     - 10.2
+     - 34.2
+     - 10.2
+     - 34.2
+   * - Credits (``u_egress``)
+     - 52
+     - 52
+     - 6.6
+     - 20.4
+     - 6.6
+     - 20.4
+   * - In-flight table (``u_inflight``)
+     - 2,334
+     - 301
+     - 32.0
+     - 103.8
+     - 13.9
+     - 50.1
+   * - Splitter (``u_split``)
+     - 2,830
+     - 102
+     - 11.7
+     - 141.0
+     - 11.5
+     - 108.4
+   * - Queue reads (``u_qread``)
+     - 2,172
+     - 34
+     - 63.4
+     - 141.6
+     - 15.1
+     - 56.6
+   * - Egress, without credits
+     - 674
+     - 12
+     - 113.2
+     - 161.8
+     - 22.8
+     - 137.4
+   * - Merge (``u_merge``)
+     - 1,234
+     - 0
+     - 94.3
+     - 149.5
+     - 
+     - 
+   * - Ingress (``u_ingress``)
+     - 1,319
+     - 2
+     - 6.6
+     - 15.3
+     - 6.4
+     - 6.8
+   * - Header decode (``u_hdr_decode``)
+     - 647
+     - 1
+     - 6.4
+     - 13.1
+     - 1.9
+     - 1.9
+   * - Clock generator (``u_clkgen``)
+     - 23
+     - 8
+     - 12.7
+     - 105.6
+     - 8.2
+     - 10.1
+   * - Reset synchronizers
+     - 11
+     - 11
+     - 13.5
+     - 17.3
+     - 13.5
+     - 17.3
+
+A spare reaches about half of the 8 to 27 um between neighbouring clusters on its own, and its x4 buffer a net across one cluster pitch. A change to the steering, the AXI registers, the counters or the credit counters therefore finds a whole cluster within 35 um. Changes that the spares cannot make without long wires, over 50 um to the nearest cluster, are those to the east and middle of the die: the egress line, data and reset registers (``eg_reset`` at 137 um), the merge stages, the queue-read store and its read pointer (57 um), the splitter's C4 and C5 line state (``c4_full``, ``c4_fine`` and ``c4_two`` at 83 to 108 um) and the in-flight entry lines. No cluster lies east of x = 75 um, because the payload channels and the C5 match region were kept free of spares (Specification, Spare cells).
 
 Open items
 ----------

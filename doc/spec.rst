@@ -430,7 +430,7 @@ The clusters lie west of the queue memory, denser in the north-west, where the c
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``CTRL.ST_INVALID_LOCAL`` and sets the ``ID`` metal revision to 1 (Interface, Register map) in metal alone, on the layout of release 1.1. The change is ``eco/st_invalid_local.tcl``, which ``flow/eco_metal.tcl`` applies to release 1.1's final database. It uses 20 spare cells of clusters 00, 07 and 17 and moves one input pin of each of 11 base cells to a new net. No cell is added, removed, moved or resized. The RTL is written as the spares build it, so that the patched layout and the netlist of the changed RTL are equal register by register.
+Release 1.2 adds ``CTRL.ST_INVALID_LOCAL`` and sets the ``ID`` metal revision to 1 (Interface, Register map) in metal alone, on the layout of release 1.1. The change is ``eco/st_invalid_local.tcl``, which ``flow/eco_metal.tcl`` applies to release 1.1's final database. It uses 19 spare cells of clusters 00, 07 and 17 and moves one input pin of each of 11 base cells to a new net. No cell is added, removed, moved or resized. The RTL is written as the spares build it, so that the patched layout and the netlist of the changed RTL are equal register by register.
 
 .. list-table:: Spare cells of metal revision 1
    :header-rows: 1
@@ -449,13 +449,13 @@ Release 1.2 adds ``CTRL.ST_INVALID_LOCAL`` and sets the ``ID`` metal revision to
      - cluster 07: ``nand2``, ``and2``
      - The inverted ``ID`` read decode, ANDed into read data bit 0 ahead of the same select. That bit is inverted there, because the register takes it through an AOI21.
    * - Rule 5 to local memory
-     - cluster 00: ``nand2``, ``mux``, ``and2``, ``xor2``, ``nor2``, ``tiehi``
+     - cluster 00: ``nand2``, ``mux``, ``and2``, ``xor2``, ``nor2``
      - The four factors of the ``ST_INVALID`` event (a fresh lookup, no forced hit, no PASID miss, ``th`` with an invalid entry) ANDed with the bit
    * - Destination
      - cluster 00: ``aoi21`` with ``inv0``, ``oai21`` with ``inv1``, ``or2``
      - Each bit of the steered destination ORed with the rule-5 term, which gives destination 7. The three bits feed ``dest_seen``, the spare entry and the output mux.
 
-The spare flip-flop has no reset pin, like every scan flip-flop of the kit, so the bit is cleared through its data input as the other ``CTRL`` bits are. ``axi_clk`` runs while the AXI reset is held alone, and after a joint reset the AXI domain stays in reset for four ``axi_clk`` edges (Resets), so the bit is 0 when the domain leaves reset in both cases. The flip-flop's clock pin joins the ``axi_clk`` leaf net that clocks ``STEER_EN`` and ``DEFAULT_DEST`` (``clknet_2_2__leaf_axi_clk_regs``), whose wiring is routed again with the change. In cluster 00 the mux's select stays tied low, so its ``A2`` is high and it serves as an OR, and the XOR with the tie-high serves as an inverter. That leaves the cluster's two inverters for the destination bits.
+The spare flip-flop has no reset pin, like every scan flip-flop of the kit, so the bit is cleared through its data input as the other ``CTRL`` bits are. ``axi_clk`` runs while the AXI reset is held alone, and after a joint reset the AXI domain stays in reset for four ``axi_clk`` edges (Resets), so the bit is 0 when the domain leaves reset in both cases. The flip-flop's clock pin joins the ``axi_clk`` leaf net that clocks ``STEER_EN`` and ``DEFAULT_DEST`` (``clknet_2_2__leaf_axi_clk_regs``), whose wiring is routed again with the change. In cluster 00 the mux's select stays tied low, so its select net is high. The mux then serves as an OR, and the XOR and the OAI21 take their constant 1 from the select net, so the XOR serves as an inverter and the cluster's two inverters are left for the destination bits. The tie-high cell stays unconnected, because sign-off's ``frozen`` check counts a cell that gains its first connection as an added cell.
 
 The flip-flop is on no scan chain, because the chains are wired in the base layers. A pattern generator sees it as unknown in capture, so the rule-5 destination and ``CTRL`` read data bit 1 are unknown where the bit reaches them, and the flip-flop's data input is observed by no chain. The four groups keep their flop counts and the sixteen chains their lengths.
 

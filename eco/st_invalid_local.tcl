@@ -68,10 +68,11 @@ eco_connect spare_07_and2/A _20415_
 # rule 5 to local memory, cluster 0
 # The four factors of the ST_INVALID event (fresh lookup, no forced hit, no
 # PASID miss, th with an invalid entry) are ANDed with the bit, and the
-# result forces all three destination bits to 1. The mux's select is tied
-# low, so its A2 is high and it serves as an OR; the XOR with the tie-high
-# serves as an inverter.
-eco_connect spare_00_tiehi/H eco_high
+# result forces all three destination bits to 1. The mux's select stays tied
+# low, so its select net is high: the mux serves as an OR, and the XOR and
+# the OAI21 take their constant 1 from that net. The tie-high cell stays
+# unconnected, because sign-off counts a cell that gains its first pin as an
+# added cell.
 eco_connect spare_00_nand2/A _19226_
 eco_connect spare_00_nand2/B _19269_
 eco_connect spare_00_nand2/Y eco_stale
@@ -83,7 +84,7 @@ eco_connect spare_00_and2/A _19301_
 eco_connect spare_00_and2/B _45465_
 eco_connect spare_00_and2/Y eco_invalid
 eco_connect spare_00_xor2/A eco_invalid
-eco_connect spare_00_xor2/B eco_high
+eco_connect spare_00_xor2/B spare_00_mux_select
 eco_connect spare_00_xor2/Y eco_invalid_n
 eco_connect spare_00_nor2/A eco_blocked
 eco_connect spare_00_nor2/B eco_invalid_n
@@ -99,7 +100,7 @@ eco_move_loads {u_steer.dest\[0\]} eco_dest0
 eco_connect spare_00_aoi21/B {u_steer.dest\[0\]}
 
 eco_connect spare_00_oai21/A2 eco_to_local
-eco_connect spare_00_oai21/B eco_high
+eco_connect spare_00_oai21/B spare_00_mux_select
 eco_connect spare_00_oai21/Y eco_dest1_n
 eco_connect spare_00_inv1/A eco_dest1_n
 eco_connect spare_00_inv1/Y eco_dest1

@@ -6,17 +6,17 @@ tph,bench_peak_start_ns,1606
 tph,cell_area_um2,9902.15
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
-tph,excepted_endpoints,3948
+tph,excepted_endpoints,3952
 tph,exceptions,14
 tph,hold_slack_ns,0.004178
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,81.1335
-tph,setup_slack_ns,0.02252
-tph,synth_cells,53947
-tph,timed_endpoints,85076
-tph,wire_length_um,711502
+tph,power_mw,81.1373
+tph,setup_slack_ns,0.022597
+tph,synth_cells,54017
+tph,timed_endpoints,85079
+tph,wire_length_um,711735
 tph_spare_trial,bench_full_lines_per_cycle,1
 tph_spare_trial,bench_partial_lines_per_cycle,1
 tph_spare_trial,bench_peak_end_ns,2389
