@@ -177,7 +177,7 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Moderate
      - The spares had never held state. The spare flip-flop's clock was tied low and the trial edit used two inverters, so no change that needs a register had been made in metal.
      - Release 1.2 builds ``CTRL.ST_INVALID_LOCAL`` on the spare flip-flop of cluster 17, its clock joined to the ``axi_clk`` leaf net of ``STEER_EN``, and its reset through its data input (Specification, Metal revision 1).
-     - Run 18: equivalence with the changed RTL's netlist and with the RTL, ``frozen`` with 0 cells added, removed, resized and moved, slack in every mode with the flip-flop as a clock sink (arrival 311.0 ps at FF and 535.6 ps at SS, as its leaf neighbours), gate-level simulation of the changed testbench on the patched netlist. The first routed change left the ``ID`` bit unchanged, which ``equiv`` found (``s_axil_rdata[0]``), and was corrected.
+     - Run 18: equivalence with the changed RTL's netlist and with the RTL, ``frozen`` with 0 cells added, removed, resized and moved, slack in every mode with the flip-flop as a clock sink (arrival 310.9 ps at FF and 535.6 ps at SS, as its leaf neighbours), gate-level simulation of the changed testbench on the patched netlist. The first routed change left the ``ID`` bit unchanged, which ``equiv`` found (``s_axil_rdata[0]``), and was corrected.
    * - H2
      - Minor
      - Spare reach was not measured. All 42 clusters lie west of the queue memory, and nothing told an ECO planner how far each unit's registers are from a spare.

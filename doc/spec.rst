@@ -750,7 +750,7 @@ Run 08 (commit 25c35be) ran ``make signoff`` as one command on the layout of run
 Verification
 ------------
 
-The specification and a reference model come before the RTL. The reference model is written from Interface and predicts every output transfer and register read. The self-checking testbench is written from the specification and compares the design with the reference model in every run. It has 11 runs: ``test=workload``, three of ``test=random``, ``test=core_reset``, ``test=axi_reset``, ``test=joint_reset``, ``test=stall``, ``test=tables``, ``test=queue_read`` and ``test=shift``. The shift run also applies two joint resets in capture mode with the clock running, one sampled on an ``axi_clk`` edge and one between, and checks that the AXI ready and valid outputs are low from the edge at which the reset acts.
+The specification and a reference model come before the RTL. The reference model is written from Interface and predicts every output transfer and register read. The self-checking testbench is written from the specification and compares the design with the reference model in every run. It has 11 runs: ``test=workload``, three of ``test=random``, ``test=core_reset``, ``test=axi_reset``, ``test=joint_reset``, ``test=stall``, ``test=tables``, ``test=queue_read`` and ``test=shift``. The shift run also applies two joint resets in capture mode with the clock running, one sampled on an ``axi_clk`` edge and one between, and checks that the AXI ready and valid outputs are low from the edge at which the reset acts. ``test=tables`` sends the same writes with ``CTRL.ST_INVALID_LOCAL`` clear and set through rule 5 with and without a PASID hit, rules 2 to 4 and writes without ``th``, and checks each destination, the counters and the queue memory. ``test=axi_reset`` and ``test=joint_reset`` set the bit before each reset and read it back as 0 after, and odd epochs of ``test=random`` run with it set.
 
 .. list-table:: Verification
    :header-rows: 1
@@ -776,16 +776,16 @@ The specification and a reference model come before the RTL. The reference model
      - 100% of lines and branches
    * - Mutants
      - Mutants drawn from all logic and from control logic, each run against the testbench
-     - Default draw: 30 of 30 caught, in control logic 19 of 20, one more set aside. Draw with ``--seed 2``: 29 of 30 and 20 of 20 after the two checks added to ``test=stall`` (the lowest free in-flight entries through ``eg_tag`` and ``STATUS``, and no ``HIT_STALLS`` for local pairs back to back on distinct lines).
+     - Default draw: 30 of 30 caught, in control logic 19 of 20, one more set aside, on the RTL of release 1.2 as on release 1.1's. On the changed RTL the first draw left one mutant of the new logic (the ``CTRL`` address decode of ``ST_INVALID_LOCAL`` with address bit 5 stuck at 0), which ``test=tables`` now catches by writing every address one bit away from ``CTRL``. Draw with ``--seed 2``: 29 of 30 and 20 of 20 after the two checks added to ``test=stall`` (the lowest free in-flight entries through ``eg_tag`` and ``STATUS``, and no ``HIT_STALLS`` for local pairs back to back on distinct lines).
    * - Shift simulation
      - Flushes every chain with the clocks of ``tph_clkgen`` and checks that each group moves only on its own phase
-     - Passes on the final netlists of runs 12 and 16, all 16 chains
+     - Passes on the final netlists of runs 12, 16 and 18, all 16 chains
    * - Four-state simulation
      - Icarus, no control output unknown after each reset
-     - Passes on the RTL and on the synthesized and final netlists of runs 12 and 16
+     - Passes on the RTL and on the synthesized and final netlists of runs 12, 16 and 18
    * - Sign-off
      - Testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at SS and FF, layout, power and IR on the windowed peak
-     - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR. Run 14 rebuilt the same layout from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst). Run 16, the layout of release 1.1: SIGNOFF PASS, 29 checks pass with nothing pending. Run 17 rebuilt it from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst).
+     - Run 12: SIGNOFF PASS, 28 checks pass with nothing pending, among them DRC, LVS, equivalence, gate-level simulation, slack in every mode, clocks, electrical, power and IR. Run 14 rebuilt the same layout from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/14_release.rst). Run 16, the layout of release 1.1: SIGNOFF PASS, 29 checks pass with nothing pending. Run 17 rebuilt it from a fresh clone, and the release run on it ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst). Run 18, the layout of release 1.2 (release 1.1's with the metal change): SIGNOFF PASS, 30 checks pass with nothing pending, ``frozen`` among them, and ``equiv`` and ``rtl`` against the changed RTL (runs/18_release_1_2.rst).
 
 .. list-table:: Mutants not caught
    :header-rows: 1

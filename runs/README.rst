@@ -159,3 +159,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (29 passed) in the clone, SIGNOFF PASS in the release run (30 passed)
      - 22,037 (cells, taps, macros)
+   * - 18_release_1_2
+     - e813fa3
+     - metal-only change of release 1.2 on release 1.1's final database (``make release``), finishing, GDS, views, whole sign-off and own checks (``make signoff``)
+     - +22.6 (func, capture, shift)
+     - 0
+     - +4.2 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; frozen: 0 cells added, removed, resized or moved; SIGNOFF PASS (30 passed)
+     - 22,037 (cells, taps, macros)

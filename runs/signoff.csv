@@ -12,11 +12,11 @@ tph,hold_slack_ns,0.004178
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,81.1373
-tph,setup_slack_ns,0.022597
+tph,power_mw,81.1372
+tph,setup_slack_ns,0.02257
 tph,synth_cells,54017
 tph,timed_endpoints,85079
-tph,wire_length_um,711735
+tph,wire_length_um,711736
 tph_spare_trial,bench_full_lines_per_cycle,1
 tph_spare_trial,bench_partial_lines_per_cycle,1
 tph_spare_trial,bench_peak_end_ns,2389

@@ -4,41 +4,45 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 1.1** is the commit that names it in this paragraph. It adds 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage with its own sign-off configuration, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. Its figures come from run 16 (runs/16_slew_split.rst): the layout of commit 2886034, which `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed off with `SIGNOFF PASS tph: 29 passed`, an empty `signoff/pending`, every own check passing and every bad input failing. Run 17 (runs/17_release_1_1.rst) is the release build: from a fresh clone of 327f81a with an empty build folder and an empty HOME, the README's `make signoff SIGNOFF_JOBS=12` rebuilt the same layout (the same DEF and final netlist byte for byte) and ended `SIGNOFF PASS tph: 29 passed` with every own check passing (`lock` had no lock folder beside the clone). The release run, `signoff run signoff/tph.toml --release`, then ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` at commit 3cf97a8 (runs/release_1.1_signoff.txt). Run 15 (runs/15_spare_cells.rst) built the layout with spares and missed the slew limit on one net, which run 16 mends.
+**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with RUN18_VERDICT, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing. RUN19_SENTENCE RELEASE_SENTENCE
 
-**Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has the same RTL and outline and no spare cells. `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed it off with `SIGNOFF PASS tph: 28 passed`, and its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
+**Release 1.1** (run 16, runs/16_slew_split.rst, and run 17, runs/17_release_1_1.rst) is release 1.0 with 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed it off with `SIGNOFF PASS tph: 29 passed`, a fresh clone of 327f81a rebuilt the same layout and passed, and its release run at commit 3cf97a8 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.1_signoff.txt). Its layout is the base of release 1.2, and this commit still builds it into `build/tph` (`make gds`).
 
-**Building a release.** For release 1.1, check out the commit that names it into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. For release 1.0, do the same with commit 41e4a54. From that commit the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of the two releases must not share a `build/` folder.
+**Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has release 1.1's RTL and outline and no spare cells. `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed it off with `SIGNOFF PASS tph: 28 passed`, and its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
+
+**Building a release.** For release 1.2, check out the commit that names it into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`: the flow first rebuilds release 1.1's layout in `build/tph` from release 1.1's sources (`release/1.1`, checked against their checksums by `make base-sources-check`), then applies the metal change in `build/tph_1_2`, synthesizes the changed RTL for the comparison, and signs off. For release 1.1, do the same with commit 628cd9c, and for release 1.0 with commit 41e4a54. From 41e4a54 the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of different releases must not share a `build/` folder.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +22.5 ps (routed, after the post-route stage, sign-off) | 2886034, runs/16_slew_split.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +22.5 ps at SS and +281.2 ps at TT (routed, sign-off) | 2886034, runs/16_slew_split.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (routed, sign-off) | 2886034, runs/16_slew_split.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 42.3 ps of the mean at SS against 50 ps (0 of 2,486 over) | 2886034, runs/16_slew_split.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +22.6 ps (release 1.2 layout, sign-off; +22.5 ps in release 1.1) | e813fa3, runs/18_release_1_2.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +22.6 ps at SS and +281.2 ps at TT (sign-off) | e813fa3, runs/18_release_1_2.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (sign-off); the metal change took at most 1.2 ps from any path it touched (`make release-timing`) | e813fa3, runs/18_release_1_2.rst |
+| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 42.3 ps of the mean at SS against 50 ps (0 of 2,486 over) | e813fa3, runs/18_release_1_2.rst |
 | Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
 | Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,417 standard cells in the final layout, 672 spare cells among them | 5533782, runs/01_first_synthesis.rst; 2886034, runs/16_slew_split.rst |
-| SLVT share | <= 35% of instances | 1.18% (final layout, `make check-final`) | 2886034, runs/16_slew_split.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, the placement 54.68%, the final layout 58.29% | 5048eb9 RTL, specification (Floorplan); 2886034, runs/16_slew_split.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,417 standard cells in the final layout, 672 spare cells among them, 19 of them in use | 5533782, runs/01_first_synthesis.rst; e813fa3, runs/18_release_1_2.rst |
+| SLVT share | <= 35% of instances | 1.18% (final layout, `make check-final`) | e813fa3, runs/18_release_1_2.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, the placement 54.68%, the final layout 58.29% | 5048eb9 RTL, specification (Floorplan); e813fa3, runs/18_release_1_2.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 2886034, runs/16_slew_split.rst |
-| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout) | 2886034, runs/16_slew_split.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.13 mW): VDD 1.72%, VSS 1.64%; own script in shift 0.78% and 0.91%, at 1.25 times an assumed peak 2.40% and 2.51% (maps in runs/ir); SRAM power is an estimate | 2886034, runs/16_slew_split.rst |
-| Hold buffers | under 8% of standard-cell area | 6.20% (6,013 cells, final layout, `make check-final`) | 2886034, runs/16_slew_split.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 480 s); both bad inputs fail on the routed layout | 2886034, runs/16_slew_split.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 2886034, runs/16_slew_split.rst |
-| Coverage of the testbench | 90% of lines and branches | 100% and 100% | dee9d5b, `make coverage`; sign-off of run 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); with `--seed 2`, 29 of 30 and 20 of 20, the survivor proved unobservable (`make formal-inflight-east`) | dee9d5b, `make mutants`, sign-off of run 16; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
-| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 46.8 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | 2886034, runs/16_slew_split.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass | 2886034, runs/16_slew_split.rst |
-| Spare cells (release 1.1) | spares for metal-only changes | 42 clusters of 16, 672 cells, whole, fixed and tied (`make check-final`); a trial metal-only change passes sign-off with the base layers frozen | 2886034, runs/16_slew_split.rst (spares and trial) |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers, the metal change too; sign-off routing, DRC and LVS pass | e813fa3, runs/18_release_1_2.rst |
+| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout; the new flip-flop is on no chain) | e813fa3, runs/18_release_1_2.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.13 mW): VDD 1.72%, VSS 1.64%; own script in shift 0.78% and 0.91%, at 1.25 times an assumed peak 2.40% and 2.51% (maps in runs/ir); SRAM power is an estimate | e813fa3, runs/18_release_1_2.rst |
+| Hold buffers | under 8% of standard-cell area | 6.20% (6,013 cells, final layout, `make check-final`) | e813fa3, runs/18_release_1_2.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 581 s); both bad inputs fail on the routed layout | e813fa3, runs/18_release_1_2.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | e813fa3, runs/18_release_1_2.rst |
+| Coverage of the testbench | 90% of lines and branches | 100% and 100% | 0c0e398, `make coverage`; sign-off of run 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 on the changed RTL; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); with `--seed 2`, 29 of 30 and 20 of 20, the survivor proved unobservable (`make formal-inflight-east`) | 0c0e398, `make mutants`, sign-off of run 18; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
+| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 46.8 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | e813fa3, runs/18_release_1_2.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs of the changed testbench pass | e813fa3, runs/18_release_1_2.rst |
+| Spare cells | spares for metal-only changes | 42 clusters of 16, 672 cells, fixed; 19 in use by the change of release 1.2 and 653 free and tied (`make check-final`); the change passes sign-off with the base layers, pins and outline of release 1.1 frozen, 0 cells added, removed, resized or moved | e813fa3, runs/18_release_1_2.rst |
 
 ## Closed and open
 
-Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.1 and their checksums are in runs/17_release_1_1.rst, those of release 1.0 in runs/14_release.rst.
+Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
+
+Closed since release 1.1: the first functional metal-only change, with a spare flip-flop joined to the `axi_clk` tree and timed in every mode (Design review H1); the spare-reach table in the integration notes, measured by `make spare-reach` (H2); hold at FF on every touched path before and after the change, by `make release-timing` (H3).
 
 Closed since release 1.0: the spare cells and the metal-only ECO stage with its trial (Design review G1); the SDC views are read one corner a session and agree with sign-off within 1.2 ps in every mode and corner on runs 15 and 16 (`make views-check`, G2; the two-corner figures came from generated clocks taking the other corner's latency); the AXI multicycle paths rest on a proof (G3); four further DRC draws and a `--seed 2` draw of mutants, whose survivors got two new testbench checks and a proof (G4); the slew miss of run 15, mended by the place split after routing (run 16).
 
@@ -47,7 +51,9 @@ Open, and written down where they stand:
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw. Five draws passed on run 15's layout. On run 16's layout the whole run's draw passed in runs 16 and 17 and in the release run, and four further draws (`--seed 11` to `14`) passed too (runs/17_release_1_1.rst). How many different windows the draws covered together was not counted.
 - The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
-- Hold at FF has 4.2 ps of margin in release 1.1 (4.1 ps in release 1.0); the post-route stage's own hold reading loads both corners, and sign-off reads one a session.
+- Hold at FF has 4.2 ps of margin in releases 1.1 and 1.2 (4.1 ps in release 1.0); the post-route stage's own hold reading loads both corners, and sign-off reads one a session.
+- The flip-flop of `ST_INVALID_LOCAL` is on no scan chain, since the chains lie in the base layers. A pattern generator sees it as unknown in capture, so the few gates around it lose their stuck-at coverage (integration notes, Spare cells and metal-only changes).
+- The spares reach the east and middle of the die only over long wires: the egress, merge and queue-read registers and some splitter and in-flight state lie over 50 um from any cluster (integration notes, Spare reach).
 
 ## Tools
 
@@ -57,14 +63,16 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), synthesis, the constraints of every mode, placement, the placed-design checks and `signoff --early` |
+| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the base-source check, synthesis of the base and of the changed RTL, the constraints of every mode, placement, the placed-design checks and `signoff --early` |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff` |
 | `make model`, `make model-negative` | The two protocol models, and their broken variants that must fail |
-| `make synth`, `make floorplan`, `make place` | The flow stages, into `build/tph/` |
+| `make synth`, `make floorplan`, `make place` | The flow stages of the base layout (release 1.1's), into `build/tph/`; `make synth` first runs `make base-sources-check`, which compares the base's sources with release 1.1's checksums |
 | `make check-placed`, `make check-placed-fails` | Floorplan and scan targets on the placed design, and the bad inputs that the check must reject |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `make route`, `make finish`, `make gds` | The back end to GDS, into `build/tph/` |
-| `make signoff` | Every stage to GDS, then the whole sign-off run and every check of the project's own, each run even when an earlier one fails, the own checks two at a time beside the whole run (`SIGNOFF_JOBS` sets the whole run's cores, `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make cts`, `make route`, `make finish`, `make gds` | The back end of the base layout to GDS, into `build/tph/` |
+| `make release`, `make release-synth`, `make release-timing` | Release 1.2: the metal change `eco/st_invalid_local.tcl` on the base's final database, finishing and GDS into `build/tph_1_2/`; the changed RTL's netlist that sign-off compares with; setup and hold through every net that the change touched, before and after, at SS and FF |
+| `make spare-reach`, `make spare-reach-fails` | Distance from each unit's registers, and its control registers, to the nearest whole free spare cluster and free spare flip-flop on the release layout, and the bad inputs that the script must reject |
+| `make signoff` | Every stage to the release GDS, then the whole sign-off run and every check of the project's own, each run even when an earlier one fails, the own checks two at a time beside the whole run (`SIGNOFF_JOBS` sets the whole run's cores, `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make check-final`, `make check-final-fails` | SLVT share, hold-buffer area, scan balance and utilization of the final layout, and the bad inputs that the check must reject |
 | `make ir-shift`, `make ir-peak`, `make ir-fails` | Static IR drop in shift and at 1.25 times the functional peak, and a grid fed at one point that must fail |
 | `make check-power-sources`, `make power-sources` | Compare and renew the committed bump feed points that sign-off reads |
