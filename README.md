@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with RUN18_VERDICT, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing. RUN19_SENTENCE RELEASE_SENTENCE
+**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with `SIGNOFF PASS tph: 30 passed`, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing.
 
 **Release 1.1** (run 16, runs/16_slew_split.rst, and run 17, runs/17_release_1_1.rst) is release 1.0 with 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed it off with `SIGNOFF PASS tph: 29 passed`, a fresh clone of 327f81a rebuilt the same layout and passed, and its release run at commit 3cf97a8 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.1_signoff.txt). Its layout is the base of release 1.2, and this commit still builds it into `build/tph` (`make gds`).
 
