@@ -455,8 +455,11 @@ A spare reaches about half of the 8 to 27 um between neighbouring clusters on it
 Open items
 ----------
 
-The layout of run 16 passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.1 rests on it: the release run on commit 3cf97a8 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst). Release 1.0 rests on run 12's layout (runs/14_release.rst). What stays open:
+The layout of run 18, release 1.1's with the metal change, passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.2 rests on it: a fresh clone rebuilt it and passed, and the release run on commit d940685 ended ``SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults`` (runs/19_release_1_2.rst). The layout of run 16 is release 1.1's: the release run on commit 3cf97a8 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst). Release 1.0 rests on run 12's layout (runs/14_release.rst). What stays open:
 
 - The SRAMs are the platform's placeholder macros, with a typical timing view only and no layout. Arcs through them are estimates, their cells are empty in the GDS, and their power is assumed (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so the power and IR figures and maps are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw; besides each release run's draw, four further draws passed on the layouts of runs 15 and 16, and the number of different windows that the draws covered together was not counted.
 - The chip's two-cycle AXI paths are the chip's to state where it uses the Liberty models (Clocks).
+- The flip-flop of ``ST_INVALID_LOCAL`` is on no scan chain, so a pattern generator sees it as unknown in capture (Spare cells and metal-only changes).
+- The testbench changes ``CTRL`` only while no write is in flight, as it does for ``STEER_EN`` and ``DEFAULT_DEST``, so no test shows that ``ST_INVALID_LOCAL`` is sampled exactly when a write is steered. Sign-off's ``rtl`` compares the patched layout with the RTL register by register.
+- The spares reach the east and middle of the die only over wires of more than 50 um (Spare reach).

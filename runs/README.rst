@@ -168,3 +168,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; frozen: 0 cells added, removed, resized or moved; SIGNOFF PASS (30 passed)
      - 22,037 (cells, taps, macros)
+   * - 19_release_1_2
+     - e813fa3 built from a fresh clone; d940685 release run
+     - release 1.1's layout from its sources, the metal change, views, whole sign-off and own checks from a fresh clone (``make signoff``), the same layout as run 18; release run
+     - +22.6 (func, capture, shift)
+     - 0
+     - +4.2 (FF), met in every mode
+     - 0
+     - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (30 passed) in the clone, SIGNOFF PASS in the release run (31 passed)
+     - 22,037 (cells, taps, macros)

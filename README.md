@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with `SIGNOFF PASS tph: 30 passed`, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing.
+**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with `SIGNOFF PASS tph: 30 passed`, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing. Run 19 (runs/19_release_1_2.rst) is the release build: from a fresh clone of e813fa3 with an empty build folder and an empty HOME, the README's `make signoff SIGNOFF_JOBS=12` rebuilt release 1.1's layout (the same DEF and final netlist as release 1.1's), applied the change (the same DEF and netlist as run 18's), and ended `SIGNOFF PASS tph: 30 passed` with every own check passing, in 1 h 50 min (`lock` had no lock folder beside the clone). The release run, `signoff run signoff/tph.toml --release`, ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` at commit d940685 (runs/release_1.2_signoff.txt).
 
 **Release 1.1** (run 16, runs/16_slew_split.rst, and run 17, runs/17_release_1_1.rst) is release 1.0 with 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed it off with `SIGNOFF PASS tph: 29 passed`, a fresh clone of 327f81a rebuilt the same layout and passed, and its release run at commit 3cf97a8 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.1_signoff.txt). Its layout is the base of release 1.2, and this commit still builds it into `build/tph` (`make gds`).
 
@@ -53,6 +53,7 @@ Open, and written down where they stand:
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
 - Hold at FF has 4.2 ps of margin in releases 1.1 and 1.2 (4.1 ps in release 1.0); the post-route stage's own hold reading loads both corners, and sign-off reads one a session.
 - The flip-flop of `ST_INVALID_LOCAL` is on no scan chain, since the chains lie in the base layers. A pattern generator sees it as unknown in capture, so the few gates around it lose their stuck-at coverage (integration notes, Spare cells and metal-only changes).
+- No test shows that `ST_INVALID_LOCAL` is sampled exactly when a write is steered, because the testbench changes `CTRL` only while no write is in flight; sign-off's `rtl` compares the layout with the RTL register by register.
 - The spares reach the east and middle of the die only over long wires: the egress, merge and queue-read registers and some splitter and in-flight state lie over 50 um from any cluster (integration notes, Spare reach).
 
 ## Tools
