@@ -334,7 +334,7 @@ The views of release 1.2 come from the layout of run 18, release 1.1's with the 
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 42 clusters of spare cells in its base layers, 672 cells named ``spare_NN_ROLE``, placed west of the queue memory and denser beside the counters, tables, AXI port, steering and in-flight control (Specification, Spare cells, and ``runs/spares.png``). Each cluster holds a scan flip-flop, a 2:1 mux made of an AO22 and its select inverter, NAND2, NOR2, AND2, OR2 and XOR2, AOI21 and OAI21, two inverters, two buffers and a tie-low and a tie-high cell. Every spare input is on the cluster's tie-low net ``spare_NN_tie``, the spare flip-flop's clock too, and every output is open. The spares are fixed in place and, but for the flip-flops, ``dont_touch``.
+The layout carries 42 clusters of spare cells in its base layers, 672 cells named ``spare_NN_ROLE``, placed west of the queue memory and denser beside the counters, tables, AXI port, steering and in-flight control (Specification, Spare cells, and ``runs/spares.png``). Each cluster holds a scan flip-flop, a 2:1 mux made of an AO22 and its select inverter, NAND2, NOR2, AND2, OR2 and XOR2, AOI21 and OAI21, two inverters, two buffers and a tie-low and a tie-high cell. Every spare input is on the cluster's tie-low net ``spare_NN_tie``, the spare flip-flop's clock too, and every output is open. In release 1.2, 19 of them are in use (Specification, Metal revision 1), and ``make check-final`` takes their list from the change's summary (``build/tph_1_2/reports/eco_summary.txt``), requires each of them rewired and every other spare as built. The spares are fixed in place and, but for the flip-flops, ``dont_touch``.
 
 A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal.tcl`` on the routed database. The change is a Tcl file of ``eco_connect PIN NET`` lines, each moving one pin to a net. A net that does not exist is created only if its name begins with ``eco_``, so that a misspelt existing net stops the change. A spare's pin may leave only its cluster's own nets, and any other pin moved must be a load. The stage reads the final database, applies the change inside an incremental global route, removes the wires of every net that a pin left or joined, routes those nets again, and refuses a change that adds, removes, moves or resizes a cell. ``make spare-trial TRIAL_CHANGE=FILE`` runs the stage into ``build/tph_trial``, then the finishing step (final views and extraction) and the GDS, and ``make spare-trial-signoff`` runs sign-off with ``signoff/tph_spare_trial.toml``. That configuration shares the block's modes, ports and limits with the release one and freezes the base layers, the pins and the outline against the released database (``[frozen]``). A functional change also gives sign-off the resynthesized netlist of the changed RTL as ``files.synth``, so that ``equiv`` compares the patched layout with it.
 

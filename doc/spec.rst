@@ -425,7 +425,7 @@ Every cell is named ``spare_NN_ROLE``, with NN the cluster from 00 to 41, and th
 
 ``flow/spares.tcl`` places the clusters after placement and before the clock tree, from ``build/tph/3_place.odb`` into ``3_spares.odb``. The core is cut into 4 um bins. A bin is refused where it lies within 3 um of a macro or the keep-out, within 2 um of the core edge, in a payload channel or in the C5 match region, or where it holds no cell. The payload channels are the 18 um channels between the facing lanes of the queue memory, over the whole height of the core, and the corridor between the two banks, from their west edge to the core's east edge, which carries the merged lines to every lane and the read data to the egress. The C5 match region holds the worst setup paths of release 1.0 (``c4_line_b`` to ``u_inflight.match_b``). It is found from the fan-in cone of the ``u_inflight.match_*`` registers, 9,467 gates, as every bin where the cone is over a quarter of the cells and two bins around it. Each cluster then takes the free bin farthest from the clusters already placed, with the distance weighted by up to 2.5 times by the control registers within 14 um (counters, tables, steering, AXI, egress, queue-read control and the in-flight table outside its match logic), and no two clusters are closer than 8 um. Detailed placement legalizes the cells, at most 3.5 um from their bin's centre, and they are then fixed (``FIRM``), so that repair and legalization never move them. Every spare but the flip-flop is ``dont_touch``, and so is every spare net, so that no repair sizes, buffers or removes them. The flip-flop is left free of ``dont_touch``, because the tree builder stops on a register marked so, and nothing else touches a register without a timing path. The supplies are connected before ``dont_touch`` is set, because ``global_connect`` skips such cells.
 
-The clusters lie west of the queue memory, denser in the north-west, where the counters, the tables, the AXI port and the steering control are placed, and around the in-flight control west of the match logic. ``make spares`` writes ``build/tph/reports/spares.txt`` (each cluster's place and the control registers around it) and a picture of the clusters (``runs/spares.png``). ``make check-final`` requires 42 full clusters, every spare cell fixed, every spare input on its cluster's tie net (the mux's ``A2`` on its select) and no spare output reaching a cell outside its cluster, and ``make check-final-fails`` shows it failing on a floating spare input and a spare that can move. The spare flip-flops are left out of the scan-chain comparison, and no spare is counted as a hold buffer. How an ECO uses them is given in the integration notes (Spare cells and metal-only changes).
+The clusters lie west of the queue memory, denser in the north-west, where the counters, the tables, the AXI port and the steering control are placed, and around the in-flight control west of the match logic. ``make spares`` writes ``build/tph/reports/spares.txt`` (each cluster's place and the control registers around it) and a picture of the clusters (``runs/spares.png``). ``make check-final`` requires 42 full clusters, every spare cell fixed, every spare input on its cluster's tie net (the mux's ``A2`` on its select) and no spare output reaching a cell outside its cluster, and ``make check-final-fails`` shows it failing on a floating spare input and a spare that can move. On a layout with a metal change, the spares that the change's summary lists must be rewired and the others stay as built, and a summary that names a free spare in place of a used one must fail. The spare flip-flops are left out of the scan-chain comparison, and no spare is counted as a hold buffer. How an ECO uses them is given in the integration notes (Spare cells and metal-only changes).
 
 Metal revision 1
 ~~~~~~~~~~~~~~~~

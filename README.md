@@ -18,7 +18,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +22.6 ps (release 1.2 layout, sign-off; +22.5 ps in release 1.1) | e813fa3, runs/18_release_1_2.rst |
 | Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +22.6 ps at SS and +281.2 ps at TT (sign-off) | e813fa3, runs/18_release_1_2.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (sign-off); the metal change took at most 1.2 ps from any path it touched (`make release-timing`) | e813fa3, runs/18_release_1_2.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (sign-off); on the nets and clock sinks that the metal change touched the smallest hold at FF is +5.6 ps, +6.1 ps before it (`make release-timing`) | e813fa3, runs/18_release_1_2.rst |
 | Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 42.3 ps of the mean at SS against 50 ps (0 of 2,486 over) | e813fa3, runs/18_release_1_2.rst |
 | Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
 | Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
