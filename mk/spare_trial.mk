@@ -2,7 +2,9 @@ BUILD ?= build
 
 # metal-only ECO on the routed release database, tried once with a change
 # that keeps the function; the trial is judged by its own sign-off
-# configuration and is not released
+# configuration and is not released. It edits release 1.1's base, and its
+# rtl check reads the checkout's RTL, so it signs off only from release 1.1's
+# commit.
 TRIAL_DIR := $(BUILD)/tph_trial
 TRIAL_CHANGE ?= eco/trial_inverters.tcl
 TRIAL_START := $(BUILD)/tph/6_final.odb

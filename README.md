@@ -85,7 +85,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make formal-axi-hold`, `make formal-axi-hold-fails` | The k-induction proof that the AXI hold flag changes only where `axi_clk` rises or would have risen, and a changed flag that must give a counterexample |
 | `make formal-inflight-east`, `make formal-inflight-east-fails` | The k-induction proof that mutant 21 of the `--seed 2` draw is not observable, and a changed design that must give a counterexample |
 | `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
-| `make spare-trial`, `make spare-trial-signoff` | The metal-only ECO of `TRIAL_CHANGE` (default `eco/trial_inverters.tcl`) on the final database to GDS, and its sign-off with the base layers frozen (`signoff/tph_spare_trial.toml`) |
+| `make spare-trial`, `make spare-trial-signoff` | The trial metal-only edit of release 1.1, `TRIAL_CHANGE` (default `eco/trial_inverters.tcl`), on the base database to GDS, and its sign-off with the base layers frozen (`signoff/tph_spare_trial.toml`). Its `rtl` check compares with the RTL of the checkout, which is release 1.2's here, so the trial signs off only from commit 628cd9c; its cluster 17 inverters are in use in release 1.2 |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
 `build/` is a work folder and is never committed. The documents are in `doc/`: the specification, the interface (ports and registers), the integration notes, the design review table and the protocol models.
