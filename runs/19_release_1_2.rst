@@ -34,4 +34,4 @@ Release run
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of commit d7a22ec, in ``env -i`` with an empty HOME, ended ``ci: 20 passed, 0 failed`` in 1,070 s, beside this run's sign-off.
+``.ci/run`` in a clean clone of commit d7a22ec, in ``env -i`` with an empty HOME, ended ``ci: 20 passed, 0 failed`` in 1,070 s, beside this run's sign-off. The same run on a clean clone of commit df1f0be, with the machine otherwise idle, ended ``ci: 20 passed, 0 failed`` in 715 s.
