@@ -115,3 +115,21 @@ min = 1.0
 figure = "die_area_um2"
 min = 42300
 max = 42400
+
+# power at TT on the peak window of the workload run, measured as for
+# release 1.2: the SRAMs at the specification's estimates, added to macro
+# views without power groups
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram7_256x34 = 1.5
+workload = "+test=workload +seed=1"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# power recovery of base-layer revision 2.0: the standard cells' power, the
+# SRAM estimates apart, at least 10% below release 1.2's 46.1 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.5
