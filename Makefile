@@ -7,8 +7,8 @@ INFLIGHT_ENTRIES ?= 32
 export THREADS INFLIGHT_ENTRIES
 
 BUILD := build
-RELEASE := 1.2
-RELEASE_DIR := $(BUILD)/tph_1_2
+RELEASE := 2.0
+RELEASE_DIR := $(BUILD)/tph
 SIGNOFF_CONFIG := signoff/tph.toml
 
 -include mk/synth.mk
@@ -24,30 +24,26 @@ SIGNOFF_CONFIG := signoff/tph.toml
 -include mk/ir_maps.mk
 -include mk/formal.mk
 -include mk/views.mk
--include mk/spare_trial.mk
--include mk/release.mk
 -include mk/spare_reach.mk
+-include mk/sampling.mk
+-include mk/power.mk
 
 .PHONY: help
 help:
 	@echo "make bench        testbench on the RTL through signoff (lock, design, bench)"
 	@echo "make mutants      mutant runs of the testbench through signoff"
 	@echo "make model        protocol models (rumur), outside CI"
-	@echo "make synth        Yosys synthesis of release 1.1's sources to $(BUILD)/tph/1_synth.v, the base layout's netlist"
-	@echo "make release-synth   synthesis of the changed RTL to $(RELEASE_DIR)/1_synth.v, which sign-off compares with"
+	@echo "make synth        Yosys synthesis of the RTL to $(BUILD)/tph/1_synth.v"
 	@echo "make floorplan    floorplan, pins, macros, keep-out, taps and grid"
 	@echo "make place        scan swap, global placement, stitching, repair"
 	@echo "make spares       spare-cell clusters placed and fixed, with their picture"
 	@echo "make check-placed floorplan and scan targets on the placed design"
 	@echo "make early        signoff --early on the placed database"
-	@echo "make cts, route, finish, gds   clock tree, routing, fill and GDS of the base layout (release 1.1)"
-	@echo "make release      release $(RELEASE): the metal-only change on the base layout, to GDS in $(RELEASE_DIR)"
-	@echo "make release-timing   setup and hold through every net that the change touched, before and after"
+	@echo "make cts, route, finish, gds   clock tree, routing, fill and GDS of release $(RELEASE)"
 	@echo "make check-final  SLVT share, hold-buffer area, scan balance and utilization of the final layout"
 	@echo "make spare-reach  distance from each unit's registers to the free spare clusters"
 	@echo "make ir-shift, make ir-peak   static IR drop in shift and at 1.25 times the functional peak"
 	@echo "make eco          repair of the routed database and routing again (not in the chain)"
-	@echo "make spare-trial  metal-only ECO of TRIAL_CHANGE on the final database, to GDS"
-	@echo "make spare-trial-signoff   the ECO's own sign-off run with the base layers frozen"
+	@echo "make power-breakdown   standard-cell power by unit and cell class, from the power check's table"
 	@echo "make signoff      every stage to the release GDS, the whole sign-off run and the project's own checks"
 	@echo "make ci           what CI runs"

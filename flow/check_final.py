@@ -24,7 +24,6 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--chains", required=True)
-parser.add_argument("--eco-summary", help="summary of the metal-only change, whose spare cells are in use")
 args = parser.parse_args()
 
 failures = []
@@ -106,20 +105,6 @@ if block is not None:
                      f" {PLANNED_UTILIZATION_PCT}% at placement and held there by check_placed")
     notes.append("standard cells exclude macros, taps, fillers and decaps in the SLVT and hold-buffer figures")
 
-# spare cells in use
-# The metal-only change lists the cells that it touched; the spares among them
-# must be rewired, and every other spare must stay as built.
-used = set()
-if args.eco_summary:
-    try:
-        summary = open(args.eco_summary).read().splitlines()
-    except OSError:
-        summary = None
-    touched = [line.split()[2:] for line in summary or [] if line.startswith("cells_touched ")]
-    check(len(touched) == 1, f"cells_touched read from {args.eco_summary}")
-    if touched:
-        used = set(name for name in touched[0] if SPARE_NAME.match(name))
-
 # spare cells
 # Each cluster has the whole mix, fixed in place. Every input is on the
 # cluster's tie-low net, but the mux's inverted select, and no output reaches
@@ -138,7 +123,6 @@ if block is not None:
     loose = []
     untied = []
     leaking = []
-    rewired = set()
     for cluster, cells in sorted(clusters.items()):
         members = set(inst.getName() for inst in cells.values())
         tie = cells.get("tielo")
@@ -156,12 +140,7 @@ if block is not None:
                 if iterm.isInputSignal():
                     wanted = select_net if (role, pin) == ("mux", "A2") else tie_net
                     if net is None or wanted is None or net.getName() != wanted.getName():
-                        if inst.getName() in used:
-                            rewired.add(inst.getName())
-                        else:
-                            untied.append(f"{inst.getName()}/{pin}")
-                elif net is not None and inst.getName() in used:
-                    rewired.add(inst.getName())
+                        untied.append(f"{inst.getName()}/{pin}")
                 elif net is not None:
                     outside = [other.getInst().getName() for other in net.getITerms()
                                if other.getInst().getName() not in members]
@@ -173,11 +152,7 @@ if block is not None:
           f"{': ' + ', '.join(untied[:3]) if untied else ''})")
     check(clusters and not leaking, f"no spare output leaves its cluster ({len(leaking)} do"
           f"{': ' + ', '.join(leaking[:3]) if leaking else ''})")
-    if args.eco_summary:
-        idle = sorted(used - rewired)
-        check(used and not idle, f"the {len(used)} spare cells that the metal change lists are rewired"
-              f" ({len(idle)} not{': ' + ', '.join(idle[:3]) if idle else ''})")
-        notes.append(f"{spare_count - len(used)} spare cells free, {len(used)} in use by the metal change")
+    notes.append(f"{spare_count} spare cells, all free")
 
 # scan chains
 records = [

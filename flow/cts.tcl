@@ -356,20 +356,24 @@ if {[llength $clock_buffers]} {
 # every copy drives at most gate_cluster flip-flops near it, and no buffer
 # stands between a copy and its flip-flops.
 set gate_cluster [expr {[info exists ::env(GATE_CLUSTER)] ? $::env(GATE_CLUSTER) : 24}]
+# A copy drives its flip-flops without a buffer, so their bounding box is
+# also kept within gate_span um of half perimeter. Copies spread wider drove
+# clock pins at up to 120 ps of slew at tt.
+set gate_span 40.0
 
-proc split_by_location {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+proc split_by_location {items limit span} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ($width + $height <= $span || [llength $items] < 2)} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set parts [expr {([llength $items] + $limit - 1) / $limit}]
+  set parts [expr {max(2, ([llength $items] + $limit - 1) / $limit)}]
   set cut [expr {(($parts + 1) / 2) * [llength $items] / $parts}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_by_location [lrange $sorted $cut end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $cut end] $limit $span]]
 }
 
 set split_gates 0
@@ -396,10 +400,13 @@ foreach gate [$block getInsts] {
     set box [[$iterm getInst] getBBox]
     lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {$other || [llength $sinks] <= $gate_cluster} {
+  if {$other || [llength $sinks] < 2} {
     continue
   }
-  set clusters [split_by_location $sinks $gate_cluster]
+  set clusters [split_by_location $sinks $gate_cluster [expr {$gate_span * $dbu}]]
+  if {[llength $clusters] < 2} {
+    continue
+  }
   set index 0
   foreach cluster $clusters {
     set xs [lmap item $cluster { lindex $item 1 }]
@@ -464,13 +471,60 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 estimate_parasitics -placement
 
+# gated nets off the tree
+# The tree builder gave every gated net a root buffer, two branch buffers
+# (BUFx12 each) and a dummy load for at most 24 flip-flops, and these drew
+# most of the clock power in the peak window. The tree is built on the
+# root, group and axi_clk nets alone, so each functional gate copy drives
+# its flip-flops itself, sized for the load.
+set tree_nets {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match ICG* [[$inst getMaster] getName]] && [string match u_clkgen.* [$inst getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+set sized {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clkgen.* [$gate getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads 0
+  if {$gclk ne "NULL"} {
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  set size [expr {$loads > 12 ? "ICGx5_ASAP7_75t_L" : $loads > 4 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+  $gate swapMaster [[ord::get_db] findMaster $size]
+  dict incr sized $size
+}
+puts "cts: [llength $tree_nets] nets get a tree, functional gates sized: $sized"
+detailed_placement
+estimate_wires
+
 # clock tree
 # Non-default rules are left off, because repair_timing on a tree whose
 # root nets carry them can stop with ODB-0445.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -552,6 +606,137 @@ proc net_arrival {net} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_wires
+
+# leaf buffers for the gate copies
+# The tree builder drove the gate copies' clock pins over long wires from
+# its branch points, up to 165 ps of slew at tt. The copies on each tree net
+# are grouped by place, at most 8 in a group within 30 um, and each group
+# gets a buffer at its centre, so every copy sits one stage below its net.
+set gate_nets [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clkgen.* [$gate getName]]} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$gate getBBox]
+  dict lappend gate_nets [$net getName] [list $clock_pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_buffers 0
+dict for {name items} $gate_nets {
+  foreach group [split_by_location $items 8 [expr {30 * $dbu}]] {
+    set xs [lmap item $group { lindex $item 1 }]
+    set ys [lmap item $group { lindex $item 2 }]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    set load_pins [lmap item $group { get_pins [[[lindex $item 0] getInst] getName]/CLK }]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load_pins -location $location \
+      -buffer_name gate_clock_[incr leaf_buffers] -net_name gate_clock_net_$leaf_buffers
+  }
+}
+puts "cts: $leaf_buffers leaf buffers for the gate copies of [dict size $gate_nets] tree nets"
+estimate_wires
+
+# ungated flip-flops brought to the gated ones
+# The tree builder balances the gate copies' clock pins with the ungated
+# flip-flops, which then come a gate delay (about 25 ps at ss) ahead of the
+# flip-flops behind the gates. Ungated flip-flops more than 8 ps ahead of
+# the gated mean of their clock get buffers in front of them.
+proc clock_domain {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return core
+    }
+    if {[string match u_clkgen.u_axi_gate* [$driver getName]]} {
+      return axi
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  return core
+}
+
+set gated_sum [dict create core 0.0 axi 0.0]
+set gated_count [dict create core 0 axi 0]
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *DF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[string match ICG* [[$driver getMaster] getName]] && ![string match u_clkgen.* [$driver getName]]} {
+    set domain [clock_domain $net]
+    dict set gated_sum $domain [expr {[dict get $gated_sum $domain] + [pin_arrival [$inst findITerm CLK]]}]
+    dict incr gated_count $domain
+  } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+    dict lappend leaf_nets [$net getName] [$inst findITerm CLK]
+  }
+}
+
+# groups of at most 12 flip-flops within 30 um, since some leaf nets run 90 um
+# wide, and each early group gets up to three buffers, in rounds
+set early_groups {}
+dict for {name pins} $leaf_nets {
+  set domain [clock_domain [$block findNet $name]]
+  if {[dict get $gated_count $domain] == 0} {
+    continue
+  }
+  set target [expr {[dict get $gated_sum $domain] / [dict get $gated_count $domain]}]
+  set items [lmap iterm $pins { list $iterm {*}[[$iterm getInst] getLocation] }]
+  foreach group [split_by_location $items 12 [expr {30 * $dbu}]] {
+    lappend early_groups [list $target $group]
+  }
+}
+set compensated 0
+for {set round 0} {$round < 3} {incr round} {
+  set later {}
+  foreach entry $early_groups {
+    lassign $entry target group
+    set total 0.0
+    foreach item $group {
+      set total [expr {$total + [pin_arrival [lindex $item 0]]}]
+    }
+    if {$target - $total / [llength $group] <= 8.0} {
+      continue
+    }
+    set xs [lmap item $group { lindex $item 1 }]
+    set ys [lmap item $group { lindex $item 2 }]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    set load_pins [lmap item $group { get_pins [[[lindex $item 0] getInst] getName]/CLK }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location $location \
+      -buffer_name ungated_clock_[incr compensated] -net_name ungated_clock_net_$compensated
+    lappend later $entry
+  }
+  set early_groups $later
+  estimate_parasitics -placement
+}
+puts "cts: $compensated buffers delay ungated flip-flops"
+estimate_wires
+
 set mean_arrival [mean_clock_arrival core_clk ss]
 puts "cts: mean core_clk arrival at ss [format %.1f $mean_arrival] ps"
 # The macros are clocked 60 ps ahead of the mean register arrival, which their

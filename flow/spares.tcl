@@ -37,6 +37,12 @@ set cluster_cells {
 set cluster_count 42
 set bin 4.0
 
+# A cluster reaches control registers within 32 um of its bin centre, which
+# leaves 8 um of the 40 um aim for legalisation and the cluster's own width.
+set control_reach 32.0
+set channel_payload_limit 24
+set tier_weights {1.0 0.5 0.2 0.1}
+
 # register kinds by name
 # Payload registers carry the 512-bit data, its byte enables and the line
 # addresses. The match registers and the entry addresses they compare are the
@@ -221,10 +227,13 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # candidate bins
-# A bin is refused where it touches a macro, the keep-out, a payload channel
-# or the core edge, in the match region, and where it holds no cell.
+# A bin is refused where it touches a macro, the keep-out or the core edge,
+# and where it holds no cell. Bins in a payload channel, in its crowded rows
+# and in the match region rank lower, in that order: they take only
+# clusters that reach control registers no better bin reaches.
 set candidates {}
 set refused [dict create]
+set tiers [dict create]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x0 [expr {[lindex $core_box 0] + $column * $bin}]
@@ -246,14 +255,6 @@ for {set column 0} {$column < $columns} {incr column} {
         set reason keepout
       }
     }
-    foreach box $channels {
-      if {$reason eq "" && [overlaps $box $x0 $y0 $x1 $y1 0.0]} {
-        set reason channel
-      }
-    }
-    if {$reason eq "" && [dict exists $match_bins $column,$row]} {
-      set reason match
-    }
     if {$reason eq "" && $count(cells,$column,$row) == 0} {
       set reason empty
     }
@@ -261,46 +262,117 @@ for {set column 0} {$column < $columns} {incr column} {
       dict incr refused $reason
       continue
     }
+    set tier 0
+    foreach box $channels {
+      if {[overlaps $box $x0 $y0 $x1 $y1 0.0]} {
+        set tier 1
+      }
+    }
+    if {$tier == 1 && [around payload $column $row 1] > $channel_payload_limit} {
+      set tier 2
+    }
+    if {[dict exists $match_bins $column,$row]} {
+      set tier 3
+    }
+    dict incr tiers $tier
     lappend candidates [list $column $row [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
-      [around control $column $row 3]]
+      [around control $column $row 3] $tier]
   }
 }
-if {[llength $candidates] < 2 * $cluster_count} {
-  error "spares: only [llength $candidates] bins can take a cluster (refused: $refused)"
+if {[dict get $tiers 0] < 2 * $cluster_count} {
+  error "spares: only [dict get $tiers 0] bins outside the channels can take a cluster (refused: $refused)"
 }
 
-# cluster sites
-# Each cluster goes where the distance to the nearest cluster, weighted up to
-# two and a half times by the control registers around it, is largest, and
-# no two clusters are closer than two bins. The first takes the densest
-# control.
-set most_control 1
-foreach candidate $candidates {
-  set most_control [expr {max($most_control, [lindex $candidate 4])}]
-}
-set sites {}
-for {set index 0} {$index < $cluster_count} {incr index} {
-  set best ""
-  set best_score -1.0
-  foreach candidate $candidates {
-    lassign $candidate column row x y control
-    set weight [expr {1.0 + 1.5 * $control / $most_control}]
-    if {![llength $sites]} {
-      set score $weight
-    } else {
-      set nearest 1e9
-      foreach site $sites {
-        set nearest [expr {min($nearest, hypot($x - [lindex $site 2], $y - [lindex $site 3]))}]
-      }
-      set score [expr {$nearest < 2 * $bin - 0.1 ? -1.0 : $nearest * $weight}]
+proc far_enough {x y sites} {
+  foreach site $sites {
+    if {hypot($x - [lindex $site 2], $y - [lindex $site 3]) < 2 * $::bin - 0.1} {
+      return 0
     }
+  }
+  return 1
+}
+
+# clusters that reach the control registers
+# Every control register gets a cluster within the reach, counted in
+# Manhattan distance from the register to the bin centre. Each step takes the
+# bin that reaches the most registers still without one, weighted by its
+# rank.
+set uncovered {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_register $master] && ![string match ICG* [$master getName]] \
+      && [register_kind [$inst getName]] eq "control"} {
+    lappend uncovered [centre_of $inst]
+  }
+}
+set control_registers [llength $uncovered]
+set sites {}
+while {[llength $uncovered] && [llength $sites] < $cluster_count} {
+  set best ""
+  set best_score 0.0
+  foreach candidate $candidates {
+    lassign $candidate column row x y control tier
+    if {![far_enough $x $y $sites]} {
+      continue
+    }
+    set reached 0
+    foreach point $uncovered {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $control_reach} {
+        incr reached
+      }
+    }
+    set score [expr {[lindex $tier_weights $tier] * $reached}]
     if {$score > $best_score} {
       set best $candidate
       set best_score $score
     }
   }
   if {$best eq ""} {
-    error "spares: no bin left for cluster $index"
+    break
+  }
+  lappend sites $best
+  set x [lindex $best 2]
+  set y [lindex $best 3]
+  set left {}
+  foreach point $uncovered {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $control_reach} {
+      lappend left $point
+    }
+  }
+  set uncovered $left
+}
+# registers left out of reach are reported, and the spare-reach table fails on them
+set reach_clusters [llength $sites]
+
+# remaining cluster sites
+# Each further cluster goes where the distance to the nearest cluster,
+# weighted up to two and a half times by the control registers around it, is
+# largest, outside the channels, and no two clusters are closer than two bins.
+set most_control 1
+foreach candidate $candidates {
+  set most_control [expr {max($most_control, [lindex $candidate 4])}]
+}
+while {[llength $sites] < $cluster_count} {
+  set best ""
+  set best_score -1.0
+  foreach candidate $candidates {
+    lassign $candidate column row x y control tier
+    if {$tier} {
+      continue
+    }
+    set weight [expr {1.0 + 1.5 * $control / $most_control}]
+    set nearest 1e9
+    foreach site $sites {
+      set nearest [expr {min($nearest, hypot($x - [lindex $site 2], $y - [lindex $site 3]))}]
+    }
+    set score [expr {$nearest < 2 * $bin - 0.1 ? -1.0 : $nearest * $weight}]
+    if {$score > $best_score} {
+      set best $candidate
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no bin left for cluster [llength $sites]"
   }
   lappend sites $best
 }
@@ -309,7 +381,7 @@ for {set index 0} {$index < $cluster_count} {incr index} {
 set spares {}
 set index 0
 foreach site $sites {
-  lassign $site column row x y control
+  lassign $site column row x y control tier
   set prefix [format spare_%02d $index]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   set select_net [odb::dbNet_create $block ${prefix}_mux_select]
@@ -386,15 +458,24 @@ foreach inst $spares {
 puts $report "area_um2 [format %.2f $spare_area]"
 puts $report "match_cone_cells [dict size $cone]"
 puts $report "candidate_bins [llength $candidates]"
+puts $report "control_registers $control_registers"
+puts $report "reach_clusters $reach_clusters"
+puts $report "control_registers_out_of_reach [llength $uncovered]"
+foreach point $uncovered {
+  puts $report [format "out_of_reach %.1f %.1f" {*}$point]
+}
 dict for {reason number} $refused {
   puts $report "refused_bins_$reason $number"
+}
+dict for {tier number} $tiers {
+  puts $report "rank_${tier}_bins $number"
 }
 foreach box $channels {
   puts $report "channel [format {%.3f %.3f %.3f %.3f} {*}$box]"
 }
 set index 0
 foreach site $sites {
-  lassign $site column row x y control
+  lassign $site column row x y control tier
   set prefix [format spare_%02d $index]
   set far 0.0
   foreach inst $spares {
@@ -403,7 +484,7 @@ foreach site $sites {
       set far [expr {max($far, hypot($cx - $x, $cy - $y))}]
     }
   }
-  puts $report [format "cluster %s at %.3f %.3f control_registers %d farthest_cell_um %.2f" $prefix $x $y $control $far]
+  puts $report [format "cluster %s at %.3f %.3f control_registers %d rank %d farthest_cell_um %.2f" $prefix $x $y $control $tier $far]
   incr index
 }
 close $report

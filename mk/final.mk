@@ -3,8 +3,7 @@ BUILD ?= build
 FINAL_DIR := $(RELEASE_DIR)
 FINAL_WORK := $(BUILD)/final_work
 FINAL_CHAINS := $(BUILD)/tph/reports/scan_chains.txt
-FINAL_ECO := $(FINAL_DIR)/reports/eco_summary.txt
-CHECK_FINAL := openroad -exit -no_init -threads 1 -python flow/check_final.py --eco-summary $(FINAL_ECO)
+CHECK_FINAL := openroad -exit -no_init -threads 1 -python flow/check_final.py
 
 .PHONY: check-final check-final-fails
 
@@ -38,11 +37,3 @@ check-final-fails: $(FINAL_DIR)/6_final.odb
 	  echo "check_final passed a floating spare input"; exit 1; fi
 	grep "^FAIL  every spare input is tied" $(FINAL_WORK)/check_loose_spares.txt
 	grep "^FAIL  every spare cell is FIRM" $(FINAL_WORK)/check_loose_spares.txt
-	sed -e '/^cells_touched /s/ spare_00_nand2 / spare_01_xor2 /' $(FINAL_ECO) > $(FINAL_WORK)/eco_summary_swapped.txt
-	! cmp -s $(FINAL_ECO) $(FINAL_WORK)/eco_summary_swapped.txt
-	if openroad -exit -no_init -threads 1 -python flow/check_final.py --eco-summary $(FINAL_WORK)/eco_summary_swapped.txt \
-	  $(FINAL_DIR)/6_final.odb --chains $(FINAL_CHAINS) > $(FINAL_WORK)/check_swapped_spares.txt 2>&1; then \
-	  echo "check_final passed a change summary that names the wrong spare"; exit 1; fi
-	grep "^FAIL  every spare input is tied" $(FINAL_WORK)/check_swapped_spares.txt
-	grep "^FAIL  the .* spare cells that the metal change lists are rewired (1 not: spare_01_xor2)" \
-	  $(FINAL_WORK)/check_swapped_spares.txt

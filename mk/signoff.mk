@@ -30,10 +30,11 @@ ci:
 SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails ir-shift ir-peak ir-fails \
   shift-sim shift-sim-negative xcheck-sim xcheck-sim-negative bench-window bench-idle-fails \
   formal-mutant formal-mutant-fails formal-axi-hold formal-axi-hold-fails \
-  formal-inflight-east formal-inflight-east-fails views-check views-check-fails
+  formal-inflight-east formal-inflight-east-fails views-check views-check-fails spare-reach spare-reach-fails
 SIGNOFF_LANES ?= 3
 
-# the IR maps are drawn from the reports of ir-shift and ir-peak
+# the IR maps are drawn from the reports of ir-shift and ir-peak, and the
+# power breakdown from the whole run's power table
 signoff: $(RELEASE_DIR)/6_final.gds
 	status=0; $(MAKE) -k -j $(SIGNOFF_LANES) $(SIGNOFF_STEPS) || status=$$?; \
-	  $(MAKE) ir-maps || status=1; exit $$status
+	  $(MAKE) -k ir-maps power-breakdown power-breakdown-fails || status=1; exit $$status

@@ -31,37 +31,24 @@ $(LIB_DIR)/fakeram%.lib: $(PLATFORM_LIB)/fakeram%.lib flow/liberty_copy.tcl
 # synthesis, redone when the content of an input changes
 RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json), \
   rtl/tph_pkg.sv $(filter-out rtl/tph_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-# The base layout is release 1.1's, so its netlist comes from release 1.1's
-# sources: the files kept under release/1.1 and the unchanged rest.
-BASE_SOURCES := release/1.1
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(firstword $(wildcard $(BASE_SOURCES)/$(file)) $(file)))
 SYNTH_LIBS := $(filter %_SS_nldm_211120.lib %_SS_nldm_220122.lib %_SS_nldm_220123.lib,$(RUNTIME_LIBS)) \
   $(patsubst %,$(LIB_DIR)/%.lib,$(MACRO_LIBS))
-SYNTH_INPUTS := $(BASE_RTL_FILES) flow/synth.tcl flow/setup.tcl $(SYNTH_LIBS)
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/setup.tcl $(SYNTH_LIBS)
 
 # synthesis keeps one thread count whatever the other stages use, so its netlist repeats exactly
 SYNTH_THREADS := 4
 
-.PHONY: synth base-sources-check
+.PHONY: synth
 synth: $(BUILD)/tph/1_synth.v
-
-# every source of the base equals release 1.1's, file for file
-base-sources-check:
-	@for file in $(RTL_FILES); do \
-	  source=$$(test -f $(BASE_SOURCES)/$$file && echo $(BASE_SOURCES)/$$file || echo $$file); \
-	  echo "$$(sha256sum < $$source | cut -d' ' -f1)  $$file"; \
-	done | diff $(BASE_SOURCES)/rtl.sha256 - \
-	  || { echo "base-sources-check: the base's sources differ from release 1.1's"; exit 1; }
-	@echo "base-sources-check: $(words $(RTL_FILES)) sources equal release 1.1's"
 
 $(BUILD)/tph/1_synth.sha256: FORCE | libs
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS); echo "INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/tph/1_synth.v: $(BUILD)/tph/1_synth.sha256 | base-sources-check
+$(BUILD)/tph/1_synth.v: $(BUILD)/tph/1_synth.sha256
 	@mkdir -p $(BUILD)/tph/reports $(BUILD)/tph/logs $(BUILD)/synth_work
-	RTL_FILES="$(BASE_RTL_FILES)" INFLIGHT_ENTRIES="$(INFLIGHT_ENTRIES)" THREADS=$(SYNTH_THREADS) \
+	RTL_FILES="$(RTL_FILES)" INFLIGHT_ENTRIES="$(INFLIGHT_ENTRIES)" THREADS=$(SYNTH_THREADS) \
 	YOSYS_MAX_THREADS=$(SYNTH_THREADS) yosys -c flow/synth.tcl -l $(BUILD)/tph/logs/1_synth.log > /dev/null
 
 # every mode's constraints on the synthesized netlist, before and after the tree

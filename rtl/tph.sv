@@ -420,6 +420,7 @@ module tph #(
   tph_counters u_counters (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .incr(incr),
     .clear(cnt_clear),
     .rd_index(cnt_index),

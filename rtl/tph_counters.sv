@@ -3,6 +3,7 @@ module tph_counters
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [15:0][1:0] incr,
   input  logic [15:0]      clear,
   input  logic [3:0]       rd_index,
@@ -26,8 +27,18 @@ module tph_counters
     end
   end
 
+  // each counter is clocked only in a cycle that changes it
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    tph_clock_gate u_count_gate (
+      .clk(clk),
+      .en(rst | clear_pending[i] | (|pending[i])),
+      .scan_en(scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (rst | clear_pending[i]) begin
         count[i] <= 32'd0;
       end

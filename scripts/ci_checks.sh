@@ -34,11 +34,8 @@ step formal-axi-hold-fails make formal-axi-hold-fails
 step formal-inflight-east make formal-inflight-east
 step formal-inflight-east-fails make formal-inflight-east-fails
 
-# synthesis of release 1.1's sources for the base layout, of the changed RTL
-# for release 1.2, and the constraints of every mode on the base netlist
-step base-sources make base-sources-check
+# synthesis, and the constraints of every mode on its netlist
 step synth make synth
-step release-synth make release-synth
 step constraints make constraints-check
 
 # flow through global placement, held to the floorplan and scan targets

@@ -88,16 +88,6 @@ name = "fakeram7_256x34"
 model = ["sim/models/fakeram7_256x34.sv"]
 lib = { typical = "build/lib/fakeram7_256x34.lib" }
 
-# activity of the functional peak phase of the workload run
-[power]
-# the specification's SRAM power estimates, on macro views without power groups
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram7_256x32 = 1.5
-macro_mw.fakeram7_256x34 = 1.5
-workload = "+test=workload +seed=1"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-
 # ports that the interface leaves unused
 [[allow]]
 what = "unread_input"
