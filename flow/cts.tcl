@@ -191,6 +191,17 @@ if {[info exists ::env(TREE_EDITS)]} {
   set dbu [$block getDbUnitsPerMicron]
   set leaf_index 0
   dict for {name insts} $slow_pins {
+    # no buffer comes below a gate copy, whose size and spread the tree step sets
+    set driver NULL
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      puts "cts: [llength $insts] registers of $name over 58 ps at ss, below gate [$driver getName]"
+      continue
+    }
     set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
     set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
     set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
@@ -359,7 +370,7 @@ set gate_cluster [expr {[info exists ::env(GATE_CLUSTER)] ? $::env(GATE_CLUSTER)
 # A copy drives its flip-flops without a buffer, so their bounding box is
 # also kept within gate_span um of half perimeter. Copies spread wider drove
 # clock pins at up to 120 ps of slew at tt.
-set gate_span 40.0
+set gate_span 32.0
 
 proc split_by_location {items limit span} {
   set xs [lmap item $items { lindex $item 1 }]
@@ -671,7 +682,9 @@ set gated_sum [dict create core 0.0 axi 0.0]
 set gated_count [dict create core 0 axi 0]
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
-  if {![string match *DF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  # the shift phase counter leaves the tree in the edits that follow
+  if {![string match *DF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || [string match u_clkgen.shift_phase* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

@@ -94,7 +94,8 @@ if failures:
 db = odb.dbDatabase.create()
 odb.read_db(db, args.odb)
 block = db.getChip().getBlock()
-instances = {inst.getName(): inst for inst in block.getInsts()}
+# the table names instances without the escapes of the database
+instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
 absent = sorted(set(rows) - set(instances))
 unlisted = sorted(name for name in set(instances) - set(rows))
 if absent:
@@ -107,6 +108,10 @@ if wrong:
     failures.append(f"{len(wrong)} instances have another cell in the table (first {wrong[0]})")
 if failures:
     finish()
+
+
+def plain(inst):
+    return inst.getName().replace("\\", "")
 
 
 def sinks(net):
@@ -145,7 +150,7 @@ while frontier:
             continue
         if CLOCK_GATE_MASTER.match(master.getName()) and pin != "CLK":
             continue
-        clock_cells.add(inst.getName())
+        clock_cells.add(plain(inst))
         frontier.extend(outputs(inst))
 
 # unit and kind of every register, macro and output port
@@ -188,7 +193,7 @@ def votes_of(net):
     tally = {}
     for iterm in sinks(net):
         inst = iterm.getInst()
-        name = inst.getName()
+        name = plain(inst)
         master = inst.getMaster()
         if master.isBlock():
             key = (macro_unit(name) or "other",
@@ -222,7 +227,7 @@ def resolve(start):
             stack.append((name, True))
             for net in outputs(inst):
                 for iterm in sinks(net):
-                    load = iterm.getInst().getName()
+                    load = plain(iterm.getInst())
                     if load not in memo and load not in endpoint and load not in memo_pending \
                             and not iterm.getInst().getMaster().isBlock() and not SPARE_NAME.match(load) \
                             and not PHYSICAL_MASTER.match(iterm.getInst().getMaster().getName()):

@@ -149,7 +149,9 @@ module tph_qread
     data_bank <= read_bank;
   end
 
-  assign read_data = data_bank ? bank_rdata[1] : bank_rdata[0];
+  // held at zero outside a response, so that the bank data that the merges
+  // read does not ripple through the response path
+  assign read_data = !data_valid ? '0 : data_bank ? bank_rdata[1] : bank_rdata[0];
 
   // response buffer
   // the output register loads from the store, or from the bank when the store
