@@ -493,6 +493,90 @@ The functional peak is the stream of beats that alternate between an unaligned 6
 
 These SRAM figures are estimates, and every power and IR result built on them is marked as an estimate. Sign-off adds the stated figure to each macro's own Liberty power. The platform's Liberty files already give about 2.82 mW per macro at 1 GHz, so the SRAMs would count about 63 mW instead of 35 mW. The flow therefore gives sign-off run-time copies of the three macro Liberty files with their power groups removed and their timing unchanged, and the estimate is then the whole SRAM power. Run 06 measured 80.99 mW at TT on the peak window, SRAMs included.
 
+Power by unit and cell class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard-cell power is the power check's total less its macro power (``cell_power_mw``). The macro power includes the switching of the macros' output nets, so the check reads 36.36 mW for the macros of release 1.2, against the 35 mW of the estimates. ``make power-breakdown`` (``flow/power_breakdown.py``) sorts the check's per-instance table by unit and cell class on the final layout. Clock cells are those reached from ``core_clk`` through buffers, inverters and gate clock pins, up to the register clock pins, and every clock gate. Hold buffers are the cells of hold repair (``hold*``). The remaining cells are payload datapath or control by the registers, macro pins and ports that most of their loads lead to, and the payload registers are those of the spare placement's pattern (data, byte enables, line addresses and headers). Registers keep the unit of their name. The script fails when the table and the layout name different instances, when a line cannot be read, or when the table's sums differ from the check's figures.
+
+.. list-table:: Standard-cell power of release 1.2 at TT on the peak window (run 20), 44.78 mW
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+     - Share
+   * - Flip-flops
+     - 12,710
+     - 12.48
+     - 2.45
+     - 14.96
+     - 33.4%
+   * - Clock tree and gates
+     - 3,196
+     - 6.55
+     - 4.63
+     - 11.19
+     - 25.0%
+   * - Payload datapath
+     - 24,580
+     - 2.75
+     - 7.49
+     - 10.24
+     - 22.9%
+   * - Control
+     - 19,246
+     - 2.61
+     - 5.04
+     - 7.66
+     - 17.1%
+   * - Hold buffers
+     - 6,013
+     - 0.39
+     - 0.33
+     - 0.72
+     - 1.6%
+   * - Spares
+     - 672
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.0%
+
+Leakage is 0.067 mW of the total. By unit the largest are ``tph_split`` (12.78 mW, of which 5.62 in flip-flops and 3.73 in the rotators), ``tph_inflight`` (9.48 mW, 7.15 of it in the compare logic of the two 58-bit ports against 32 entries), the two ``tph_merge`` units (6.12 mW), ``tph_ingress`` (3.43 mW), ``tph_steer`` (2.78 mW), ``tph_egress`` (2.77 mW), ``tph_qread`` (2.57 mW), ``tph_hdr_decode`` (2.36 mW) and ``tph_counters`` (1.42 mW). The causes, ranked by what can be recovered:
+
+#. The clock tree below the functional gates. The tree builder gave every gated net a root buffer and two branch buffers, each a ``BUFx12``, and a dummy load, for at most 24 flip-flops. 2,113 of the 3,196 clock cells stood below the 538 gate copies, and every open gate drove them in every cycle.
+#. Queue-read data in a window without queue reads. The bank data that the merges read passed the queue-read bank select in every cycle and reached the response entries' data pins, so ``tph_qread`` drew 1.48 mW in its datapath and 0.64 mW in flip-flops that were never clocked.
+#. The event counters. Their 512 count flip-flops were clocked in every cycle, 1.38 mW in clock pins and clock cells, although most counters see no event in the peak window.
+#. The payload pipeline itself. Every stage up to C5 holds a new beat in every cycle of the window, and the egress and merge registers are already clocked only for their own lines, so their flip-flops, rotators and compare logic are the work of the block.
+#. Hold buffers, 1.6% of the power. 4,433 of the 6,013 sit on scan paths between chain neighbours, and most of those follow flip-flops that hold still in the window.
+
+Power plan of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 takes three changes, one for each of the first three causes. The expected savings are estimates from run 20's table.
+
+.. list-table:: Changes of release 2.0
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Change
+     - What is done
+     - Expected saving
+   * - Clock tree without buffers below the gates
+     - The tree is built on the root, group and ``axi_clk`` nets alone. Each functional gate copy drives its flip-flops itself, at most 24 within 32 um of half perimeter, sized ``ICGx5`` above 12 loads, ``ICGx3`` above 4 and ``ICGx2`` below. Each group of at most 8 copies within 30 um gets one ``BUFx8`` above it, and ungated flip-flops more than 8 ps ahead of the gated mean get up to three ``BUFx4`` so that the two kinds arrive together.
+     - About 5 mW. On release 1.2's placement with every gate open, OpenSTA at TT read 20.7 mW in the clock network with the old tree and 10.6 mW with the new one.
+   * - Queue-read data held
+     - The bank select of ``tph_qread`` gives zero outside a response (``data_valid`` low), so the data that the merges read stops at the select.
+     - About 1.8 mW (the unit's 1.48 mW datapath and most of its 0.64 mW in flip-flops)
+   * - Counters clock-gated
+     - Each of the 16 counters has its own gate, open in a cycle with an event, a clear or reset.
+     - About 1.0 mW, less the gates' own 16 clock pins
+
+The other levers were judged on the same table and left as they are. The payload stages up to C5 carry a valid beat in every cycle of the window, so holding their buses saves nothing there, and the egress and merge registers already load only their own lines. The wide payload registers have no reset, and the reset terms of the control registers are a small part of the 7.66 mW of control. Hold buffers draw 0.72 mW, so their count is left to the hold repair, whose bar is unchanged (hold at least 0 with 8 ps of uncertainty). Leakage at TT is 0.067 mW, so no threshold swap can recover power, and the flip-flops are already the smallest scan flip-flop. The outline, pins and macro places are fixed, so the floorplan's channels and the wire length (711.7 mm) are not changed.
+
 Targets
 -------
 

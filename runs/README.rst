@@ -177,3 +177,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off drc, lvs and routing pass; SIGNOFF PASS (30 passed) in the clone, SIGNOFF PASS in the release run (31 passed)
      - 22,037 (cells, taps, macros)
+   * - 20_power_baseline
+     - 0e2edd3
+     - release 1.2 rebuilt, sign-off's power check alone, breakdown by unit and cell class
+     - 
+     - 
+     - 
+     - 
+     - 
+     - standard cells 44.78 mW of 81.14 mW
