@@ -347,7 +347,7 @@ The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address,
      - ``ID``
      - RO
      - 0x5450_0101
-     - Bits 31:16 block identifier 0x5450; bits 15:8 version, 0x01; bits 7:0 metal revision, 0x01 from release 1.2 (0x00 in releases 1.0 and 1.1)
+     - Bits 31:16 block identifier 0x5450; bits 15:8 version, 0x01; bits 7:0 metal revision, 0x01 from release 1.2 (0x00 in releases 1.0 and 1.1). Release 2.0 reads the same value as release 1.2
    * - 0x004
      - ``CTRL``
      - RW
@@ -385,6 +385,8 @@ The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address,
      - PASID context entry i, bits 33:32 in bits 1:0; bits 31:2 read 0
 
 Table entries have no reset value; their contents after power-up are unknown.
+
+Releases 1.2 and 2.0 have the same function, register map and ``ID``, and differ in their base layers. No register of the block tells them apart, so a chip that carries the block tells them apart by its own die revision.
 
 A PASID context entry is replaced with two writes, ``PASID_HI`` first. A write of ``PASID_HI`` only loads a staging register. A write of ``PASID_LO`` writes all 34 bits, the staged two and its own 32, in one access, so a lookup never sees a mixed entry. A read of ``PASID_LO`` reads the entry, returns bits 31:0 and keeps bits 33:32 for a following read of ``PASID_HI``, which returns them without reading the table. There is one staging register for writes and one for reads, shared by all entries, so the index of a ``PASID_HI`` access does not matter. Staged write bits stay until the next ``PASID_HI`` write or an AXI reset. A ``PASID_HI`` read returns the bits kept by the last ``PASID_LO`` read that answered OKAY, or 0 after an AXI reset. ``PASID_HI`` accesses never use the table, answer OKAY even during a core reset and are not counted in ``TABLE_ACCESSES``. Writes anywhere from 0x400 to 0xFFF with ``wstrb`` other than 0xF are discarded and answer SLVERR. A table read that answers SLVERR returns 0. Accesses that answer SLVERR are not counted.
 

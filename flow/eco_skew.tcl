@@ -6,8 +6,9 @@
 # Registers on port paths are found by walking the netlist from each input
 # port forwards and from each output port backwards through combinational
 # cells, stopping at flip-flops, clock gates and macros. A delay buffer that
-# the tree builder put above late registers is taken out where that leaves
-# every port register below it inside the window. Then, against the new
+# the tree builder put above late registers, or the leaf buffer above their
+# gate copy, is taken out where that leaves every port register below it
+# inside the window. Then, against the new
 # mean, the clock gate above early registers (or else their last clock
 # buffer) gets buffers at its clock pin.
 
@@ -183,7 +184,8 @@ proc eco_skew::repair {registers clock report} {
   puts $report [format "port registers of %s: %d, mean %.1f ps, earliest %+.1f ps, latest %+.1f ps (before)" \
     $clock [llength $entries] $mean $early $late]
 
-  # late registers: delay buffers above them that can go
+  # late registers: delay buffers above them that can go, and the leaf
+  # buffers above gate copies
   set removable [dict create]
   set below [dict create]
   foreach entry $entries {
@@ -199,7 +201,7 @@ proc eco_skew::repair {registers clock report} {
     }
     foreach cell [clock_path $inst] {
       set name [$cell getName]
-      if {![string match delaybuf_* $name] || [dict exists $removable $name]} {
+      if {!([string match delaybuf_* $name] || [string match gate_clock_* $name]) || [dict exists $removable $name]} {
         continue
       }
       set delay [expr {[arrival $cell Y] - [arrival $cell A]}]
@@ -219,7 +221,8 @@ proc eco_skew::repair {registers clock report} {
     puts $report [format "  delay buffer %s taken out, %.1f ps" $name [dict get $removable $name]]
   }
 
-  # late registers with no delay buffer to spare: a stronger gate above them
+  # late registers with no delay buffer to spare: a stronger functional gate
+  # above them (a group gate would move its whole group)
   # An ICGx1 copy drives the wire to its first buffer at 60 to 70 ps of slew,
   # and in run 09 routing left the registers below such copies 33 ps later
   # against the mean than the tree's estimate. Gates above registers within
@@ -235,7 +238,7 @@ proc eco_skew::repair {registers clock report} {
       continue
     }
     foreach cell [clock_path $inst] {
-      if {[string match ICGx1_* [[$cell getMaster] getName]]} {
+      if {[regexp {^ICGx[1-4]_} [[$cell getMaster] getName]] && ![string match u_clkgen.* [$cell getName]]} {
         dict lappend late_gates [$cell getName] $inst
         break
       }
@@ -247,8 +250,9 @@ proc eco_skew::repair {registers clock report} {
     set best $original
     set best_time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
     set start $best_time
-    foreach size {ICGx2_ ICGx3_ ICGx4_} {
-      set candidate [string map [list ICGx1_ $size] $original]
+    regexp {^(ICGx\d_)} $original -> from
+    foreach size [lrange {ICGx1_ ICGx2_ ICGx3_ ICGx4_ ICGx5_} [expr {[string index $from 4] }] end] {
+      set candidate [string map [list $from $size] $original]
       replace_cell $name $candidate
       set time [tcl::mathfunc::max {*}[lmap inst $insts { arrival $inst CLK }]]
       if {$time < $best_time - 1.0} {
