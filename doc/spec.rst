@@ -423,41 +423,16 @@ The block carries spare gates in its base layers, so that a later logic change c
 
 Every cell is named ``spare_NN_ROLE``, with NN the cluster from 00 to 41, and the cluster's nets ``spare_NN_tie`` and ``spare_NN_mux_select``. A net never takes the name of an instance, because OpenSTA then reads the net's SPEF nodes (``spare_NN_tielo:74``) as pins of that instance and leaves the net unannotated. Outputs are left open. The gates are x2 (x1 for the AOI and OAI, the smallest allowed), with one inverter and one buffer of x4, so that a spare can drive a net across a cluster's reach, about half of the 8 to 27 um between neighbouring clusters.
 
-``flow/spares.tcl`` places the clusters after placement and before the clock tree, from ``build/tph/3_place.odb`` into ``3_spares.odb``. The core is cut into 4 um bins. A bin is refused where it lies within 3 um of a macro or the keep-out, within 2 um of the core edge, in a payload channel or in the C5 match region, or where it holds no cell. The payload channels are the 18 um channels between the facing lanes of the queue memory, over the whole height of the core, and the corridor between the two banks, from their west edge to the core's east edge, which carries the merged lines to every lane and the read data to the egress. The C5 match region holds the worst setup paths of release 1.0 (``c4_line_b`` to ``u_inflight.match_b``). It is found from the fan-in cone of the ``u_inflight.match_*`` registers, 9,467 gates, as every bin where the cone is over a quarter of the cells and two bins around it. Each cluster then takes the free bin farthest from the clusters already placed, with the distance weighted by up to 2.5 times by the control registers within 14 um (counters, tables, steering, AXI, egress, queue-read control and the in-flight table outside its match logic), and no two clusters are closer than 8 um. Detailed placement legalizes the cells, at most 3.5 um from their bin's centre, and they are then fixed (``FIRM``), so that repair and legalization never move them. Every spare but the flip-flop is ``dont_touch``, and so is every spare net, so that no repair sizes, buffers or removes them. The flip-flop is left free of ``dont_touch``, because the tree builder stops on a register marked so, and nothing else touches a register without a timing path. The supplies are connected before ``dont_touch`` is set, because ``global_connect`` skips such cells.
+``flow/spares.tcl`` places the clusters after placement and before the clock tree, from ``build/tph/3_place.odb`` into ``3_spares.odb``. The core is cut into 4 um bins. A bin is refused where it lies within 3 um of a macro or the keep-out or within 2 um of the core edge, or where it holds no cell. The other bins fall into four ranks. Rank 0 is the open core. Rank 1 lies in a payload channel: the 18 um channels between the facing lanes of the queue memory, over the whole height of the core, and the corridor between the two banks, from their west edge to the core's east edge, which carries the merged lines to every lane and the read data to the egress. Rank 2 is a channel bin whose 12 um square holds more than 24 payload registers, where the channel's wires crowd. Rank 3 is the C5 match region, which holds the worst setup paths (``c4_line_b`` to ``u_inflight.match_b``): the fan-in cone of the ``u_inflight.match_*`` registers, about 9,500 gates, as every bin where the cone is over a quarter of the cells, and two bins around it.
 
-The clusters lie west of the queue memory, denser in the north-west, where the counters, the tables, the AXI port and the steering control are placed, and around the in-flight control west of the match logic. ``make spares`` writes ``build/tph/reports/spares.txt`` (each cluster's place and the control registers around it) and a picture of the clusters (``runs/spares.png``). ``make check-final`` requires 42 full clusters, every spare cell fixed, every spare input on its cluster's tie net (the mux's ``A2`` on its select) and no spare output reaching a cell outside its cluster, and ``make check-final-fails`` shows it failing on a floating spare input and a spare that can move. On a layout with a metal change, the spares that the change's summary lists must be rewired and the others stay as built, and a summary that names a free spare in place of a used one must fail. The spare flip-flops are left out of the scan-chain comparison, and no spare is counted as a hold buffer. How an ECO uses them is given in the integration notes (Spare cells and metal-only changes).
+The clusters are placed in two passes, and no two are closer than 8 um. The first pass gives every control register a cluster within 32 um (Manhattan, from the register to the bin centre), which leaves 8 um of the 40 um aim for legalization and the cluster's own width. Each step takes the bin that reaches the most control registers still without one, with that count weighted by 1, 0.5, 0.2 and 0.1 for ranks 0 to 3, so that a channel or the match region takes a cluster only where no open bin reaches its registers. The control registers are every register that is neither payload nor match nor a clock gate, 1,151 in release 2.0, and the first pass needed 9 clusters for them. The second pass places the rest in rank 0 bins, each at the bin farthest from the clusters already placed, with the distance weighted by up to 2.5 times by the control registers within 14 um. Detailed placement legalizes the cells, at most 3.5 um from their bin's centre, and they are then fixed (``FIRM``), so that repair and legalization never move them. Every spare but the flip-flop is ``dont_touch``, and so is every spare net, so that no repair sizes, buffers or removes them. The flip-flop is left free of ``dont_touch``, because the tree builder stops on a register marked so, and nothing else touches a register without a timing path. The supplies are connected before ``dont_touch`` is set, because ``global_connect`` skips such cells.
 
-Metal revision 1
-~~~~~~~~~~~~~~~~
+``make spares`` writes ``build/tph/reports/spares.txt`` (each cluster's place and the control registers around it) and a picture of the clusters (``runs/spares.png``). ``make check-final`` requires 42 full clusters, every spare cell fixed, every spare input on its cluster's tie net (the mux's ``A2`` on its select) and no spare output reaching a cell outside its cluster, and ``make check-final-fails`` shows it failing on a floating spare input and a spare that can move. The spare flip-flops are left out of the scan-chain comparison, and no spare is counted as a hold buffer. How an ECO uses them is given in the integration notes (Spare cells and metal-only changes).
 
-Release 1.2 adds ``CTRL.ST_INVALID_LOCAL`` and sets the ``ID`` metal revision to 1 (Interface, Register map) in metal alone, on the layout of release 1.1. The change is ``eco/st_invalid_local.tcl``, which ``flow/eco_metal.tcl`` applies to release 1.1's final database. It uses 19 spare cells of clusters 00, 07 and 17 and moves one input pin of each of 11 base cells to a new net. No cell is added, removed, moved or resized. The RTL is written as the spares build it, so that the patched layout and the netlist of the changed RTL are equal register by register.
+Register bit ``ST_INVALID_LOCAL``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Spare cells of metal revision 1
-   :header-rows: 1
-   :widths: 22 30 48
-
-   * - Function
-     - Cells
-     - Logic
-   * - ``ST_INVALID_LOCAL`` register
-     - cluster 17: ``flop``, ``mux`` with ``muxs``, ``and2``, ``inv0``
-     - The mux selects the held write data bit 1 on the ``CTRL`` write with ``wstrb[0]`` and the bit otherwise. The AND with the inverted AXI reset drives D, and ``inv0`` gives the bit from ``QN``.
-   * - ``CTRL`` read-back
-     - cluster 17: ``aoi21``, ``inv1``
-     - Read data bit 1 of the other registers, ORed with the ``CTRL`` read decode ANDed with the bit, ahead of the ``start_read`` select
-   * - ``ID`` bit 0
-     - cluster 07: ``nand2``, ``and2``
-     - The inverted ``ID`` read decode, ANDed into read data bit 0 ahead of the same select. That bit is inverted there, because the register takes it through an AOI21.
-   * - Rule 5 to local memory
-     - cluster 00: ``nand2``, ``mux``, ``and2``, ``xor2``, ``nor2``
-     - The four factors of the ``ST_INVALID`` event (a fresh lookup, no forced hit, no PASID miss, ``th`` with an invalid entry) ANDed with the bit
-   * - Destination
-     - cluster 00: ``aoi21`` with ``inv0``, ``oai21`` with ``inv1``, ``or2``
-     - Each bit of the steered destination ORed with the rule-5 term, which gives destination 7. The three bits feed ``dest_seen``, the spare entry and the output mux.
-
-The spare flip-flop has no reset pin, like every scan flip-flop of the kit, so the bit is cleared through its data input as the other ``CTRL`` bits are. ``axi_clk`` runs while the AXI reset is held alone, and after a joint reset the AXI domain stays in reset for four ``axi_clk`` edges (Resets), so the bit is 0 when the domain leaves reset in both cases. The flip-flop's clock pin joins the ``axi_clk`` leaf net that clocks ``STEER_EN`` and ``DEFAULT_DEST`` (``clknet_2_2__leaf_axi_clk_regs``), whose wiring is routed again with the change. In cluster 00 the mux's select stays tied low, so its select net is high. The mux then serves as an OR, and the XOR and the OAI21 take their constant 1 from the select net, so the XOR serves as an inverter and the cluster's two inverters are left for the destination bits. The tie-high cell stays unconnected, because sign-off's ``frozen`` check counts a cell that gains its first connection as an added cell.
-
-The flip-flop is on no scan chain, because the chains are wired in the base layers. A pattern generator sees it as unknown in capture, so the rule-5 destination and ``CTRL`` read data bit 1 are unknown where the bit reaches them, and the flip-flop's data input is observed by no chain. The four groups keep their flop counts and the sixteen chains their lengths.
+Release 1.2 added ``CTRL.ST_INVALID_LOCAL`` in metal alone, with 19 spare cells of release 1.1's layout and its flip-flop on no scan chain (its commit, e813fa3, holds the change and its description). Release 2.0 takes the bit from the RTL into the base layers: its flip-flop is an ordinary ``CTRL`` bit on the ``axi_clk`` tree, reset with the other bits and on a scan chain, and every spare cell is free again. ``ID`` keeps release 1.2's value (Interface, Register map).
 
 Power
 -----

@@ -1,0 +1,103 @@
+import argparse
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Sign-off's DRC cuts each window it judges into a file of its own, with every
+# shape that touches the window grown by its margin. The files do not name
+# their window, so each is placed on the die's grid of 10 um windows by the
+# centres of its small shapes (vias and cell geometry), which lie in the
+# window and its margin only.
+WINDOW_UM = 10.0
+SMALL_UM = 1.0
+CLEAR_SHARE = 0.6
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file", help="final DEF, for the die area")
+parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/window*.gds")
+parser.add_argument("--out", required=True, help="windows judged, one line each")
+args = parser.parse_args()
+
+failures = []
+
+
+def finish():
+    for text in failures:
+        print(f"FAIL  {text}")
+    print(f"drc_windows: {len(failures)} failed")
+    if failures and os.path.isfile(args.out):
+        os.remove(args.out)
+    sys.exit(1 if failures else 0)
+
+
+die = None
+units = None
+if os.path.isfile(args.def_file):
+    for line in open(args.def_file):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if match:
+            die = [int(value) for value in match.groups()]
+            break
+if die is None or units is None:
+    failures.append(f"no DIEAREA and UNITS in {args.def_file}")
+    finish()
+left, bottom, right, top = (value / units for value in die)
+columns = math.ceil((right - left) / WINDOW_UM)
+lines = math.ceil((top - bottom) / WINDOW_UM)
+width = (right - left) / columns
+height = (top - bottom) / lines
+
+judged = {}
+for run in args.runs:
+    folder = os.path.join(run, "drc")
+    files = sorted((name for name in os.listdir(folder) if re.match(r"^window\d+\.gds$", name)),
+                   key=lambda name: int(re.findall(r"\d+", name)[0])) if os.path.isdir(folder) else []
+    if not files:
+        failures.append(f"no window files in {folder}")
+        continue
+    squares = []
+    for name in files:
+        layout = db.Layout()
+        layout.read(os.path.join(folder, name))
+        counts = {}
+        for cell in layout.each_cell():
+            for index in layout.layer_indexes():
+                for shape in cell.shapes(index).each():
+                    box = shape.dbbox()
+                    if box.empty() or box.width() > SMALL_UM or box.height() > SMALL_UM:
+                        continue
+                    centre = box.center()
+                    square = (min(columns - 1, max(0, int((centre.x - left) / width))),
+                              min(lines - 1, max(0, int((centre.y - bottom) / height))))
+                    counts[square] = counts.get(square, 0) + 1
+        if not counts:
+            failures.append(f"{folder}/{name} holds no small shapes")
+            continue
+        square = max(counts, key=counts.get)
+        share = counts[square] / sum(counts.values())
+        if share < CLEAR_SHARE:
+            failures.append(f"{folder}/{name} does not fall clearly in one window ({share:.0%} in the likeliest)")
+            continue
+        squares.append(square)
+    if len(set(squares)) != len(squares):
+        failures.append(f"{folder} places two files in one window")
+    new = len(set(squares) - set(judged))
+    for square in squares:
+        judged.setdefault(square, run)
+    print(f"draw {run}: {len(files)} windows, {new} not judged before, {len(judged)} of {columns * lines} so far")
+
+if failures:
+    finish()
+with open(args.out, "w") as out:
+    for (column, line), run in sorted(judged.items()):
+        out.write(f"{column} {line} {left + column * width:.3f} {bottom + line * height:.3f} {run}\n")
+print(f"windows judged {len(judged)} of {columns * lines} ({columns} x {lines} of {width:.3f} x {height:.3f} um)")
+unjudged = [(column, line) for column in range(columns) for line in range(lines) if (column, line) not in judged]
+print(f"windows never judged {len(unjudged)}" + (f", first {unjudged[:6]}" if unjudged else ""))
+finish()
