@@ -188,3 +188,33 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Hold at FF had 4.2 ps of margin in release 1.1, so a metal change beside the clock tree could spend it.
      - None in the layout. ``make release-timing`` times every net that the change touched, and every register of the ``axi_clk`` leaf net that it joined, on release 1.1's layout and on the changed one.
      - Run 18: the worst hold at FF stays +4.2 ps, on a path that the change does not touch. On the touched nets and sinks hold at FF lost at most 22.4 ps, at the held write data bit 1 (76.5 to 54.1 ps), because it now also feeds the new flip-flop, and the smallest touched figure is +5.6 ps at ``cnt_index[3]`` (+6.1 ps before).
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - Minor
+     - No test showed when ``STEER_EN``, ``ST_INVALID_LOCAL`` and ``DEFAULT_DEST`` are sampled, because the testbench changes ``CTRL`` only while no write is in flight.
+     - A directed bench of its own (``tests/sampling``) changes the three bits by AXI writes at offsets of -3 to +3 core cycles from the sample of writes in flight, and checks each write's destination, its counters and the queue memory against the bits at the samples of Specification, Pipeline: ``STEER_EN`` in C1, ``DEFAULT_DEST`` and ``ST_INVALID_LOCAL`` in C2. It takes the cycle in which a ``CTRL`` write reaches the core from the write's response edge.
+     - ``make sampling-sim``: 448 writes (240 east, 142 local, 66 dropped) on the RTL and on the final netlist. ``make sampling-sim-fails``: a copy of the RTL that samples one core cycle late fails with 35 mismatches, each one a late sample. Not covered: writes that stall in C2, partial lines and resets during the changes.
+   * - J2
+     - Minor
+     - The spares reached the east and middle of the die only over long wires (egress 137 um, splitter 108 um, queue reads 57 um, in-flight 50 um), since no cluster was placed in the payload channels or the match region.
+     - The spare placement gives every control register a whole cluster within 32 um of its bin first, ranking channel, crowded-channel and match-region bins below the open core (Specification, Spare cells). ``make spare-reach`` fails where a unit's control registers lie over 40 um from a whole free cluster.
+     - RESULT_J2
+   * - J3
+     - Minor
+     - Hold at FF had 4.2 ps of margin in releases 1.1 and 1.2.
+     - The hold bar is unchanged (hold at least 0 with 8 ps of uncertainty). The clock tree of release 2.0 has no buffers below the gates, which changes every hold path, so the margin is reported per mode and corner.
+     - RESULT_J3
+   * - J4
+     - Minor
+     - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
+     - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
+     - RESULT_J4

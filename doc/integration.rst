@@ -334,13 +334,9 @@ The views of release 1.2 come from the layout of run 18, release 1.1's with the 
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 42 clusters of spare cells in its base layers, 672 cells named ``spare_NN_ROLE``, placed west of the queue memory and denser beside the counters, tables, AXI port, steering and in-flight control (Specification, Spare cells, and ``runs/spares.png``). Each cluster holds a scan flip-flop, a 2:1 mux made of an AO22 and its select inverter, NAND2, NOR2, AND2, OR2 and XOR2, AOI21 and OAI21, two inverters, two buffers and a tie-low and a tie-high cell. Every spare input is on the cluster's tie-low net ``spare_NN_tie``, the spare flip-flop's clock too, and every output is open. In release 1.2, 19 of them are in use (Specification, Metal revision 1), and ``make check-final`` takes their list from the change's summary (``build/tph_1_2/reports/eco_summary.txt``), requires each of them rewired and every other spare as built. The spares are fixed in place and, but for the flip-flops, ``dont_touch``.
+The layout carries 42 clusters of spare cells in its base layers, 672 cells named ``spare_NN_ROLE``, placed so that every unit's control registers have a whole cluster within 40 um (Specification, Spare cells, and ``runs/spares.png``). Each cluster holds a scan flip-flop, a 2:1 mux made of an AO22 and its select inverter, NAND2, NOR2, AND2, OR2 and XOR2, AOI21 and OAI21, two inverters, two buffers and a tie-low and a tie-high cell. Every spare input is on the cluster's tie-low net ``spare_NN_tie``, the spare flip-flop's clock too, and every output is open. In release 2.0 every spare is free. ``make check-final`` requires each of them as built, fixed in place and, but for the flip-flops, ``dont_touch``.
 
-A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal.tcl`` on the routed database. The change is a Tcl file of ``eco_connect PIN NET`` lines, each moving one pin to a net. A net that does not exist is created only if its name begins with ``eco_``, so that a misspelt existing net stops the change. A spare's pin may leave only its cluster's own nets, and any other pin moved must be a load. The stage reads the final database, applies the change inside an incremental global route, removes the wires of every net that a pin left or joined, routes those nets again, and refuses a change that adds, removes, moves or resizes a cell. ``make spare-trial TRIAL_CHANGE=FILE`` runs the stage into ``build/tph_trial``, then the finishing step (final views and extraction) and the GDS, and ``make spare-trial-signoff`` runs sign-off with ``signoff/tph_spare_trial.toml``. That configuration shares the block's modes, ports and limits with the release one and freezes the base layers, the pins and the outline against the released database (``[frozen]``). A functional change also gives sign-off the resynthesized netlist of the changed RTL as ``files.synth``, so that ``equiv`` compares the patched layout with it.
-
-Release 1.2 is the first functional change made this way (Specification, Metal revision 1). Its base layout is release 1.1's, rebuilt by the make flow from release 1.1's own sources: ``release/1.1/rtl`` keeps the three RTL files that changed since, and ``release/1.1/rtl.sha256`` the checksums of all 21 files of release 1.1. ``make synth`` first checks the base's sources against those checksums (``make base-sources-check``) and then synthesizes them into ``build/tph``, where every stage to the final database runs as before. ``make release`` applies ``eco/st_invalid_local.tcl`` to that database and finishes the result in ``build/tph_1_2``, and ``make release-synth`` synthesizes the changed RTL in ``rtl/`` into ``build/tph_1_2/1_synth.v``, which sign-off compares with the patched layout (``files.synth``). ``signoff/tph.toml`` reads the layout in ``build/tph_1_2`` and freezes its base layers, pins and outline against ``build/tph/6_final.odb``. The views, IR drop, the shift and four-state simulations and ``make check-final`` read the release layout too. ``make release-timing`` times every net that the change touched, and every register on the ``axi_clk`` leaf net that it joined, on both layouts at SS and FF.
-
-The flip-flop of ``ST_INVALID_LOCAL`` is on no scan chain. In capture, a pattern generator takes it as unknown, so ``CTRL`` read data bit 1 and the rule-5 destination are not tested where the bit reaches them, and faults in front of its data input are observed by no chain. The stuck-at coverage of those few gates is lost. The four groups keep 3,177 flip-flops each and the chains 794 and 795, as in release 1.1 (``make check-final``).
+A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal.tcl`` on the routed database. The change is a Tcl file of ``eco_connect PIN NET`` lines, each moving one pin to a net. A net that does not exist is created only if its name begins with ``eco_``, so that a misspelt existing net stops the change. A spare's pin may leave only its cluster's own nets, and any other pin moved must be a load. The stage reads the final database, applies the change inside an incremental global route, removes the wires of every net that a pin left or joined, routes those nets again, and refuses a change that adds, removes, moves or resizes a cell. It was used for the trial edit of release 1.1 and the change of release 1.2 (commits 628cd9c and e813fa3, which also hold the make targets and the sign-off configuration with the base layers frozen that judged them). It has not been run on the layout of release 2.0, and a change made with it needs such a configuration again (``[frozen]`` against the released database, and the netlist of the changed RTL as ``files.synth``).
 
 Spare reach
 ~~~~~~~~~~~

@@ -34,8 +34,8 @@ SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails
   sampling-sim sampling-sim-fails
 SIGNOFF_LANES ?= 3
 
-# the IR maps are drawn from the reports of ir-shift and ir-peak, and the
-# power breakdown from the whole run's power table, and the DRC windows from its draw
+# the IR maps come from the reports of ir-shift and ir-peak, the power
+# breakdown from the whole run's power table and the DRC window count from its draw
 signoff: $(RELEASE_DIR)/6_final.gds
 	status=0; $(MAKE) -k -j $(SIGNOFF_LANES) $(SIGNOFF_STEPS) || status=$$?; \
 	  $(MAKE) -k ir-maps power-breakdown power-breakdown-fails drc-windows drc-windows-fails || status=1; exit $$status
