@@ -136,9 +136,14 @@ proc pin_place {iterm} {
 }
 
 if {$step eq "repair"} {
-  read_design 5_eco_shift ss
-  read_spef $design_dir/5_eco.spef
+  read_design 5_eco_shift {ss ff}
+  foreach corner {ss ff} {
+    read_spef -corner $corner $design_dir/5_eco.spef
+  }
   read_sdc constraints/func.sdc
+  # as in the swaps, the divided clock's hold is left to the sign-off corners
+  set_false_path -hold -from [get_clocks axi_clk]
+  set_false_path -hold -to [get_clocks axi_clk]
   set block [ord::get_db_block]
   set report [open $report_dir/5_eco_repair.txt w]
   sta::redirect_string_begin
@@ -247,6 +252,20 @@ if {$step eq "repair"} {
   }
   flush $report
   repair_design -slew_margin 10
+
+  # hold that routing took below the target and the swaps could not mend
+  # With the gated nets off the tree, routing left 176 endpoints of the C3
+  # to C4 rotator up to 10.9 ps short at ff in release 2.0. Buffers go in
+  # here, inside the incremental route, so that their nets are routed.
+  puts $report [format "hold before buffers: wns %.1f ps, %d endpoints" [sta::worst_slack -min] \
+    [sta::endpoint_violation_count min]]
+  unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+  if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 5 -max_buffer_percent 2 -verbose} message]} {
+    puts $report "hold repair ended early: $message"
+  }
+  puts $report [format "hold after buffers: wns %.1f ps, %d endpoints" [sta::worst_slack -min] \
+    [sta::endpoint_violation_count min]]
+  flush $report
   detailed_placement
   set moved [dict create]
   foreach inst [$block getInsts] {
@@ -279,10 +298,41 @@ if {$step eq "repair"} {
   global_connect
   global_route -end_incremental
 
-  detailed_route \
-    -output_drc $report_dir/5_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  # The router can stop on a pin without an access point on a net that kept
+  # its wires (DRT-1231). In release 2.0 it stopped on a scan input in its
+  # first iteration, with and without the new buffers. The pin is named only
+  # in the log, so the wires of the pin's net go where the log can be read,
+  # and else every signal wire, and the route runs again from the guides.
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    puts $report "detailed route stopped: $message"
+    flush $report
+    if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set pins {}
+    if {![catch {open $design_dir/logs/5_eco_repair.log} log]} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+      close $log
+    }
+    set iterm [expr {[llength $pins] && $attempt == 0 ? [$block findITerm [lindex $pins end]] : "NULL"}]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      puts $report "wires of [[$iterm getNet] getName] removed, at [lindex $pins end]"
+    } else {
+      set removed 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+      puts $report "wires of every signal net removed ($removed nets), routed again from the guides"
+    }
+    flush $report
+  }
   set markers 0
   if {[file exists $report_dir/5_eco_drc.rpt]} {
     set drc [open $report_dir/5_eco_drc.rpt]
@@ -506,8 +556,8 @@ if {$mode eq "func"} {
   # port registers that routing took late
   # A clock net routed 28 um longer than its placement estimate put the
   # egress data registers 64 ps after the mean in run 15, against 50 ps.
-  # The clock buffers above the latest register go to SLVT one at a time,
-  # nearest the register first, as long as no port register falls more than
+  # The clock buffers and functional gate copies above the latest register go
+  # to SLVT one at a time, nearest the register first, as long as no port register falls more than
   # 45 ps before the mean, or further than before the swap. Like every swap
   # here, this keeps the wires.
   source flow/eco_skew.tcl
@@ -524,7 +574,8 @@ if {$mode eq "func"} {
     set candidate ""
     foreach cell [eco_skew::clock_path $latest] {
       set ref [[$cell getMaster] getName]
-      if {[dict exists $tried [$cell getName]] || ![regexp {^(BUF|INV|CKINV)} $ref] || [string match *_SL $ref]} {
+      if {[dict exists $tried [$cell getName]] || ![regexp {^(BUF|INV|CKINV|ICG)} $ref] || [string match *_SL $ref]
+          || [string match u_clkgen.* [$cell getName]]} {
         continue
       }
       set candidate $cell

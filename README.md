@@ -4,13 +4,15 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 1.2** is the commit that names it in this paragraph. It is release 1.1's layout changed in metal alone: the new register bit `CTRL.ST_INVALID_LOCAL` sends writes whose steering entry is invalid to local queue memory, and `ID` reads 0x5450_0101, the first metal revision (Interface, Register map; Specification, Metal revision 1). The change, `eco/st_invalid_local.tcl`, uses 19 spare cells of clusters 00, 07 and 17, among them a spare flip-flop joined to the `axi_clk` tree, and adds, removes, moves and resizes no cell. Its figures come from run 18 (runs/18_release_1_2.rst): `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit e813fa3 signed the patched layout off with `SIGNOFF PASS tph: 30 passed`, with `[frozen]` keeping the base layers, pins and outline of release 1.1 (0 cells added, removed, resized and moved, 38 nets routed again), `equiv` and `rtl` against the changed RTL, an empty `signoff/pending`, every own check passing and every bad input failing. Run 19 (runs/19_release_1_2.rst) is the release build: from a fresh clone of e813fa3 with an empty build folder and an empty HOME, the README's `make signoff SIGNOFF_JOBS=12` rebuilt release 1.1's layout (the same DEF and final netlist as release 1.1's), applied the change (the same DEF and netlist as run 18's), and ended `SIGNOFF PASS tph: 30 passed` with every own check passing, in 1 h 50 min (`lock` had no lock folder beside the clone). The release run, `signoff run signoff/tph.toml --release`, ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` at commit d940685 (runs/release_1.2_signoff.txt).
+**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. RELEASE_2_0_STATUS
 
-**Release 1.1** (run 16, runs/16_slew_split.rst, and run 17, runs/17_release_1_1.rst) is release 1.0 with 672 spare cells in the base layers for metal-only changes, a scripted metal-only ECO stage, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. `make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 327f81a signed it off with `SIGNOFF PASS tph: 29 passed`, a fresh clone of 327f81a rebuilt the same layout and passed, and its release run at commit 3cf97a8 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.1_signoff.txt). Its layout is the base of release 1.2, and this commit still builds it into `build/tph` (`make gds`).
+**Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
-**Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has release 1.1's RTL and outline and no spare cells. `make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record` signed it off with `SIGNOFF PASS tph: 28 passed`, and its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt). The RTL was frozen at commit 5048eb9 and has two later fixes: the SRAM enables fall with the core reset (3fb9d32, Design review F4), and the queue-read store entries load on every arrival at their slot (dee9d5b). The outline is the one derived in the specification (Floorplan).
+**Release 1.1** (run 16, runs/16_slew_split.rst, and run 17, runs/17_release_1_1.rst) is release 1.0 with 672 spare cells in the base layers, a scripted metal-only ECO stage, a one-corner reading of the hand-off constraints, proofs of the AXI multicycle paths and of a surviving mutant, and a post-route step that splits nets near the slew limit by place. Its release run at commit 3cf97a8 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.1_signoff.txt), and it is built from commit 628cd9c.
 
-**Building a release.** For release 1.2, check out the commit that names it into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`: the flow first rebuilds release 1.1's layout in `build/tph` from release 1.1's sources (`release/1.1`, checked against their checksums by `make base-sources-check`), then applies the metal change in `build/tph_1_2`, synthesizes the changed RTL for the comparison, and signs off. For release 1.1, do the same with commit 628cd9c, and for release 1.0 with commit 41e4a54. From 41e4a54 the flow rebuilds run 12's layout: in this work a rebuild of 41e4a54 gave the same netlist (`tph.v`, SHA-256 88e1566c...) and the same seven small views as release 1.0. Builds of different releases must not share a `build/` folder.
+**Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has no spare cells. Its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt), and it is built from commit 41e4a54 (a rebuild gave the same netlist, `tph.v` SHA-256 88e1566c..., and the same seven small views).
+
+**Building a release.** Check out the commit that builds it (e813fa3 for release 1.2, 628cd9c for 1.1, 41e4a54 for 1.0) into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. Builds of different releases must not share a `build/` folder. On this commit the same command builds the release 2.0 candidate into `build/tph`.
 
 ## Targets and results
 
@@ -64,14 +66,13 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the base-source check, synthesis of the base and of the changed RTL, the constraints of every mode, placement, the placed-design checks and `signoff --early` |
+| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the window and proof checks, the sampling bench on the RTL and its late-sampling fault, synthesis, the constraints of every mode, placement, the placed-design checks, `signoff --early` and the spares |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff` |
 | `make model`, `make model-negative` | The two protocol models, and their broken variants that must fail |
-| `make synth`, `make floorplan`, `make place` | The flow stages of the base layout (release 1.1's), into `build/tph/`; `make synth` first runs `make base-sources-check`, which compares the base's sources with release 1.1's checksums |
+| `make synth`, `make floorplan`, `make place` | The flow stages of the layout, into `build/tph/` |
 | `make check-placed`, `make check-placed-fails` | Floorplan and scan targets on the placed design, and the bad inputs that the check must reject |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `make route`, `make finish`, `make gds` | The back end of the base layout to GDS, into `build/tph/` |
-| `make release`, `make release-synth`, `make release-timing` | Release 1.2: the metal change `eco/st_invalid_local.tcl` on the base's final database, finishing and GDS into `build/tph_1_2/`; the changed RTL's netlist that sign-off compares with; setup and hold through every net that the change touched, before and after, at SS and FF |
+| `make cts`, `make route`, `make finish`, `make gds` | The back end to GDS, into `build/tph/` |
 | `make spare-reach`, `make spare-reach-fails` | Distance from each unit's registers, and its control registers, to the nearest whole free spare cluster and free spare flip-flop on the release layout, and the bad inputs that the script must reject |
 | `make signoff` | Every stage to the release GDS, then the whole sign-off run and every check of the project's own, each run even when an earlier one fails, the own checks two at a time beside the whole run (`SIGNOFF_JOBS` sets the whole run's cores, `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make check-final`, `make check-final-fails` | SLVT share, hold-buffer area, scan balance and utilization of the final layout, and the bad inputs that the check must reject |
@@ -85,7 +86,9 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make formal-axi-hold`, `make formal-axi-hold-fails` | The k-induction proof that the AXI hold flag changes only where `axi_clk` rises or would have risen, and a changed flag that must give a counterexample |
 | `make formal-inflight-east`, `make formal-inflight-east-fails` | The k-induction proof that mutant 21 of the `--seed 2` draw is not observable, and a changed design that must give a counterexample |
 | `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
-| `make spare-trial`, `make spare-trial-signoff` | The trial metal-only edit of release 1.1, `TRIAL_CHANGE` (default `eco/trial_inverters.tcl`), on the base database to GDS, and its sign-off with the base layers frozen (`signoff/tph_spare_trial.toml`). Its `rtl` check compares with the RTL of the checkout, which is release 1.2's here, so the trial signs off only from commit 628cd9c; its cluster 17 inverters are in use in release 1.2 |
+| `make power-breakdown`, `make power-breakdown-fails` | Standard-cell power by unit and cell class from the whole sign-off run's power table (`POWER_RUN` names another run), and the broken tables that the script must reject |
+| `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
+| `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
 `build/` is a work folder and is never committed. The documents are in `doc/`: the specification, the interface (ports and registers), the integration notes, the design review table and the protocol models.
