@@ -207,14 +207,14 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - The spares reached the east and middle of the die only over long wires (egress 137 um, splitter 108 um, queue reads 57 um, in-flight 50 um), since no cluster was placed in the payload channels or the match region.
      - The spare placement gives every control register a whole cluster within 32 um of its bin first, ranking channel, crowded-channel and match-region bins below the open core (Specification, Spare cells). ``make spare-reach`` fails where a unit's control registers lie over 40 um from a whole free cluster.
-     - RESULT_J2
+     - The first layout of release 2.0 (run 21) placed 9 clusters for the 1,151 control registers and left none out of reach at placement. ``make spare-reach`` on the release 1.2 layout fails with control registers of four units beyond 40 um, as it must.
    * - J3
      - Minor
      - Hold at FF had 4.2 ps of margin in releases 1.1 and 1.2.
      - The hold bar is unchanged (hold at least 0 with 8 ps of uncertainty). The clock tree of release 2.0 has no buffers below the gates, which changes every hold path, so the margin is reported per mode and corner.
-     - RESULT_J3
+     - Run 21 (runs/21_release_2_0.rst).
    * - J4
      - Minor
      - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
      - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
-     - RESULT_J4
+     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows.

@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. RELEASE_2_0_STATUS
+**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. Its first layout (run 21) was routed with no router marker at global or detailed route; its sign-off is recorded in runs/21_release_2_0.rst once run. Until then the targets below are release 1.2's, and the committed views are release 1.2's, so `rebuilt` compares them with a different layout.
 
 **Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
