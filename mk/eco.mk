@@ -26,5 +26,7 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.sha256
 	  | { grep -E "^(Error|\[ERROR)" || true; }
 	ECO_STEP=repair $(BACKEND_OPENROAD) -threads $(DETAILED_ROUTE_THREADS) -log $(BACKEND_DIR)/logs/5_eco_repair.log \
 	  flow/eco.tcl | { grep -E "^(Error|\[ERROR)" || true; }
+	ECO_STEP=clean $(BACKEND_OPENROAD) -threads $(DETAILED_ROUTE_THREADS) -log $(BACKEND_DIR)/logs/5_eco_clean.log \
+	  flow/eco.tcl | { grep -E "^(Error|\[ERROR)" || true; }
 	test -s $(BACKEND_DIR)/5_eco_func.odb && test -s $(BACKEND_DIR)/5_eco_shift.odb && test -s $@
-	grep -qx "router_markers 0" $(BACKEND_DIR)/reports/5_eco_repair.txt
+	grep -qx "router_markers 0" $(BACKEND_DIR)/reports/5_eco_clean.txt
