@@ -207,7 +207,7 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - The spares reached the east and middle of the die only over long wires (egress 137 um, splitter 108 um, queue reads 57 um, in-flight 50 um), since no cluster was placed in the payload channels or the match region.
      - The spare placement gives every control register a whole cluster within 32 um of its bin first, ranking channel, crowded-channel and match-region bins below the open core (Specification, Spare cells). ``make spare-reach`` fails where a unit's control registers lie over 40 um from a whole free cluster.
-     - The first layout of release 2.0 (run 21) placed 9 clusters for the 1,151 control registers and left none out of reach at placement. ``make spare-reach`` on the release 1.2 layout fails with control registers of four units beyond 40 um, as it must.
+     - Run 21: 9 clusters placed for the 1,151 control registers, and on the final layout every unit's control registers have a whole free cluster within 31.6 um at worst (``tph_qread``), so ``make spare-reach`` passes at 40 um. On the release 1.2 layout it fails with control registers of four units beyond 40 um, as it must.
    * - J3
      - Minor
      - Hold at FF had 4.2 ps of margin in releases 1.1 and 1.2.

@@ -341,112 +341,181 @@ A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal
 Spare reach
 ~~~~~~~~~~~
 
-``make spare-reach`` (``flow/spare_reach.py``) measures, on the final DEF, how far each unit's registers lie from the nearest cluster that still has all its kinds free and from the nearest free spare flip-flop. Control registers are the registers that are neither payload nor C5 match registers, by the patterns of ``flow/spares.tcl``. The figures below are from the release 1.2 layout (run 18), where clusters 00, 07 and 17 are in use and 39 clusters are whole. The distances to a free flip-flop are those to a whole cluster, or shorter by up to 15 um where a used cluster's flip-flop is still free (the counters, the steering and the AXI port).
+``make spare-reach`` (``flow/spare_reach.py``) measures, on the final DEF, how far each unit's registers lie from the nearest cluster that still has all its kinds free and from the nearest free spare flip-flop, and fails where a unit's control registers lie more than 40 um from a whole free cluster. Control registers are the registers that are neither payload nor C5 match registers, by the patterns of ``flow/spares.tcl``. The figures below are from the first layout of release 2.0 (run 21), where all 42 clusters are free, so the distances to a free flip-flop equal those to a whole cluster.
 
-.. list-table:: Manhattan distance in um from register centres to the nearest whole free cluster, release 1.2
+.. list-table:: Manhattan distance in um from register centres to the nearest free spare cluster
    :header-rows: 1
-   :widths: 20 12 12 14 14 14 14
 
    * - Unit
      - Registers
+     - Median, whole cluster
+     - Worst, whole cluster
+     - Median, free flop
+     - Worst, free flop
+     - Clock gates
      - Control registers
-     - Median, all
-     - Worst, all
-     - Median, control
-     - Worst, control
-   * - Steering (``u_steer``)
-     - 1,295
-     - 25
-     - 7.0
-     - 25.8
-     - 8.8
-     - 21.7
-   * - AXI port (``u_axil``)
-     - 126
-     - 56
-     - 10.3
-     - 23.8
-     - 11.8
-     - 23.8
-   * - Counters (``u_counters``)
-     - 546
-     - 546
-     - 10.2
-     - 34.2
-     - 10.2
-     - 34.2
-   * - Credits (``u_egress``)
-     - 52
-     - 52
-     - 6.6
-     - 20.4
-     - 6.6
-     - 20.4
-   * - In-flight table (``u_inflight``)
-     - 2,334
-     - 301
-     - 32.0
-     - 103.8
-     - 13.9
-     - 50.1
-   * - Splitter (``u_split``)
-     - 2,830
-     - 102
-     - 11.7
-     - 141.0
-     - 11.5
-     - 108.4
-   * - Queue reads (``u_qread``)
-     - 2,172
-     - 34
-     - 63.4
-     - 141.6
-     - 15.1
-     - 56.6
-   * - Egress, without credits
-     - 674
-     - 12
-     - 113.2
-     - 161.8
-     - 22.8
-     - 137.4
-   * - Merge (``u_merge``)
-     - 1,234
-     - 0
-     - 94.3
-     - 149.5
-     - 
-     - 
-   * - Ingress (``u_ingress``)
-     - 1,319
+     - Control median, whole cluster
+     - Control worst, whole cluster
+     - Control median, free flop
+     - Control worst, free flop
+   * - u_ingress
+     - 1320
+     - 7.5
+     - 18.7
+     - 7.5
+     - 18.7
+     - 55
      - 2
-     - 6.6
-     - 15.3
-     - 6.4
-     - 6.8
-   * - Header decode (``u_hdr_decode``)
+     - 5.6
+     - 6.3
+     - 5.6
+     - 6.3
+   * - u_hdr_decode
      - 647
+     - 7.1
+     - 16.8
+     - 7.1
+     - 16.8
+     - 27
      - 1
-     - 6.4
-     - 13.1
-     - 1.9
-     - 1.9
-   * - Clock generator (``u_clkgen``)
+     - 13.5
+     - 13.5
+     - 13.5
+     - 13.5
+   * - u_steer
+     - 1299
+     - 9.1
+     - 18.5
+     - 9.1
+     - 18.5
+     - 58
+     - 25
+     - 8.5
+     - 16.5
+     - 8.5
+     - 16.5
+   * - u_split
+     - 2879
+     - 10.9
+     - 61.8
+     - 10.9
+     - 61.8
+     - 169
+     - 102
+     - 10.5
+     - 28.5
+     - 10.5
+     - 28.5
+   * - u_inflight
+     - 2365
+     - 32.5
+     - 69.8
+     - 32.5
+     - 69.8
+     - 144
+     - 301
+     - 14.5
+     - 29.3
+     - 14.5
+     - 29.3
+   * - u_egress
+     - 687
+     - 32.9
+     - 107.6
+     - 32.9
+     - 107.6
+     - 41
+     - 12
+     - 26.9
+     - 30.9
+     - 26.9
+     - 30.9
+   * - u_egress credit
+     - 52
+     - 6.0
+     - 23.4
+     - 6.0
+     - 23.4
+     - 0
+     - 52
+     - 6.0
+     - 23.4
+     - 6.0
+     - 23.4
+   * - u_merge
+     - 1251
+     - 28.6
+     - 69.9
+     - 28.6
+     - 69.9
+     - 67
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - u_qread
+     - 2257
+     - 35.5
+     - 99.0
+     - 35.5
+     - 99.0
+     - 173
+     - 34
+     - 8.7
+     - 31.6
+     - 8.7
+     - 31.6
+   * - u_counters
+     - 580
+     - 6.3
+     - 24.1
+     - 6.3
+     - 24.1
+     - 34
+     - 546
+     - 6.3
+     - 24.1
+     - 6.3
+     - 24.1
+   * - u_axil
+     - 127
+     - 8.0
+     - 14.1
+     - 8.0
+     - 14.1
+     - 4
+     - 57
+     - 8.0
+     - 14.1
+     - 8.0
+     - 14.1
+   * - u_clkgen
      - 23
+     - 13.6
+     - 99.5
+     - 13.6
+     - 99.5
+     - 15
      - 8
-     - 12.7
-     - 105.6
-     - 8.2
-     - 10.1
-   * - Reset synchronizers
+     - 8.8
+     - 12.2
+     - 8.8
+     - 12.2
+   * - u_reset_sync
      - 11
+     - 5.8
+     - 7.5
+     - 5.8
+     - 7.5
+     - 0
      - 11
-     - 13.5
-     - 17.3
-     - 13.5
-     - 17.3
+     - 5.8
+     - 7.5
+     - 5.8
+     - 7.5
 
-A spare reaches about half of the 8 to 27 um between neighbouring clusters on its own, and its x4 buffer a net across one cluster pitch. A change to the steering, the AXI registers, the counters or the credit counters therefore finds a whole cluster within 35 um. Changes that the spares cannot make without long wires, over 50 um to the nearest cluster, are those to the east and middle of the die: the egress line, data and reset registers (``eg_reset`` at 137 um), the merge stages, the queue-read store and its read pointer (57 um), the splitter's C4 and C5 line state (``c4_full``, ``c4_fine`` and ``c4_two`` at 83 to 108 um) and the in-flight entry lines. No cluster lies east of x = 75 um, because the payload channels and the C5 match region were kept free of spares (Specification, Spare cells).
+Every control register has a whole cluster within 31.6 um. Payload registers in the channels and the corridor still lie further: up to 107.6 um in the egress register at the east edge, 99.0 um in the queue-read store and 69.9 um in the merge stages, so a change to the datapath itself needs long wires.
 
 Open items
 ----------

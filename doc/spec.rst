@@ -552,6 +552,8 @@ Release 2.0 takes three changes, one for each of the first three causes. The exp
 
 The other levers were judged on the same table and left as they are. The payload stages up to C5 carry a valid beat in every cycle of the window, so holding their buses saves nothing there, and the egress and merge registers already load only their own lines. The wide payload registers have no reset, and the reset terms of the control registers are a small part of the 7.66 mW of control. Hold buffers draw 0.72 mW, so their count is left to the hold repair, whose bar is unchanged (hold at least 0 with 8 ps of uncertainty). Leakage at TT is 0.067 mW, so no threshold swap can recover power, and the flip-flops are already the smallest scan flip-flop. The outline, pins and macro places are fixed, so the floorplan's channels and the wire length (711.7 mm) are not changed.
 
+The first layout of release 2.0 (run 21) draws 37.66 mW in its standard cells, 7.12 mW (15.9%) below release 1.2: 3.82 mW less in the clock tree and gates, 1.74 mW less in the payload datapath (almost all of it the queue-read data), 1.26 mW less in flip-flops and 0.32 mW less in control. Sign-off's power check read 74.04 mW in all, with 36.39 mW in the macros.
+
 Targets
 -------
 

@@ -186,3 +186,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 
      - 
      - standard cells 44.78 mW of 81.14 mW
+   * - 21_release_2_0
+     - 55f8100
+     - release 2.0 candidate to GDS, power check, own checks; whole sign-off run (see the record)
+     - +0.5 (post-route reading)
+     - 0
+     - +3.0 (post-route reading)
+     - 0
+     - 0 router markers after the clean-up route
+     - standard cells 37.66 mW of 74.04 mW
