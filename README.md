@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. Its first layout (run 21) was routed with no router marker at global or detailed route; its sign-off is recorded in runs/21_release_2_0.rst once run. Until then the targets below are release 1.2's, and the committed views are release 1.2's, so `rebuilt` compares them with a different layout.
+**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. Its first layout (run 21, runs/21_release_2_0.rst, commit 55f8100) draws 37.66 mW in its standard cells (74.04 mW in all, sign-off's power check), 15.9% below release 1.2 and under the goal, with the LEF unchanged and every unit's control registers within 31.6 um of a whole free spare cluster. The committed views are this layout's. Release 2.0 is not named yet: its whole sign-off run, the fresh-clone rebuild and the release run are open (Closed and open). The targets table below is release 1.2's where it names run 18.
 
 **Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
@@ -42,21 +42,21 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 ## Closed and open
 
-Closed: every target above, with nothing in `signoff/pending`, and the release run. The hand-off views (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS) are built by `make views` and described in the integration notes (Hand-off views); the large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
+Closed for release 1.2, with nothing in `signoff/pending`: every target in the table above and the release run. The large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
-Closed since release 1.1: the first functional metal-only change, with a spare flip-flop joined to the `axi_clk` tree and timed in every mode (Design review H1); the spare-reach table in the integration notes, measured by `make spare-reach` (H2); hold at FF on every touched path before and after the change, by `make release-timing` (H3).
-
-Closed since release 1.0: the spare cells and the metal-only ECO stage with its trial (Design review G1); the SDC views are read one corner a session and agree with sign-off within 1.2 ps in every mode and corner on runs 15 and 16 (`make views-check`, G2; the two-corner figures came from generated clocks taking the other corner's latency); the AXI multicycle paths rest on a proof (G3); four further DRC draws and a `--seed 2` draw of mutants, whose survivors got two new testbench checks and a proof (G4); the slew miss of run 15, mended by the place split after routing (run 16).
+Done towards release 2.0: the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`), the power plan (Specification, Power) and a layout under the power goal (run 21); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the count of DRC windows judged across draws (J4, `make drc-windows`). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4).
 
 Open, and written down where they stand:
-- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
-- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw. Five draws passed on run 15's layout. On run 16's layout the whole run's draw passed in runs 16 and 17 and in the release run, and four further draws (`--seed 11` to `14`) passed too (runs/17_release_1_1.rst). How many different windows the draws covered together was not counted.
+- Release 2.0 is not named. SIGNOFF_STATUS The fresh-clone rebuild with `make signoff` and the release run were not run, and the post-route clean-up route ran by hand in run 21 as its own session before it became part of the `make` recipe.
+- DRC windows across draws (J4): only the whole run's draw has been counted on the release 2.0 layout; further `--seed` draws were not run, so most of the die's 437 windows have not been judged on it.
+- Hold margin per mode and corner (J3) is in runs/21_release_2_0.rst where the whole run gave it.
+- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.39 mW) also holds the switching of the macros' output nets.
+- Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
 - The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
-- Hold at FF has 4.2 ps of margin in releases 1.1 and 1.2 (4.1 ps in release 1.0); the post-route stage's own hold reading loads both corners, and sign-off reads one a session.
-- The flip-flop of `ST_INVALID_LOCAL` is on no scan chain, since the chains lie in the base layers. A pattern generator sees it as unknown in capture, so the few gates around it lose their stuck-at coverage (integration notes, Spare cells and metal-only changes).
-- No test shows that `ST_INVALID_LOCAL` is sampled exactly when a write is steered, because the testbench changes `CTRL` only while no write is in flight; sign-off's `rtl` compares the layout with the RTL register by register.
-- The spares reach the east and middle of the die only over long wires: the egress, merge and queue-read registers and some splitter and in-flight state lie over 50 um from any cluster (integration notes, Spare reach).
+- The sampling bench covers non-stalling full-line traffic only: a write that waits in C2 across a `CTRL` change, partial lines and resets are not tested, and its netlist runs are zero-delay.
+- The metal-only ECO stage (`flow/eco_metal.tcl`) has not been run on the release 2.0 layout, and the sign-off configuration that freezes the base layers for a change is not on this commit (it is on e813fa3).
+- Payload registers in the channels and the corridor still lie up to 108 um from a spare cluster, so a datapath change needs long wires (integration notes, Spare reach).
 
 ## Tools
 
