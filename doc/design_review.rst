@@ -212,9 +212,9 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - Hold at FF had 4.2 ps of margin in releases 1.1 and 1.2.
      - The hold bar is unchanged (hold at least 0 with 8 ps of uncertainty). The clock tree of release 2.0 has no buffers below the gates, which changes every hold path, so the margin is reported per mode and corner.
-     - Run 21 (runs/21_release_2_0.rst).
+     - Run 21 (sign-off): hold at SS +8.9 ps in ``func`` and ``capture`` and +19.1 ps in ``shift``, at TT +10.3 ps in every mode, at FF -1.9 ps in ``func`` and ``capture`` (2 endpoints, pending) and +4.4 ps in ``shift``. The table is in runs/21_release_2_0.rst. Not yet met at FF.
    * - J4
      - Minor
      - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
      - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
-     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows.
+     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On release 2.0 only the whole run's draw of run 21 exists, so 88 of 437 windows have been judged; no further draw was run.

@@ -46,7 +46,7 @@ Sign-off's power check alone (``signoff run signoff/tph.toml --only power``) rea
      - 37.66
      - -7.12 (-15.9%)
 
-By unit the largest changes are ``tph_qread`` (2.57 to 0.93 mW: its datapath 1.48 to 0.00 and its flip-flops 0.64 to 0.05, the held read data), ``tph_split`` (12.78 to 11.00, mostly its clock cells, 3.21 to 1.55), ``tph_counters`` (1.42 to 0.66, the counter gates), ``tph_steer`` (2.78 to 2.32), ``tph_hdr_decode`` (2.36 to 1.88), ``tph_ingress`` (3.43 to 2.96) and ``tph_merge`` (6.12 to 5.55). ``tph_inflight`` is nearly unchanged (9.48 to 9.33), since its compare logic (6.83 mW) works in every cycle. The table is ``runs/21_power_breakdown.tsv``. The goal of at most 41.5 mW is met with 3.8 mW to spare in this reading; the whole sign-off run is recorded below where it ran.
+By unit the largest changes are ``tph_qread`` (2.57 to 0.93 mW: its datapath 1.48 to 0.00 and its flip-flops 0.64 to 0.05, the held read data), ``tph_split`` (12.78 to 11.00, mostly its clock cells, 3.21 to 1.55), ``tph_counters`` (1.42 to 0.66, the counter gates), ``tph_steer`` (2.78 to 2.32), ``tph_hdr_decode`` (2.36 to 1.88), ``tph_ingress`` (3.43 to 2.96) and ``tph_merge`` (6.12 to 5.55). ``tph_inflight`` is nearly unchanged (9.48 to 9.33), since its compare logic (6.83 mW) works in every cycle. The table is ``runs/21_power_breakdown.tsv``. The goal of at most 41.5 mW is met with 3.8 mW to spare, and the whole sign-off run below read the same figure.
 
 Clock tree
 ----------
@@ -69,4 +69,56 @@ Own checks on the layout
 * ``make spare-reach``: every unit's control registers have a whole free cluster within 31.6 um at worst (``tph_qread``), so the check passes at 40 um. Registers in general still lie up to 107.6 um from a cluster in ``tph_egress`` and 99.0 um in ``tph_qread``, which are payload registers in the channels.
 * The LEF of the new layout equals the committed one byte for byte. The Liberty models, SDC views and scan chains were renewed (``make views-update``).
 
-Not run here: the fresh-clone rebuild and the release run of release 2.0.
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` at commit 55f8100 (the views renewed, ``signoff/pending`` empty) ended::
+
+   SIGNOFF FAIL tph (not signed off): 25 passed; failed: gatesim, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+``goals`` passed with ``cell_power_mw`` = 37.655 mW, and so did ``power``, ``ir`` (1.60%), ``drc``, ``lvs``, ``routing``, ``equiv`` (6 of 6), ``rtl``, ``rebuilt`` (7 of 7, the LEF unchanged), ``bench``, ``coverage``, ``mutants`` and ``crossings``. What failed:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.00188 ns (at least 0), u_split.gen_coarse[13].choice[121]$_DFF_P_/QN to u_split.c4_data[185]$_DFF_P_/D; 2 of 27378 endpoints miss
+   fail slew/func/TT: 61.511 ps (at most 60), gen_bank[0].u_merge.stage_data[209]$_DFF_P_/CLK; 7 of 12711 pins over
+   fail slew/func/SS: 3 pins over; worst gen_bank[1].u_merge.u_stage_gate.u_icg_group3_part3/SE 0.3304 ns (at most 0.32)
+   fail final/test=shift,seed=9: BENCH MISMATCH at cycle 3265: counter BEATS_ACCEPTED is 200, expected 201
+
+.. list-table:: Slack by mode and corner, sign-off, run 21 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.0006
+     - +0.1240
+     - +0.1833
+     - +0.0089
+     - +0.0103
+     - -0.0019
+   * - capture
+     - +0.0006
+     - +0.1240
+     - +0.1833
+     - +0.0089
+     - +0.0103
+     - -0.0019
+   * - shift
+     - +0.0027
+     - +0.2892
+     - +0.4385
+     - +0.0191
+     - +0.0103
+     - +0.0044
+
+The two hold misses are rotator endpoints that the post-route hold buffers were meant to cover, read with both corners loaded at +3.0 ps. The clock slew miss is at one merge gate copy whose flip-flops the full reroute spread further than the tree's estimate. The slew miss at the three ``SE`` pins follows the route from the guides too, since the slew split had buffered that net for the earlier wires. All four are listed in ``signoff/pending`` with these figures. The gate-level miss is one count in ``test=shift`` on the final netlist from every start, while the RTL runs and the formal comparison of the netlists pass; its cause was not found in this run.
+
+The port registers lie within 85.3 ps of the mean in sign-off's ``port_skew_ns`` figure, which the ``clocks`` check passed. Setup at SS is +0.6 ps, against +22.6 ps for release 1.2.
+
+Not run: a repair of these misses, the fresh-clone rebuild, further DRC draws (only the whole run's draw exists) and the release run.

@@ -3,20 +3,21 @@ tph,bench_full_lines_per_cycle,1
 tph,bench_partial_lines_per_cycle,1
 tph,bench_peak_end_ns,2389
 tph,bench_peak_start_ns,1606
-tph,cell_area_um2,9902.15
+tph,cell_area_um2,9496.16
+tph,cell_power_mw,37.6553
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
-tph,excepted_endpoints,3952
+tph,excepted_endpoints,4260
 tph,exceptions,14
-tph,hold_slack_ns,0.004178
+tph,hold_slack_ns,-0.00188
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,81.1372
-tph,setup_slack_ns,0.02257
-tph,synth_cells,54017
-tph,timed_endpoints,85079
-tph,wire_length_um,711736
+tph,power_mw,74.0411
+tph,setup_slack_ns,0.00057
+tph,synth_cells,52855
+tph,timed_endpoints,85784
+tph,wire_length_um,689876
 tph_spare_trial,bench_full_lines_per_cycle,1
 tph_spare_trial,bench_partial_lines_per_cycle,1
 tph_spare_trial,bench_peak_end_ns,2389

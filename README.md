@@ -47,9 +47,9 @@ Closed for release 1.2, with nothing in `signoff/pending`: every target in the t
 Done towards release 2.0: the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`), the power plan (Specification, Power) and a layout under the power goal (run 21); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the count of DRC windows judged across draws (J4, `make drc-windows`). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4).
 
 Open, and written down where they stand:
-- Release 2.0 is not named. The whole sign-off run of run 21 was started at commit 55f8100, and its outcome is in runs/21_release_2_0.rst where it finished. The fresh-clone rebuild with `make signoff` and the release run were not run, and the post-route clean-up route ran by hand in run 21 as its own session before it became part of the `make` recipe.
+- Release 2.0 is not named. The whole sign-off run of run 21 at commit 55f8100 ended `SIGNOFF FAIL tph: 25 passed; failed: gatesim, slack, clocks, electrical` with the power goal met (`cell_power_mw` 37.655 mW): hold at FF -1.9 ps at 2 endpoints, clock pin slew 61.5 ps against 60 ps at 7 flip-flops, data slew 0.33 ns against 0.32 ns at 3 scan-enable pins, and one count short in the gate-level `test=shift` run on the final netlist, whose cause is not found. Each is a row of `signoff/pending`. The fresh-clone rebuild with `make signoff` and the release run were not run, and the post-route clean-up route ran by hand in run 21 as its own session before it became part of the `make` recipe.
 - DRC windows across draws (J4): only the whole run's draw has been counted on the release 2.0 layout; further `--seed` draws were not run, so most of the die's 437 windows have not been judged on it.
-- Hold margin per mode and corner (J3) is in runs/21_release_2_0.rst where the whole run gave it.
+- Hold margin per mode and corner (J3), from run 21's sign-off: SS +8.9 ps, TT +10.3 ps and FF -1.9 ps in func and capture, SS +19.1, TT +10.3 and FF +4.4 ps in shift (runs/21_release_2_0.rst).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.39 mW) also holds the switching of the macros' output nets.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
 - The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
