@@ -217,4 +217,4 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
      - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
-     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On release 2.0 only the whole run's draw of run 21 exists, so 88 of 437 windows have been judged; no further draw was run.
+     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On release 2.0 only the whole run's draw of run 21 exists (88 of 437 windows), and the count failed on it: window85 has 59% of its small shapes in its likeliest window and more than half as many in another. Open, and no further draw was run.

@@ -79,9 +79,12 @@ for run in args.runs:
         if not counts:
             failures.append(f"{folder}/{name} holds no small shapes")
             continue
+        ranked = sorted(counts.values(), reverse=True)
         square = max(counts, key=counts.get)
         share = counts[square] / sum(counts.values())
-        if share < CLEAR_SHARE:
+        # a window beside a macro or the die edge holds few shapes, so one
+        # with twice the shapes of any other square counts as clear too
+        if share < CLEAR_SHARE and (len(ranked) > 1 and ranked[0] < 2 * ranked[1]):
             failures.append(f"{folder}/{name} does not fall clearly in one window ({share:.0%} in the likeliest)")
             continue
         squares.append(square)

@@ -121,4 +121,6 @@ The two hold misses are rotator endpoints that the post-route hold buffers were 
 
 The port registers lie within 85.3 ps of the mean in sign-off's ``port_skew_ns`` figure, which the ``clocks`` check passed. Setup at SS is +0.6 ps, against +22.6 ps for release 1.2.
 
+Own checks after the run: ``make ir-peak`` read 2.23% on VDD and 2.27% on VSS at 1.25 times the assumed peak, and ``make ir-shift`` 0.70% and 0.66%, both against 3% (maps in runs/ir). ``make drc-windows`` failed on the whole run's draw, because window85 falls in no single window by its criterion (59% of the file's small shapes in the likeliest window). ``make drc-windows-fails`` passed.
+
 Not run: a repair of these misses, the fresh-clone rebuild, further DRC draws (only the whole run's draw exists) and the release run.

@@ -48,7 +48,8 @@ Done towards release 2.0: the power of release 1.2 by unit and cell class (run 2
 
 Open, and written down where they stand:
 - Release 2.0 is not named. The whole sign-off run of run 21 at commit 55f8100 ended `SIGNOFF FAIL tph: 25 passed; failed: gatesim, slack, clocks, electrical` with the power goal met (`cell_power_mw` 37.655 mW): hold at FF -1.9 ps at 2 endpoints, clock pin slew 61.5 ps against 60 ps at 7 flip-flops, data slew 0.33 ns against 0.32 ns at 3 scan-enable pins, and one count short in the gate-level `test=shift` run on the final netlist, whose cause is not found. Each is a row of `signoff/pending`. The fresh-clone rebuild with `make signoff` and the release run were not run, and the post-route clean-up route ran by hand in run 21 as its own session before it became part of the `make` recipe.
-- DRC windows across draws (J4): only the whole run's draw has been counted on the release 2.0 layout; further `--seed` draws were not run, so most of the die's 437 windows have not been judged on it.
+- DRC windows across draws (J4): on release 2.0 only the whole run's draw of run 21 exists (88 of 437 windows, no marker), and `make drc-windows` failed on it: one of its 88 window files (window85) has 59% of its small shapes in its likeliest window and more than half as many in another, so the count does not place it. Further `--seed` draws were not run.
+- The IR maps in runs/ir are run 21's: the own script reads 2.23% on VDD and 2.27% on VSS at 1.25 times the assumed peak, and 0.70% and 0.66% in shift; sign-off's IR check read 1.60% at the peak.
 - Hold margin per mode and corner (J3), from run 21's sign-off: SS +8.9 ps, TT +10.3 ps and FF -1.9 ps in func and capture, SS +19.1, TT +10.3 and FF +4.4 ps in shift (runs/21_release_2_0.rst).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.39 mW) also holds the switching of the macros' output nets.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
