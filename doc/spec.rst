@@ -250,6 +250,12 @@ Since run 15 the stage has two more parts, and the second adds cells:
 * In the ``func`` session the clock buffers above the latest port register go to SLVT, one at a time, as long as no port register falls further before the mean. In run 15 this moved the latest port register from +71.8 to +34.9 ps in an OpenROAD reading.
 * A last session splits by place the nets whose slew, in the stage's extraction at SS, is over the limit of 0.32 ns or within 30 ps of it. The loads of each such net with four loads or more fall into groups, none wider than 20 um from its centre (k-means seeded by the load farthest from the driver), and each group gets an SLVT ``BUFx4f`` at the load nearest its centre. Clock and ``dont_touch`` nets are left as they are. ``repair_design`` then takes the nets with fewer loads. Only the split nets and the nets of cells that legalization moved lose their wires. They are routed again incrementally, with the fill taken out and put back, and the stage fails on any router marker.
 
+Release 2.0 changed the last session and added a stage after it:
+
+* The last session also adds hold buffers at FF (``repair_timing -hold`` with 3 ps of margin, 2% of cells at most) inside the incremental route, and a clean-up session routes again where markers are left. When the router stops on a pin without an access point (``DRT-1231``), the session reads the pin from the router's messages, removes the wires of that pin's net and routes again; after three such stops it removes every signal wire and routes from the guides. In run 21 the pin could not be read (the log file is written only when the session ends), so every wire was removed, and the route from the guides moved hold at FF by up to 5 ps and left three scan-enable pins over the slew limit.
+* In run 21 the split of the last session matched no load whose name holds brackets: the pins went to ``get_pins`` as one Tcl list of escaped names, which it takes as one pattern, and ``insert_buffer`` only warned (``RSZ-3015``). Four of the six nets meant for the split were left whole. Each pin is now looked up alone, and a pin that is not found stops the stage.
+* A stage of last fixes (``flow/eco_fix.tcl``, ``make eco-fix``, ``5_fix.odb``) reads the repaired layout's own extraction. Clock gates and buffers above clock pins within 2 ps of the clock slew limit at TT go to a faster threshold; cells on hold paths at FF with less than 4 ps go one threshold slower (SLVT to LVT to RVT; RVT is the slowest) where setup at SS keeps 25 ps plus three times the shortfall, in ``func`` and then in ``shift``; and a last session adds hold buffers where the swaps fell short and puts a repeater half way from the driver to the far loads of each net within 15 ps of the data slew limit, since those loads are slow through the wire's own resistance. The new cells are legalized with every other cell locked, only the nets on new cells are routed again, and the stage fails on any router marker. The finishing stage reads its database.
+
 In run 15 that last session had only ``repair_design``. It put one buffer beside the driver of a 19-load net that detours round the keep-out, and the far loads read 0.432 ns. On the same database (run 16, runs/16_slew_split.rst) the split took 14 nets, with 21 buffers, and ``repair_design`` added 7 more. The 14 nets, the new ones and 60 nets of moved cells were routed again, with 0 router markers and no pin over the limit after extraction. Sign-off read a worst data slew of 0.288 ns at SS.
 
 Resets
@@ -270,6 +276,8 @@ During a joint reset ``axi_clk`` is stopped, and the AXI synchronizer cannot clo
 Before the first joint reset every register of ``tph_clkgen`` may hold any value, the hold flag and the registered joint reset among them. From the second core edge after power-up the flag changes only where ``axi_clk`` rises or would have risen. At the first edge a registered joint reset that powered up high can set the flag where ``axi_clk`` neither rises nor would have, and ``axi_clk`` still does not rise at the next core edge. The chip does not rely on that edge, because Interface, Resets requires a joint reset of at least four core cycles at power-up, which sets the flag again before the AXI domain is released.
 
 In ``test_mode`` the synchronizers are bypassed and the reset inputs act directly, so the tester controls every reset in one cycle. The AXI port gating still follows ``axi_rst_n`` through its synchronizer.
+
+The core reads the AXI domain's control through the hold flag (release 2.0): ``steer_en``, ``default_dest``, ``st_invalid_local``, the counter clears and the table request read as their reset values while the flag is set. A joint reset stops ``axi_clk``, so the AXI registers keep their old values until the first ``axi_clk`` edge after it, and after scan shift those values are arbitrary. In functional mode the core reset outlasts the flag (the stretch of 15 core cycles against four ``axi_clk`` edges), so the gating changes no output. In ``test_mode`` the core leaves reset with the pins while the flag is still set, and without the gating the core took the old values for a cycle or two: in the gate-level run ``test=shift`` of run 21 a counter clear left over from scan shift cleared ``BEATS_ACCEPTED`` in the cycle that counted the first beat after the capture-mode reset, from three of the four starts (all ones and two random ones). The flag lets the AXI reset act at each of its four ``axi_clk`` edges, so the registers hold their reset values by the time it clears.
 
 Modes
 ~~~~~

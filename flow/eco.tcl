@@ -245,7 +245,18 @@ if {$step eq "repair"} {
       }
       # insert_buffer crashes when it has to make up the names itself
       incr split_index
-      insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pins] -location $place \
+      # the pins are looked up one at a time: get_pins takes a Tcl list of
+      # escaped names as one pattern and matched nothing in run 21
+      # (RSZ-3015), so every net whose loads had brackets stayed unsplit
+      set load_pins {}
+      foreach pin $pins {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1} {
+          error "eco: no pin $pin"
+        }
+        lappend load_pins $found
+      }
+      insert_buffer -buffer_cell $split_cell -load_pins $load_pins -location $place \
         -buffer_name eco_split_$split_index -net_name eco_split_net_$split_index
       puts $report [format "  eco_split_%d at %.2f %.2f: %s" $split_index {*}$place [join $pins " "]]
     }
@@ -301,23 +312,25 @@ if {$step eq "repair"} {
   # The router can stop on a pin without an access point on a net that kept
   # its wires (DRT-1231). In release 2.0 it stopped on a scan input in its
   # first iteration, with and without the new buffers. The pin is named only
-  # in the log, so the wires of the pin's net go where the log can be read,
-  # and else every signal wire, and the route runs again from the guides.
+  # in the router's messages: they are read back (the log file is written
+  # only when the session ends, so in run 21 every signal wire was removed
+  # instead and the route from the guides took two hours), the wires of that
+  # pin's net are removed, and the route runs again; after three such stops,
+  # every signal wire goes and the route runs from the guides.
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     puts $report "detailed route stopped: $message"
     flush $report
-    if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
+    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    set pins {}
-    if {![catch {open $design_dir/logs/5_eco_repair.log} log]} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-      close $log
-    }
-    set iterm [expr {[llength $pins] && $attempt == 0 ? [$block findITerm [lindex $pins end]] : "NULL"}]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    set iterm [expr {[llength $pins] && $attempt < 3 ? [$block findITerm [lindex $pins end]] : "NULL"}]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
       puts $report "wires of [[$iterm getNet] getName] removed, at [lindex $pins end]"

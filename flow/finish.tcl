@@ -44,7 +44,7 @@ if {[info exists ::env(MODE)]} {
   exit
 }
 
-read_design 5_eco ss
+read_design 5_fix ss
 set block [ord::get_db_block]
 
 # final checks

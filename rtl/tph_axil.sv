@@ -308,14 +308,13 @@ module tph_axil
 
   assign table_addr = op_write ? aw_addr : ar_addr;
 
-  assign tbl_req = request;
+  assign tbl_req = request & !axi_reset_hold;
   assign tbl_write = op_write;
   assign tbl_sel = table_addr[11];
   assign tbl_index = table_addr[11] ? table_addr[10:3] : table_addr[9:2];
   assign tbl_wdata = {pasid_high_write, w_data};
 
-  // ST_INVALID_LOCAL, added in the metal revision on a spare flip-flop that
-  // has no reset pin: the reset clears it through its data input, as it does
+  // ST_INVALID_LOCAL: the reset clears it through its data input, as it does
   // every register here, since axi_clk runs while the AXI reset is held
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
@@ -358,9 +357,18 @@ module tph_axil
     end
   end
 
-  assign steer_en = enable;
-  assign default_dest = destination;
-  assign st_invalid_local = invalid_local;
-  assign cnt_clear = clear;
+  // The core takes this domain's control and requests only once the hold
+  // flag has let the AXI reset act. A joint reset stops axi_clk, so these
+  // registers keep their old values until its first edge after the reset;
+  // after scan shift those values are arbitrary. In functional mode the core
+  // reset outlasts the flag and the gating changes nothing. In test mode the
+  // core leaves reset with the pins, while the flag is still set: there a
+  // stale counter clear lost the first counted event after a capture-mode
+  // reset in gate-level simulation (release 2.0, run 21). The table request
+  // above is gated the same way.
+  assign steer_en = enable & !axi_reset_hold;
+  assign default_dest = axi_reset_hold ? 3'd0 : destination;
+  assign st_invalid_local = invalid_local & !axi_reset_hold;
+  assign cnt_clear = axi_reset_hold ? 16'd0 : clear;
 
 endmodule
