@@ -26,6 +26,7 @@ SIGNOFF_CONFIG := signoff/tph.toml
 -include mk/views.mk
 -include mk/spare_reach.mk
 -include mk/sampling.mk
+-include mk/reset_gate.mk
 -include mk/power.mk
 -include mk/drc_windows.mk
 

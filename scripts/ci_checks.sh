@@ -35,6 +35,8 @@ step formal-inflight-east make formal-inflight-east
 step formal-inflight-east-fails make formal-inflight-east-fails
 step sampling-rtl make sampling-sim-rtl
 step sampling-fails make sampling-sim-fails
+step reset-gate make reset-gate-sim
+step reset-gate-fails make reset-gate-sim-fails
 
 # synthesis, and the constraints of every mode on its netlist
 step synth make synth

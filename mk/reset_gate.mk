@@ -1,0 +1,32 @@
+BUILD ?= build
+
+# AXI control left over from a joint reset in test mode
+RESET_GATE_WORK := $(BUILD)/reset_gate
+RESET_GATE_PATCH := tests/reset_gate/no_gate.patch
+RESET_GATE_OPEN_RTL := $(RESET_GATE_WORK)/no_gate_rtl
+
+.PHONY: reset-gate-sim reset-gate-sim-fails
+
+reset-gate-sim:
+	@mkdir -p $(RESET_GATE_WORK)
+	tests/reset_gate/run.sh "$(DFT_RTL)" $(RESET_GATE_WORK)/rtl > $(RESET_GATE_WORK)/reset_gate_rtl.txt 2>&1 \
+	  || { tail -30 $(RESET_GATE_WORK)/reset_gate_rtl.txt; exit 1; }
+	@grep -h "^stale\|^RESET_GATE\|took" $(RESET_GATE_WORK)/reset_gate_rtl.txt
+
+# The patched copy passes the AXI registers to the core without the hold flag.
+# The bench must fail on it through BEATS_ACCEPTED alone, with the setup of both
+# cases reached. The STEER_EN case passes on it too, because the steering stage
+# takes STEER_EN two cycles after the first beat, when the first axi_clk edge
+# after the reset has already cleared the register.
+reset-gate-sim-fails:
+	rm -rf $(RESET_GATE_OPEN_RTL)
+	mkdir -p $(RESET_GATE_OPEN_RTL)
+	cp --parents $(DFT_RTL) $(RESET_GATE_OPEN_RTL)
+	patch -s -p1 -d $(RESET_GATE_OPEN_RTL) < $(RESET_GATE_PATCH)
+	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_OPEN_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/no_gate \
+	  > $(RESET_GATE_WORK)/reset_gate_no_gate.txt 2>&1
+	grep -Eq "^mismatch: stale counter clear: BEATS_ACCEPTED is ([0-9]+), expected ([0-9]+) " $(RESET_GATE_WORK)/reset_gate_no_gate.txt
+	grep -q "^RESET_GATE FAIL: 1 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_no_gate.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS" $(RESET_GATE_WORK)/reset_gate_no_gate.txt
+	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_no_gate.txt
+	@echo "reset-gate-sim-fails: the RTL without the gating failed on the stale counter clear"

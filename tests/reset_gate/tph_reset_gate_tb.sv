@@ -1,0 +1,557 @@
+`timescale 1ns/1ps
+
+module tph_reset_gate_tb;
+
+  localparam int AXI_TIMEOUT = 64;
+  localparam int RESET_CYCLES = 8;
+  localparam int CLEAR_BEATS = 6;
+  localparam int STEER_WAIT = 20;
+  localparam int DRAIN_CYCLES = 40;
+  localparam logic [57:0] LINE_BASE = 58'h1c7_04a2_5b30_8e00;
+  localparam logic [7:0] STEER_TAG = 8'h31;
+  localparam logic [2:0] STEER_SLICE = 3'd5;
+
+  // STEER_EN, ST_INVALID_LOCAL and DEFAULT_DEST 2, every field off its reset value
+  localparam logic [31:0] CTRL_VALUE = 32'h0000_0023;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h010;
+  localparam logic [11:0] ADDR_COUNTER = 12'h100;
+  localparam logic [11:0] ADDR_ST_ENTRY = 12'h400;
+
+  localparam int BEATS_ACCEPTED = 0;
+  localparam int WRITES_DISABLED = 2;
+  localparam int LINES_EAST = 5;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+
+  logic         tl_valid;
+  wire          tl_ready;
+  logic [127:0] tl_hdr;
+  logic [511:0] tl_data;
+  wire          eg_valid;
+  wire  [2:0]   eg_dest;
+  wire  [5:0]   eg_tag;
+  wire  [57:0]  eg_line;
+  wire  [63:0]  eg_be;
+  wire  [511:0] eg_data;
+  wire  [1:0]   eg_ph;
+  wire          eg_reset;
+  logic         qr_req_valid;
+  wire          qr_req_ready;
+  wire          qr_rsp_valid;
+  wire  [511:0] qr_rsp_data;
+  logic         s_axil_awvalid;
+  wire          s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  wire          s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  wire          s_axil_bvalid;
+  logic         s_axil_bready;
+  wire  [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  wire          s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  wire          s_axil_rvalid;
+  logic         s_axil_rready;
+  wire  [31:0]  s_axil_rdata;
+  wire  [1:0]   s_axil_rresp;
+  wire          axi_clk_phase;
+  wire  [15:0]  scan_out;
+
+  // capture mode throughout, so the reset pins act directly
+  tph dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b1),
+    .tl_valid(tl_valid),
+    .tl_ready(tl_ready),
+    .tl_hdr(tl_hdr),
+    .tl_data(tl_data),
+    .eg_valid(eg_valid),
+    .eg_dest(eg_dest),
+    .eg_tag(eg_tag),
+    .eg_line(eg_line),
+    .eg_be(eg_be),
+    .eg_data(eg_data),
+    .eg_ph(eg_ph),
+    .eg_reset(eg_reset),
+    .cr_valid(1'b0),
+    .cr_dest(3'd0),
+    .cr_tag(6'd0),
+    .qr_req_valid(qr_req_valid),
+    .qr_req_ready(qr_req_ready),
+    .qr_req_line(9'd0),
+    .qr_rsp_valid(qr_rsp_valid),
+    .qr_rsp_ready(1'b1),
+    .qr_rsp_data(qr_rsp_data),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .axi_clk_phase(axi_clk_phase),
+    .scan_in(16'b0),
+    .scan_out(scan_out)
+  );
+
+  // register probes, for the setup only. the elaborated RTL is flat, so they
+  // go by the escaped names that flattening gives
+  wire clear_strobe = dut.\u_axil.clear [BEATS_ACCEPTED];
+  wire steer_enable = dut.\u_axil.enable ;
+  wire hold_flag = dut.\u_clkgen.hold ;
+
+  initial begin
+    core_clk = 1'b0;
+    forever #5 core_clk = !core_clk;
+  end
+
+  // cycle n starts at the core edge that sets the count to n. inputs change 1 ns
+  // after that edge, outputs are sampled at the falling edge in the same cycle
+  int cycle;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic next_cycle();
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  int failures;
+  int mismatches;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("error: %s", message);
+    end
+  endfunction
+
+  function automatic void mismatch(input string message);
+    mismatches++;
+    $display("mismatch: %s", message);
+  endfunction
+
+  // beats
+  int beat_index;
+
+  function automatic logic [127:0] header_of(input int index, input bit th);
+    logic [127:0] header;
+
+    header = '0;
+    header[63:0] = {LINE_BASE | 58'(index), 6'b0};
+    header[73:64] = 10'd16;
+    header[77:74] = 4'hf;
+    header[81:78] = 4'hf;
+    header[89:82] = STEER_TAG;
+    header[92] = th;
+    header[120:114] = 7'h60;
+    return header;
+  endfunction
+
+  function automatic logic [511:0] data_of(input int index);
+    logic [511:0] data;
+
+    for (int dw = 0; dw < 16; dw++) begin
+      data[32 * dw +: 32] = {8'hc3 ^ 8'(dw), 8'(dw), 16'(index)};
+    end
+    return data;
+  endfunction
+
+  task automatic offer_beat(input bit th);
+    tl_valid = 1'b1;
+    tl_hdr = header_of(beat_index, th);
+    tl_data = data_of(beat_index);
+  endtask
+
+  // AXI4-Lite on the edges that axi_clk_phase announces
+  logic axi_awready;
+  logic axi_wready;
+  logic axi_bvalid;
+  logic [1:0] axi_bresp;
+  logic axi_arready;
+  logic axi_rvalid;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  task automatic axi_edge();
+    bit found;
+    int waited;
+
+    found = 0;
+    waited = 0;
+    while (!found && waited < 4) begin
+      @(negedge core_clk);
+      waited++;
+      if (axi_clk_phase === 1'b1) begin
+        found = 1;
+        axi_awready = s_axil_awready;
+        axi_wready = s_axil_wready;
+        axi_bvalid = s_axil_bvalid;
+        axi_bresp = s_axil_bresp;
+        axi_arready = s_axil_arready;
+        axi_rvalid = s_axil_rvalid;
+        axi_rdata = s_axil_rdata;
+        axi_rresp = s_axil_rresp;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("axi_clk_phase not high in four cycles before cycle %0d", cycle));
+      axi_awready = 1'b0;
+      axi_wready = 1'b0;
+      axi_bvalid = 1'b0;
+      axi_arready = 1'b0;
+      axi_rvalid = 1'b0;
+    end
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    int waited;
+
+    axi_edge();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hf;
+    s_axil_bready = 1'b1;
+    waited = 0;
+    while ((s_axil_awvalid || s_axil_wvalid) && waited < AXI_TIMEOUT) begin
+      axi_edge();
+      if (axi_awready === 1'b1) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (axi_wready === 1'b1) begin
+        s_axil_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    while (axi_bvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      axi_edge();
+      waited++;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("AXI write of 0x%03x timed out", address));
+    end
+    else if (axi_bresp !== 2'b00) begin
+      fail($sformatf("AXI write of 0x%03x answered %b", address, axi_bresp));
+    end
+  endtask
+
+  // returns 1 ns into the first cycle in which s_axil_bvalid is high, which
+  // starts at the axi_clk edge that loaded the register, and leaves the
+  // response untaken
+  task automatic axi_write_to_response(input logic [11:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+
+    axi_edge();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hf;
+    s_axil_bready = 1'b0;
+    waited = 0;
+    while (s_axil_bvalid !== 1'b1 && waited < 2 * AXI_TIMEOUT) begin
+      @(negedge core_clk);
+      address_taken = axi_clk_phase === 1'b1 && s_axil_awready === 1'b1;
+      data_taken = axi_clk_phase === 1'b1 && s_axil_wready === 1'b1;
+      next_cycle();
+      if (address_taken) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    if (s_axil_bvalid !== 1'b1) begin
+      fail($sformatf("AXI write of 0x%03x not answered", address));
+    end
+    else if (s_axil_bresp !== 2'b00) begin
+      fail($sformatf("AXI write of 0x%03x answered %b", address, s_axil_bresp));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int waited;
+
+    axi_edge();
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b1;
+    waited = 0;
+    while (s_axil_arvalid && waited < AXI_TIMEOUT) begin
+      axi_edge();
+      if (axi_arready === 1'b1) begin
+        s_axil_arvalid = 1'b0;
+      end
+      waited++;
+    end
+    while (axi_rvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      axi_edge();
+      waited++;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    data = axi_rdata;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("AXI read of 0x%03x timed out", address));
+      data = 'x;
+    end
+    else if (axi_rresp !== 2'b00) begin
+      fail($sformatf("AXI read of 0x%03x answered %b", address, axi_rresp));
+    end
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    axi_read(ADDR_COUNTER + 12'(4 * index), value);
+  endtask
+
+  // egress
+  int          east_count;
+  int          east_cycle [64];
+  logic [2:0]  east_dest [64];
+  bit monitoring;
+
+  always @(negedge core_clk) begin
+    if (monitoring && $isunknown(eg_valid)) begin
+      fail($sformatf("eg_valid unknown in cycle %0d", cycle));
+    end
+    if (eg_valid === 1'b1 && east_count < 64) begin
+      east_cycle[east_count] = cycle;
+      east_dest[east_count] = eg_dest;
+      east_count++;
+    end
+  end
+
+  // joint reset from the current cycle. axi_clk must stay stopped, which
+  // axi_clk_phase shows at the port
+  task automatic joint_reset(output int started);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    started = cycle;
+    repeat (RESET_CYCLES) begin
+      @(negedge core_clk);
+      if (axi_clk_phase !== 1'b0) begin
+        fail($sformatf("setup: axi_clk_phase high in cycle %0d of the joint reset", cycle));
+      end
+      next_cycle();
+    end
+  endtask
+
+  // both pins released together with a beat already offered, then beats back
+  // to back until the given number is taken. the first must be taken while the
+  // hold flag is set, or the gating is not exercised
+  task automatic release_with_beats(input int beats, input bit th, output int released, output int first,
+                                    output int taken);
+    int waited;
+
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    released = cycle;
+    first = -1;
+    taken = 0;
+    waited = 0;
+    offer_beat(th);
+    while (taken < beats && waited < 32) begin
+      @(negedge core_clk);
+      if (tl_ready === 1'b1) begin
+        if (taken == 0) begin
+          first = cycle;
+          if (hold_flag !== 1'b1) begin
+            fail($sformatf("setup: first beat taken in cycle %0d with the hold flag clear", cycle));
+          end
+        end
+        taken++;
+        beat_index++;
+      end
+      next_cycle();
+      offer_beat(th);
+      waited++;
+    end
+    tl_valid = 1'b0;
+    if (taken < beats) begin
+      fail($sformatf("%0d of %0d beats taken in 32 cycles after the release", taken, beats));
+    end
+  endtask
+
+  initial begin
+    #50us;
+    $display("RESET_GATE FAIL: time-out in cycle %0d", cycle);
+    $fatal(1, "time-out");
+  end
+
+  initial begin
+    int started;
+    int released;
+    int first;
+    int taken;
+    int east_before;
+    int waited;
+    logic [31:0] value;
+    logic [31:0] disabled;
+    logic [31:0] east;
+    logic [31:0] ctrl;
+
+    failures = 0;
+    mismatches = 0;
+    beat_index = 0;
+    east_count = 0;
+    monitoring = 0;
+
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    tl_valid = 1'b0;
+    tl_hdr = '0;
+    tl_data = '0;
+    qr_req_valid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    cycle = 0;
+    repeat (2) next_cycle();
+
+    // power-up joint reset
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (RESET_CYCLES) next_cycle();
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (40) next_cycle();
+    monitoring = 1;
+
+    // stale counter clear. the strobe stands for one axi_clk period from the
+    // edge that raises s_axil_bvalid, so a joint reset asserted in that cycle
+    // stops axi_clk before the edge that would clear it
+    axi_write_to_response(ADDR_COUNTER_CLEAR, 32'h0000_0001 << BEATS_ACCEPTED);
+    if (clear_strobe !== 1'b1 || axi_clk_phase !== 1'b0) begin
+      fail($sformatf("setup: clear strobe %b and axi_clk_phase %b in the response cycle %0d",
+                     clear_strobe, axi_clk_phase, cycle));
+    end
+    joint_reset(started);
+    if (clear_strobe !== 1'b1 || hold_flag !== 1'b1) begin
+      fail($sformatf("setup: clear strobe %b and hold flag %b at the end of the joint reset",
+                     clear_strobe, hold_flag));
+    end
+    release_with_beats(CLEAR_BEATS, 1'b0, released, first, taken);
+    $display("stale counter clear: joint reset in cycles %0d to %0d, %0d beats from cycle %0d",
+             started, released - 1, taken, first);
+    repeat (DRAIN_CYCLES) next_cycle();
+    read_counter(BEATS_ACCEPTED, value);
+    read_counter(WRITES_DISABLED, disabled);
+    if (value !== 32'(taken)) begin
+      mismatch($sformatf("stale counter clear: BEATS_ACCEPTED is %0d, expected %0d beats accepted from cycle %0d",
+                         value, taken, first));
+    end
+    if (disabled !== 32'(taken)) begin
+      mismatch($sformatf("stale counter clear: WRITES_DISABLED is %0d, expected %0d", disabled, taken));
+    end
+    $display("stale counter clear: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d", value, disabled);
+
+    // steering entry and CTRL, then one beat steered east to show that CTRL acts
+    axi_write(ADDR_ST_ENTRY + 12'(4 * STEER_TAG), {19'd0, 1'b1, 3'd0, 3'd0, 3'd0, STEER_SLICE});
+    axi_write(ADDR_CTRL, CTRL_VALUE);
+    repeat (4) next_cycle();
+    east_before = east_count;
+    offer_beat(1'b1);
+    waited = 0;
+    while (tl_valid && waited < 32) begin
+      @(negedge core_clk);
+      if (tl_ready === 1'b1) begin
+        beat_index++;
+        next_cycle();
+        tl_valid = 1'b0;
+      end
+      else begin
+        next_cycle();
+      end
+      waited++;
+    end
+    tl_valid = 1'b0;
+    repeat (STEER_WAIT) next_cycle();
+    if (east_count != east_before + 1 || east_dest[east_before] !== STEER_SLICE) begin
+      fail($sformatf("setup: beat with STEER_EN set gave %0d east lines, expected one to slice %0d",
+                     east_count - east_before, STEER_SLICE));
+    end
+
+    // stale STEER_EN, with the reset started in a cycle that does not end on an
+    // axi_clk edge
+    while (axi_clk_phase !== 1'b0) begin
+      next_cycle();
+    end
+    if (steer_enable !== 1'b1) begin
+      fail($sformatf("setup: STEER_EN register %b when the joint reset starts in cycle %0d", steer_enable, cycle));
+    end
+    joint_reset(started);
+    if (steer_enable !== 1'b1 || hold_flag !== 1'b1) begin
+      fail($sformatf("setup: STEER_EN register %b and hold flag %b at the end of the joint reset",
+                     steer_enable, hold_flag));
+    end
+    east_before = east_count;
+    release_with_beats(1, 1'b1, released, first, taken);
+    $display("stale STEER_EN: joint reset in cycles %0d to %0d, beat taken in cycle %0d",
+             started, released - 1, first);
+    repeat (DRAIN_CYCLES) next_cycle();
+    read_counter(BEATS_ACCEPTED, value);
+    read_counter(WRITES_DISABLED, disabled);
+    read_counter(LINES_EAST, east);
+    axi_read(ADDR_CTRL, ctrl);
+    if (east_count != east_before) begin
+      mismatch($sformatf("stale STEER_EN: beat taken in cycle %0d left east to slice %0d in cycle %0d", first,
+                         east_dest[east_before], east_cycle[east_before]));
+    end
+    if (value !== 32'(taken) || disabled !== 32'(taken) || east !== 32'd0) begin
+      mismatch($sformatf("stale STEER_EN: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d, LINES_EAST %0d, expected %0d, %0d, 0",
+                         value, disabled, east, taken, taken));
+    end
+    if (ctrl !== 32'd0) begin
+      mismatch($sformatf("stale STEER_EN: CTRL reads 0x%08x after the reset", ctrl));
+    end
+    $display("stale STEER_EN: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d, LINES_EAST %0d, CTRL 0x%08x", value, disabled,
+             east, ctrl);
+
+    if (mismatches == 0 && failures == 0) begin
+      $display("RESET_GATE PASS: stale counter clear and stale STEER_EN after a joint reset in test mode");
+      $finish;
+    end
+    $display("RESET_GATE FAIL: %0d mismatches, %0d other errors", mismatches, failures);
+    $fatal(1, "reset gate check failed");
+  end
+
+endmodule
