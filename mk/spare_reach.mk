@@ -36,7 +36,7 @@ spare-reach-fails:
 	done
 	grep "^FAIL  no spare clusters" $(SPARE_REACH_WORK)/no_spares.txt
 	grep "^FAIL  1 spare clusters without the whole mix .*spare_07" $(SPARE_REACH_WORK)/short_cluster.txt
-	grep "^FAIL  1 registers in no unit (first steer_enable" $(SPARE_REACH_WORK)/stray_register.txt
+	grep "^FAIL  1 registers in no unit (first table_write_stray" $(SPARE_REACH_WORK)/stray_register.txt
 	grep "^FAIL  1 lines of COMPONENTS and NETS not parsed" $(SPARE_REACH_WORK)/unparsed_line.txt
 	awk -v fault=stale_pattern -f tests/cases/spare_reach_faults.awk flow/spares.tcl > $(SPARE_REACH_WORK)/spares.tcl
 	if $(SPARE_REACH:flow/spares.tcl=$(SPARE_REACH_WORK)/spares.tcl) $(SPARE_REACH_DEF) \

@@ -18,8 +18,8 @@ fault == "short_cluster" && section == "components" && /^ *- spare_07_xor2 / {
 }
 
 # a top-level register under a net name that no unit drives
-fault == "stray_register" && section == "components" && /^ *- steer_en\$_/ {
-  sub(/steer_en/, "steer_enable")
+fault == "stray_register" && section == "components" && /^ *- tbl_write\$_/ {
+  sub(/tbl_write/, "table_write_stray")
 }
 
 # a net statement that is not DEF
