@@ -118,7 +118,12 @@ proc sort_lib_cell_derates {text} {
 if {$step eq "sdc"} {
   set mode $::env(MODE)
   read_design 6_final {ss ff}
-  read_spef $design_dir/6_final.spef
+  # one read for each corner: read once, the SPEF annotated the slow corner
+  # alone, and the reference register was chosen against fast-corner arrivals
+  # without wires (4.1 ps from the mean at SS in the release 2.0 rebuild)
+  foreach corner {ss ff} {
+    read_spef -corner $corner $design_dir/6_final.spef
+  }
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
 

@@ -3,21 +3,21 @@ tph,bench_full_lines_per_cycle,1
 tph,bench_partial_lines_per_cycle,1
 tph,bench_peak_end_ns,2389
 tph,bench_peak_start_ns,1606
-tph,cell_area_um2,9496.16
-tph,cell_power_mw,37.6553
+tph,cell_area_um2,9566.91
+tph,cell_power_mw,38.3843
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
-tph,excepted_endpoints,4260
+tph,excepted_endpoints,4212
 tph,exceptions,14
-tph,hold_slack_ns,-0.00188
+tph,hold_slack_ns,0.004194
 tph,max_delays_ns,1
 tph,multicycles,3
 tph,period_ns,1
-tph,power_mw,74.0411
-tph,setup_slack_ns,0.00057
-tph,synth_cells,52855
-tph,timed_endpoints,85784
-tph,wire_length_um,689876
+tph,power_mw,74.7884
+tph,setup_slack_ns,0.012978
+tph,synth_cells,52818
+tph,timed_endpoints,85771
+tph,wire_length_um,691301
 tph_spare_trial,bench_full_lines_per_cycle,1
 tph_spare_trial,bench_partial_lines_per_cycle,1
 tph_spare_trial,bench_peak_end_ns,2389
