@@ -207,14 +207,39 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - The spares reached the east and middle of the die only over long wires (egress 137 um, splitter 108 um, queue reads 57 um, in-flight 50 um), since no cluster was placed in the payload channels or the match region.
      - The spare placement gives every control register a whole cluster within 32 um of its bin first, ranking channel, crowded-channel and match-region bins below the open core (Specification, Spare cells). ``make spare-reach`` fails where a unit's control registers lie over 40 um from a whole free cluster.
-     - Run 21: 9 clusters placed for the 1,151 control registers, and on the final layout every unit's control registers have a whole free cluster within 31.6 um at worst (``tph_qread``), so ``make spare-reach`` passes at 40 um. On the release 1.2 layout it fails with control registers of four units beyond 40 um, as it must.
+     - Run 21: 9 clusters placed for the 1,151 control registers, and every unit's control registers had a whole free cluster within 31.6 um. Run 22 (the rebuilt layout): within 30.8 um at worst (``tph_qread``), so ``make spare-reach`` passes at 40 um. On the release 1.2 layout it fails with control registers of four units beyond 40 um, as it must.
    * - J3
      - Minor
      - Hold at FF had 4.2 ps of margin in releases 1.1 and 1.2.
      - The hold bar is unchanged (hold at least 0 with 8 ps of uncertainty). The clock tree of release 2.0 has no buffers below the gates, which changes every hold path, so the margin is reported per mode and corner.
-     - Run 21 (sign-off): hold at SS +8.9 ps in ``func`` and ``capture`` and +19.1 ps in ``shift``, at TT +10.3 ps in every mode, at FF -1.9 ps in ``func`` and ``capture`` (2 endpoints, pending) and +4.4 ps in ``shift``. The table is in runs/21_release_2_0.rst. Not yet met at FF.
+     - Run 22 (sign-off): hold at SS +13.1 ps, at TT +10.8 ps and at FF +4.2 ps, the same in ``func``, ``capture`` and ``shift``; the table is in runs/22_release_2_0_rebuild.rst. The post-route repair and the last-fix stage aim at 3 and 4 ps at FF in their own extraction. Run 21 had -1.9 ps at FF after a full reroute, which the repair no longer needs. The margin at FF stays as small as in releases 1.1 and 1.2.
    * - J4
      - Minor
      - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
      - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
-     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On release 2.0 only the whole run's draw of run 21 exists (88 of 437 windows), and the count failed on it: window85 has 59% of its small shapes in its likeliest window and more than half as many in another. Open, and no further draw was run.
+     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On run 21's draw the count failed on window85 (59% of its small shapes in its likeliest window, the rest in the margin round it). The count now places such a file by its extent, where one window lies at least 3 um nearer to all its shapes than the next; on run 21's draw the two readings agreed on 86 of 88 files, and window85 was placed 7 um clear. Run 22: On the release 2.0 layout of run 22 the whole run's draw and the draw with ``--seed 11`` judged 149 of 437 windows together (``make drc-windows`` placed every window file, window85 of the whole run's draw by its extent), each draw without a DRC marker. With 88 of 437 windows drawn at random each time, about a fifth of the windows can be expected to stay unjudged even after seven draws, so not every window has been judged. Open.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - Major
+     - After a joint reset in ``test_mode`` the core left reset with the pins while ``axi_clk`` had not yet risen, and took the AXI registers' old values. In the gate-level ``test=shift`` run of run 21 a counter clear left from scan shift cleared ``BEATS_ACCEPTED`` in the cycle that counted the first beat, from three of four starts. The RTL bench could not see it, because the RTL has no chains.
+     - The core takes ``steer_en``, ``default_dest``, ``st_invalid_local``, the counter clears and the table request through the hold flag (Specification, Resets).
+     - Run 22: ``gatesim`` 22 of 22 from all four starts. ``make reset-gate-sim`` sets up a pending clear and ``STEER_EN`` at a test-mode joint reset on the RTL, and ``make reset-gate-sim-fails`` shows the ungated copy losing one count. The ``STEER_EN`` case passes on the ungated copy too, since the steering stage samples the bit after the first ``axi_clk`` edge has reset it, and no test drives a stale table request.
+   * - K2
+     - Minor
+     - The post-route slew split matched no load whose name holds brackets, with only a warning, so four of six nets stayed unsplit in run 21 and three scan-enable pins ended at 0.33 ns.
+     - Each load pin is looked up alone and a missing one stops the stage. A last-fix stage adds a repeater half way to the far loads of a net near the limit, and mends clock pin slew and hold at FF (Specification, Repair after routing).
+     - On run 21's database the stage cleared every slew violation and took hold at FF to +4.0 ps. Run 22: worst data slew 0.288 ns and clock pin slew 53.7 ps at sign-off.
+   * - K3
+     - Minor
+     - The SDC views read worst setup 4.06 ps below sign-off at SS and 2.34 ps above it at FF in ``func`` and ``capture``, against the 2 ps of ``make views-check``, because the one view serves both corners with one reference register for the core port budgets.
+     - Not fixed. The final SPEF now holds the platform's via resistances and equals sign-off's extraction, and the SDC views read it once per corner, which did not change the figure.
+     - ``make views-check`` fails on the four readings, listed in the README.

@@ -341,7 +341,7 @@ A logic change after tape-out is made in metal by the ECO stage ``flow/eco_metal
 Spare reach
 ~~~~~~~~~~~
 
-``make spare-reach`` (``flow/spare_reach.py``) measures, on the final DEF, how far each unit's registers lie from the nearest cluster that still has all its kinds free and from the nearest free spare flip-flop, and fails where a unit's control registers lie more than 40 um from a whole free cluster. Control registers are the registers that are neither payload nor C5 match registers, by the patterns of ``flow/spares.tcl``. The figures below are from the first layout of release 2.0 (run 21), where all 42 clusters are free, so the distances to a free flip-flop equal those to a whole cluster.
+``make spare-reach`` (``flow/spare_reach.py``) measures, on the final DEF, how far each unit's registers lie from the nearest cluster that still has all its kinds free and from the nearest free spare flip-flop, and fails where a unit's control registers lie more than 40 um from a whole free cluster. Control registers are the registers that are neither payload nor C5 match registers, by the patterns of ``flow/spares.tcl``. The figures below are from the release 2.0 layout of run 22, where all 42 clusters are free, so the distances to a free flip-flop equal those to a whole cluster.
 
 .. list-table:: Manhattan distance in um from register centres to the nearest free spare cluster
    :header-rows: 1
@@ -359,163 +359,163 @@ Spare reach
      - Control median, free flop
      - Control worst, free flop
    * - u_ingress
-     - 1320
-     - 7.5
-     - 18.7
-     - 7.5
-     - 18.7
-     - 55
+     - 1319
+     - 9.4
+     - 20.9
+     - 9.4
+     - 20.9
+     - 54
      - 2
-     - 5.6
-     - 6.3
-     - 5.6
-     - 6.3
+     - 6.4
+     - 7.6
+     - 6.4
+     - 7.6
    * - u_hdr_decode
      - 647
-     - 7.1
-     - 16.8
-     - 7.1
-     - 16.8
+     - 8.2
+     - 17.9
+     - 8.2
+     - 17.9
      - 27
      - 1
-     - 13.5
-     - 13.5
-     - 13.5
-     - 13.5
+     - 6.9
+     - 6.9
+     - 6.9
+     - 6.9
    * - u_steer
-     - 1299
-     - 9.1
-     - 18.5
-     - 9.1
-     - 18.5
-     - 58
+     - 1297
+     - 7.5
+     - 19.3
+     - 7.5
+     - 19.3
+     - 56
      - 25
-     - 8.5
-     - 16.5
-     - 8.5
-     - 16.5
+     - 9.7
+     - 18.1
+     - 9.7
+     - 18.1
    * - u_split
-     - 2879
+     - 2884
      - 10.9
-     - 61.8
+     - 61.6
      - 10.9
-     - 61.8
-     - 169
+     - 61.6
+     - 174
      - 102
-     - 10.5
-     - 28.5
-     - 10.5
-     - 28.5
+     - 12.0
+     - 29.4
+     - 12.0
+     - 29.4
    * - u_inflight
-     - 2365
-     - 32.5
-     - 69.8
-     - 32.5
-     - 69.8
-     - 144
+     - 2362
+     - 22.5
+     - 51.9
+     - 22.5
+     - 51.9
+     - 141
      - 301
-     - 14.5
-     - 29.3
-     - 14.5
-     - 29.3
+     - 14.2
+     - 29.9
+     - 14.2
+     - 29.9
    * - u_egress
-     - 687
-     - 32.9
-     - 107.6
-     - 32.9
-     - 107.6
-     - 41
+     - 686
+     - 40.3
+     - 97.3
+     - 40.3
+     - 97.3
+     - 40
      - 12
-     - 26.9
-     - 30.9
-     - 26.9
-     - 30.9
+     - 25.6
+     - 29.3
+     - 25.6
+     - 29.3
    * - u_egress credit
      - 52
-     - 6.0
-     - 23.4
-     - 6.0
-     - 23.4
+     - 12.3
+     - 21.5
+     - 12.3
+     - 21.5
      - 0
      - 52
-     - 6.0
-     - 23.4
-     - 6.0
-     - 23.4
+     - 12.3
+     - 21.5
+     - 12.3
+     - 21.5
    * - u_merge
-     - 1251
-     - 28.6
-     - 69.9
-     - 28.6
-     - 69.9
-     - 67
+     - 1252
+     - 25.5
+     - 64.0
+     - 25.5
+     - 64.0
+     - 68
      - 0
      - -
      - -
      - -
      - -
    * - u_qread
-     - 2257
-     - 35.5
-     - 99.0
-     - 35.5
-     - 99.0
-     - 173
+     - 2254
+     - 36.2
+     - 99.4
+     - 36.2
+     - 99.4
+     - 170
      - 34
-     - 8.7
-     - 31.6
-     - 8.7
-     - 31.6
+     - 4.3
+     - 30.8
+     - 4.3
+     - 30.8
    * - u_counters
-     - 580
-     - 6.3
-     - 24.1
-     - 6.3
-     - 24.1
-     - 34
+     - 581
+     - 5.6
+     - 14.0
+     - 5.6
+     - 14.0
+     - 35
      - 546
-     - 6.3
-     - 24.1
-     - 6.3
-     - 24.1
+     - 5.6
+     - 14.0
+     - 5.6
+     - 14.0
    * - u_axil
      - 127
-     - 8.0
-     - 14.1
-     - 8.0
-     - 14.1
+     - 7.6
+     - 17.7
+     - 7.6
+     - 17.7
      - 4
      - 57
-     - 8.0
-     - 14.1
-     - 8.0
-     - 14.1
+     - 5.8
+     - 16.3
+     - 5.8
+     - 16.3
    * - u_clkgen
      - 23
-     - 13.6
-     - 99.5
-     - 13.6
-     - 99.5
+     - 12.4
+     - 107.5
+     - 12.4
+     - 107.5
      - 15
      - 8
-     - 8.8
-     - 12.2
-     - 8.8
-     - 12.2
+     - 10.6
+     - 12.1
+     - 10.6
+     - 12.1
    * - u_reset_sync
      - 11
-     - 5.8
-     - 7.5
-     - 5.8
-     - 7.5
+     - 8.9
+     - 11.3
+     - 8.9
+     - 11.3
      - 0
      - 11
-     - 5.8
-     - 7.5
-     - 5.8
-     - 7.5
+     - 8.9
+     - 11.3
+     - 8.9
+     - 11.3
 
-Every control register has a whole cluster within 31.6 um. Payload registers in the channels and the corridor still lie further: up to 107.6 um in the egress register at the east edge, 99.0 um in the queue-read store and 69.9 um in the merge stages, so a change to the datapath itself needs long wires.
+Every control register has a whole cluster within 30.8 um. Payload registers in the channels and the corridor still lie further: up to 99.4 um in the queue-read store, 97.3 um in the egress register at the east edge and 64.0 um in the merge stages, so a change to the datapath itself needs long wires.
 
 Open items
 ----------

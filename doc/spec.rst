@@ -562,6 +562,8 @@ The other levers were judged on the same table and left as they are. The payload
 
 The first layout of release 2.0 (run 21) draws 37.66 mW in its standard cells, 7.12 mW (15.9%) below release 1.2: 3.82 mW less in the clock tree and gates, 1.74 mW less in the payload datapath (almost all of it the queue-read data), 1.26 mW less in flip-flops and 0.32 mW less in control. Sign-off's power check read 74.04 mW in all, with 36.39 mW in the macros.
 
+The released layout (run 22) is a rebuild after the gating of the AXI control by the hold flag (Resets). Its tree came out later, with 1,620 clock cells, and its standard cells draw 38.38 mW, 6.40 mW (14.3%) below release 1.2: clock tree and gates 7.90 mW, flip-flops 13.79 mW, payload datapath 8.57 mW, control 7.33 mW and hold buffers 0.80 mW. Sign-off's power check read 74.79 mW in all, with 36.40 mW in the macros.
+
 Targets
 -------
 
@@ -813,6 +815,29 @@ Run 15 (commits 9e83b0f to bca5bdf) rebuilt the block with 672 spare cells betwe
      - VDD 1.72%, VSS 1.64%
    * - Static IR drop, project's script
      - shift 0.78% and 0.91%, 1.25 times an assumed peak 2.40% and 2.51%
+
+Run 22 (commit 3c2e35b, runs/22_release_2_0_rebuild.rst) rebuilt the block for release 2.0 from its RTL, with the gated counters, held queue-read data, gated clock nets off the tree and the AXI control gated by the hold flag. Its final layout has 63,516 standard cells (9,567 um2), 5,856 hold buffers (6.25% of standard-cell area), 0.40% SLVT cells and a utilization of 57.41%, and its whole sign-off run passed.
+
+.. list-table:: Final layout, run 22 (release 2.0), sign-off extraction
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Result
+   * - Setup at SS
+     - ``func`` and ``capture`` +13.0 ps, ``shift`` +19.4 ps
+   * - Hold
+     - met in every mode, +4.2 ps at FF, +10.8 ps at TT, +13.1 ps at SS
+   * - Port registers
+     - within 45.1 ps of the mean clock arrival at SS, 0 of 2,487 over 50 ps
+   * - Electrical
+     - slew and capacitance met, data pins at most 0.288 ns at SS, clock pins at most 53.7 ps at TT
+   * - Power at TT, peak window
+     - 74.79 mW, of which 38.38 mW in the standard cells, SRAMs at their estimates
+   * - Static IR drop at that power
+     - VDD 1.75%, VSS 1.65%
+   * - Static IR drop, project's script
+     - shift 1.16% and 1.05%, 1.25 times an assumed peak 2.49% and 2.37%
 
 Run 08 (commit 25c35be) ran ``make signoff`` as one command on the layout of run 06: finishing, the GDS, the whole sign-off and every own check. Sign-off ended SIGNOFF OPEN with 25 checks passed, gate-level simulation among them after two testbench changes, and every miss of slack, clocks and electrical on the pending list with the figures above. Run 07 took a repair round on the routed database through the same command (Repair after routing). It met setup in shift and the SRAM clock capacitance and left one port register 3.4 ps outside the window, but routed again it missed setup by 47.1 ps and hold by 7.3 ps, and sign-off read routing-rule misses in its database, so the chain finishes the routed database as before.
 

@@ -117,7 +117,7 @@ Whole sign-off run
      - +0.0103
      - +0.0044
 
-The two hold misses are rotator endpoints that the post-route hold buffers were meant to cover, read with both corners loaded at +3.0 ps. The clock slew miss is at one merge gate copy whose flip-flops the full reroute spread further than the tree's estimate. The slew miss at the three ``SE`` pins follows the route from the guides too, since the slew split had buffered that net for the earlier wires. All four are listed in ``signoff/pending`` with these figures. The gate-level miss is one count in ``test=shift`` on the final netlist from every start, while the RTL runs and the formal comparison of the netlists pass; its cause was not found in this run.
+The two hold misses are rotator endpoints that the post-route hold buffers were meant to cover, read with both corners loaded at +3.0 ps. The clock slew miss is at one merge gate copy whose flip-flops the full reroute spread further than the tree's estimate. The slew miss at the three ``SE`` pins was on a net that the slew split was meant to buffer but did not: the split matched no load whose name holds brackets, which run 22 found (runs/22_release_2_0_rebuild.rst). All four are listed in ``signoff/pending`` with these figures. The gate-level miss is one count in ``test=shift`` on the final netlist from three of the four starts (all ones, ``seed1`` and ``seed2``; ``seed3`` passed), while the RTL runs and the formal comparison of the netlists pass; its cause was not found in this run, and run 22 records it.
 
 The port registers lie within 85.3 ps of the mean in sign-off's ``port_skew_ns`` figure, which the ``clocks`` check passed. Setup at SS is +0.6 ps, against +22.6 ps for release 1.2.
 

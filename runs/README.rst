@@ -195,3 +195,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers after the clean-up route
      - standard cells 37.66 mW of 74.04 mW
+   * - 22_release_2_0_rebuild
+     - 3c2e35b
+     - release 2.0 rebuilt to GDS with the AXI control gated by the hold flag and the last-fix stage; whole sign-off run SIGNOFF PASS
+     - +13.0 (sign-off)
+     - 0
+     - +4.2 at FF (sign-off)
+     - 0
+     - 0 router markers, sign-off DRC passed
+     - standard cells 38.38 mW of 74.79 mW

@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 2.0 (in progress, not released).** This commit builds the candidate base-layer revision of release 1.2: the same function, register map, `ID`, pins and outline, with the standard-cell power to come down from 44.78 mW (run 20, runs/20_power_baseline.rst) to at most 41.5 mW (`cell_power_mw`, a locked goal). Its changes are set out in the specification (Power, Power plan of release 2.0): gated clock nets without buffers below the gates, queue-read data held at zero outside a response, and clock-gated counters. `CTRL.ST_INVALID_LOCAL` is now an ordinary scanned register, and the spares are placed to reach every control register within 40 um. Its first layout (run 21, runs/21_release_2_0.rst, commit 55f8100) draws 37.66 mW in its standard cells (74.04 mW in all, sign-off's power check), 15.9% below release 1.2 and under the goal, with the LEF unchanged and every unit's control registers within 31.6 um of a whole free spare cluster. The committed views are this layout's. Release 2.0 is not named yet: its whole sign-off run, the fresh-clone rebuild and the release run are open (Closed and open). The targets table below is release 1.2's where it names run 18.
+**Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by this commit (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, queue-read data held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
 
 **Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
@@ -12,52 +12,51 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 **Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has no spare cells. Its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt), and it is built from commit 41e4a54 (a rebuild gave the same netlist, `tph.v` SHA-256 88e1566c..., and the same seven small views).
 
-**Building a release.** Check out the commit that builds it (e813fa3 for release 1.2, 628cd9c for 1.1, 41e4a54 for 1.0) into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. Builds of different releases must not share a `build/` folder. On this commit the same command builds the release 2.0 candidate into `build/tph`.
+**Building a release.** Check out the commit that builds it (e813fa3 for release 1.2, 628cd9c for 1.1, 41e4a54 for 1.0) into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. Builds of different releases must not share a `build/` folder. On this commit the same command builds release 2.0 into `build/tph`.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +22.6 ps (release 1.2 layout, sign-off; +22.5 ps in release 1.1) | e813fa3, runs/18_release_1_2.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +22.6 ps at SS and +281.2 ps at TT (sign-off) | e813fa3, runs/18_release_1_2.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.9 ps at TT, +11.6 ps at SS (sign-off); on the nets and clock sinks that the metal change touched the smallest hold at FF is +5.6 ps, +6.1 ps before it (`make release-timing`) | e813fa3, runs/18_release_1_2.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 42.3 ps of the mean at SS against 50 ps (0 of 2,486 over) | e813fa3, runs/18_release_1_2.rst |
-| Full lines per cycle | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Partial lines per cycle, alternating banks | >= 1.0 | 1.0 | 69ac675, `make bench` (workload run) |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 66,417 standard cells in the final layout, 672 spare cells among them, 19 of them in use | 5533782, runs/01_first_synthesis.rst; e813fa3, runs/18_release_1_2.rst |
-| SLVT share | <= 35% of instances | 1.18% (final layout, `make check-final`) | e813fa3, runs/18_release_1_2.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2); the scan-inserted netlist of the frozen RTL fills 54.18% of the core, the placement 54.68%, the final layout 58.29% | 5048eb9 RTL, specification (Floorplan); e813fa3, runs/18_release_1_2.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +13.0 ps (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +19.4 ps at SS and +287.9 ps at TT (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.8 ps at TT, +13.1 ps at SS, the same in func, capture and shift (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 45.1 ps of the mean at SS against 50 ps (0 of 2,487 over) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Standard-cell power, TT, peak window (`cell_power_mw`) | at most 41.5 mW | 38.38 mW (74.79 mW in all, 36.40 mW in the SRAMs at their estimates); release 1.2 44.78 mW | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Full lines per cycle | >= 1.0 | 1.0 (workload run, sign-off `goals`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Partial lines per cycle, alternating banks | >= 1.0 | 1.0 (workload run, sign-off `goals`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 63,516 standard cells in the final layout of release 2.0, 672 spare cells among them, all free | 5533782, runs/01_first_synthesis.rst; 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| SLVT share | <= 35% of instances | 0.40% (final layout, `make check-final`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2), LEF unchanged since release 1.0; the scan-inserted netlist of the frozen RTL filled 54.18% of the core, the final layout of release 2.0 57.41% | 5048eb9 RTL, specification (Floorplan); 3c2e35b, runs/22_release_2_0_rebuild.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers, the metal change too; sign-off routing, DRC and LVS pass | e813fa3, runs/18_release_1_2.rst |
-| Scan balance | groups and chains within 2% | 3,177 flops in each group, chains of 794 and 795 (final layout; the new flip-flop is on no chain) | e813fa3, runs/18_release_1_2.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (81.13 mW): VDD 1.72%, VSS 1.64%; own script in shift 0.78% and 0.91%, at 1.25 times an assumed peak 2.40% and 2.51% (maps in runs/ir); SRAM power is an estimate | e813fa3, runs/18_release_1_2.rst |
-| Hold buffers | under 8% of standard-cell area | 6.20% (6,013 cells, final layout, `make check-final`) | e813fa3, runs/18_release_1_2.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`, 581 s); both bad inputs fail on the routed layout | e813fa3, runs/18_release_1_2.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | e813fa3, runs/18_release_1_2.rst |
-| Coverage of the testbench | 90% of lines and branches | 100% and 100% | 0c0e398, `make coverage`; sign-off of run 18 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 on the changed RTL; the survivor is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); with `--seed 2`, 29 of 30 and 20 of 20, the survivor proved unobservable (`make formal-inflight-east`) | 0c0e398, `make mutants`, sign-off of run 18; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
-| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 46.8 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | e813fa3, runs/18_release_1_2.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs of the changed testbench pass | e813fa3, runs/18_release_1_2.rst |
-| Spare cells | spares for metal-only changes | 42 clusters of 16, 672 cells, fixed; 19 in use by the change of release 1.2 and 653 free and tied (`make check-final`); the change passes sign-off with the base layers, pins and outline of release 1.1 frozen, 0 cells added, removed, resized or moved | e813fa3, runs/18_release_1_2.rst |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Scan balance | groups and chains within 2% | groups of 3,178, 3,177, 3,177 and 3,177 flops, chains of 794 and 795, `ST_INVALID_LOCAL` among them | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (74.79 mW): VDD 1.75%, VSS 1.65%; own script in shift 1.16% and 1.05%, at 1.25 times an assumed peak 2.49% and 2.37% (maps in runs/ir); SRAM power is an estimate | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Hold buffers | under 8% of standard-cell area | 6.25% (5,856 cells, final layout, `make check-final`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Coverage of the testbench | 90% of lines and branches | 100% and 100% | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (one set aside); the survivor, mutant 92, is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | 3c2e35b, runs/22_release_2_0_rebuild.rst; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
+| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 53.7 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass, `test=shift` on the final netlist among them | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Spare cells | spares for metal-only changes, at least release 1.1's count and mix | 42 clusters of 16, 672 cells, fixed and tied, all free (`make check-final`); every unit's control registers within 30.8 um of a whole free cluster (`make spare-reach`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
 
 ## Closed and open
 
-Closed for release 1.2, with nothing in `signoff/pending`: every target in the table above and the release run. The large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
-
-Done towards release 2.0: the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`), the power plan (Specification, Power) and a layout under the power goal (run 21); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the count of DRC windows judged across draws (J4, `make drc-windows`). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4).
+Closed for release 2.0 (run 22): every target in the table above, with nothing in `signoff/pending`; the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`) and the power plan (Specification, Power); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2, `make spare-reach`); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the hold margin per mode and corner (J3, runs/22_release_2_0_rebuild.rst); the AXI control gated by the hold flag, with its directed bench (K1, `make reset-gate-sim`, `make reset-gate-sim-fails`); the slew split and the last-fix stage after routing (K2). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4). The large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- Release 2.0 is not named. The whole sign-off run of run 21 at commit 55f8100 ended `SIGNOFF FAIL tph: 25 passed; failed: gatesim, slack, clocks, electrical` with the power goal met (`cell_power_mw` 37.655 mW): hold at FF -1.9 ps at 2 endpoints, clock pin slew 61.5 ps against 60 ps at 7 flip-flops, data slew 0.33 ns against 0.32 ns at 3 scan-enable pins, and one count short in the gate-level `test=shift` run on the final netlist, whose cause is not found. Each is a row of `signoff/pending`. The fresh-clone rebuild with `make signoff` and the release run were not run, and the post-route clean-up route ran by hand in run 21 as its own session before it became part of the `make` recipe.
-- DRC windows across draws (J4): on release 2.0 only the whole run's draw of run 21 exists (88 of 437 windows, no marker), and `make drc-windows` failed on it: one of its 88 window files (window85) has 59% of its small shapes in its likeliest window and more than half as many in another, so the count does not place it. Further `--seed` draws were not run.
-- The IR maps in runs/ir are run 21's: the own script reads 2.23% on VDD and 2.27% on VSS at 1.25 times the assumed peak, and 0.70% and 0.66% in shift; sign-off's IR check read 1.60% at the peak.
-- Hold margin per mode and corner (J3), from run 21's sign-off: SS +8.9 ps, TT +10.3 ps and FF -1.9 ps in func and capture, SS +19.1, TT +10.3 and FF +4.4 ps in shift (runs/21_release_2_0.rst).
-- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.39 mW) also holds the switching of the macros' output nets.
+- `make views-check` fails on the SDC views of `func` and `capture`: their worst setup reads 4.06 ps below sign-off at SS and 2.34 ps above it at FF, against 2 ps, because one view serves both corners with one reference register for the core port budgets (Design review K3). Hold and shift agree.
+- DRC windows across draws (J4): On the release 2.0 layout of run 22 the whole run's draw and the draw with `--seed 11` judged 149 of 437 windows together (`make drc-windows` placed every window file, window85 of the whole run's draw by its extent), each draw without a DRC marker. With 88 of 437 windows drawn at random each time, about a fifth of the windows can be expected to stay unjudged even after seven draws, so not every window has been judged.
+- The hold margin at FF is +4.2 ps, as small as in releases 1.1 and 1.2.
+- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.40 mW) also holds the switching of the macros' output nets.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
 - The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
-- The sampling bench covers non-stalling full-line traffic only: a write that waits in C2 across a `CTRL` change, partial lines and resets are not tested, and its netlist runs are zero-delay.
+- The sampling bench covers non-stalling full-line traffic only: a write that waits in C2 across a `CTRL` change, partial lines and resets are not tested, and its netlist runs are zero-delay. The reset-gate bench has no case that fails on the ungated copy through `STEER_EN`, and none for a stale table request.
+- The post-route repair and the last-fix stage extract without the platform's via resistances, which the finishing stage now applies; their slack readings can differ from sign-off's by a few ps.
 - The metal-only ECO stage (`flow/eco_metal.tcl`) has not been run on the release 2.0 layout, and the sign-off configuration that freezes the base layers for a change is not on this commit (it is on e813fa3).
-- Payload registers in the channels and the corridor still lie up to 108 um from a spare cluster, so a datapath change needs long wires (integration notes, Spare reach).
+- Payload registers in the channels and the corridor still lie up to 99.4 um from a spare cluster, so a datapath change needs long wires (integration notes, Spare reach).
 
 ## Tools
 
@@ -67,7 +66,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the window and proof checks, the sampling bench on the RTL and its late-sampling fault, synthesis, the constraints of every mode, placement, the placed-design checks, `signoff --early` and the spares |
+| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the window and proof checks, the sampling bench on the RTL and its late-sampling fault, the reset-gate bench and its fault, synthesis, the constraints of every mode, placement, the placed-design checks, `signoff --early` and the spares |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff` |
 | `make model`, `make model-negative` | The two protocol models, and their broken variants that must fail |
 | `make synth`, `make floorplan`, `make place` | The flow stages of the layout, into `build/tph/` |
@@ -79,7 +78,8 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make check-final`, `make check-final-fails` | SLVT share, hold-buffer area, scan balance and utilization of the final layout, and the bad inputs that the check must reject |
 | `make ir-shift`, `make ir-peak`, `make ir-fails` | Static IR drop in shift and at 1.25 times the functional peak, and a grid fed at one point that must fail |
 | `make check-power-sources`, `make power-sources` | Compare and renew the committed bump feed points that sign-off reads |
-| `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF, clock buffers above late port registers to SLVT), then buffers that split by place the nets over the slew limit or within 30 ps of it, routed again; finishing reads its result |
+| `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF, clock buffers above late port registers to SLVT), then buffers that split by place the nets over the slew limit or within 30 ps of it and hold buffers at FF, routed again, and a clean-up route |
+| `make eco-fix` | The last fixes on the repaired layout: faster thresholds above clock pins near the clock slew limit, slower ones and hold buffers on hold paths at FF, and repeaters half way to the far loads of nets near the data slew limit, routed again; finishing reads its result |
 | `make views`, `make views-check`, `make views-check-fails`, `make views-update` | The hand-off views of the final layout (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS), read back in OpenROAD and OpenSTA, the bad views that the read-back must reject, and the copy of the small views into `views/` |
 | `make ir-maps` | Pictures of the static IR drop of both rails in both modes, from the reports of `make ir-shift` and `make ir-peak` |
 | `make bench-window`, `make bench-idle-fails` | Every bank and table accesses its macros in every cycle of the power window, and a run with one bank idled that must fail |
@@ -89,6 +89,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
 | `make power-breakdown`, `make power-breakdown-fails` | Standard-cell power by unit and cell class from the whole sign-off run's power table (`POWER_RUN` names another run), and the broken tables that the script must reject |
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
+| `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode, on the RTL, and the copy without the hold-flag gating that must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
