@@ -130,4 +130,11 @@ Three own checks failed in this run:
 * ``make spare-reach-fails`` and ``make sampling-sim-fails``: their bad inputs were written against the old RTL. The stray-register fault renamed ``steer_en``, which is no longer a register name, and the late-sampling patch no longer applied to ``tph_axil``. Both were rewritten at commit 90ecc22, and both targets then passed on this layout.
 * ``make views-check``: the SDC views read worst setup 4.06 ps below sign-off at SS (8.92 against 12.98 ps) and 2.34 ps above it at FF in func and capture, against 2 ps. Hold and shift agree to 0.01 ps. The difference is in the reference register of the core port budgets: the one SDC serves both corners, and the register that sign-off's helper chooses lies 4.1 ps above the SS mean. The finishing stage was found to extract without via resistance, and the SDC views read the SPEF for the slow corner only. Both were corrected at commit 828fcb2, after which the final SPEF equals sign-off's extraction line for line, but the check still reads the same 4.06 ps. It stays open.
 
-Not run in this record: the fresh-clone rebuild and the release run, which are recorded separately.
+Release run
+-----------
+
+``signoff run signoff/tph.toml --release -j 6`` at commit 2146212, which names release 2.0 in the README, on this build (the final SPEF renewed with via resistances at commit 828fcb2, the layout unchanged) ended::
+
+   SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its console output is ``runs/release_2.0_signoff.txt``.
