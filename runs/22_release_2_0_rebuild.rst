@@ -130,6 +130,21 @@ Three own checks failed in this run:
 * ``make spare-reach-fails`` and ``make sampling-sim-fails``: their bad inputs were written against the old RTL. The stray-register fault renamed ``steer_en``, which is no longer a register name, and the late-sampling patch no longer applied to ``tph_axil``. Both were rewritten at commit 90ecc22, and both targets then passed on this layout.
 * ``make views-check``: the SDC views read worst setup 4.06 ps below sign-off at SS (8.92 against 12.98 ps) and 2.34 ps above it at FF in func and capture, against 2 ps. Hold and shift agree to 0.01 ps. The difference is in the reference register of the core port budgets: the one SDC serves both corners, and the register that sign-off's helper chooses lies 4.1 ps above the SS mean. The finishing stage was found to extract without via resistance, and the SDC views read the SPEF for the slow corner only. Both were corrected at commit 828fcb2, after which the final SPEF equals sign-off's extraction line for line, but the check still reads the same 4.06 ps. It stays open.
 
+DRC draws
+---------
+
+``make drc-draws DRC_SEEDS="11 12 13 14" DRC_DRAW_JOBS=3`` ran four further draws of sign-off's DRC on this layout, each passing with 0 violations. ``flow/drc_windows.py`` on the whole run's draw and these four:
+
+.. code-block:: text
+
+   draw build/signoff/whole: 88 windows, 88 not judged before, 88 of 437 so far
+   draw build/signoff/drc_seed11: 88 windows, 61 not judged before, 149 of 437 so far
+   draw build/signoff/drc_seed12: 88 windows, 38 not judged before, 187 of 437 so far
+   draw build/signoff/drc_seed13: 88 windows, 20 not judged before, 207 of 437 so far
+   draw build/signoff/drc_seed14: 88 windows, 21 not judged before, 228 of 437 so far
+
+Three window files were placed by their extent (window85 of the whole run's draw, windows 86 and 87 of seed 14), each at least 4 um nearer its shapes than the next window. 209 windows were never judged.
+
 Release run
 -----------
 
