@@ -241,5 +241,5 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
    * - K3
      - Minor
      - The SDC views read worst setup 4.06 ps below sign-off at SS and 2.34 ps above it at FF in ``func`` and ``capture``, against the 2 ps of ``make views-check``, because the one view serves both corners with one reference register for the core port budgets.
-     - Not fixed. The final SPEF now holds the platform's via resistances and equals sign-off's extraction, and the SDC views read it once per corner, which did not change the figure.
+     - Not fixed. The final SPEF now holds the platform's via resistances and equals sign-off's extraction, and the SDC views read it once per corner, which did not change the figure. With both corners loaded, the best of the 12,586 ``core_clk`` register pins lies 2.5 ps after the mean at SS and 2.6 ps before it at FF (``qr_rsp_data[427]``, the one chosen), so one reference register cannot bring both corners within 2 ps. Views written per corner would.
      - ``make views-check`` fails on the four readings, listed in the README.

@@ -128,7 +128,7 @@ Own checks
 Three own checks failed in this run:
 
 * ``make spare-reach-fails`` and ``make sampling-sim-fails``: their bad inputs were written against the old RTL. The stray-register fault renamed ``steer_en``, which is no longer a register name, and the late-sampling patch no longer applied to ``tph_axil``. Both were rewritten at commit 90ecc22, and both targets then passed on this layout.
-* ``make views-check``: the SDC views read worst setup 4.06 ps below sign-off at SS (8.92 against 12.98 ps) and 2.34 ps above it at FF in func and capture, against 2 ps. Hold and shift agree to 0.01 ps. The difference is in the reference register of the core port budgets: the one SDC serves both corners, and the register that sign-off's helper chooses lies 4.1 ps above the SS mean. The finishing stage was found to extract without via resistance, and the SDC views read the SPEF for the slow corner only. Both were corrected at commit 828fcb2, after which the final SPEF equals sign-off's extraction line for line, but the check still reads the same 4.06 ps. It stays open.
+* ``make views-check``: the SDC views read worst setup 4.06 ps below sign-off at SS (8.92 against 12.98 ps) and 2.34 ps above it at FF in func and capture, against 2 ps. Hold and shift agree to 0.01 ps. The difference is in the reference register of the core port budgets: the one SDC serves both corners, and the register that sign-off's helper chooses lies 4.1 ps above the SS mean. The finishing stage was found to extract without via resistance, and the SDC views read the SPEF for the slow corner only. Both were corrected at commit 828fcb2, after which the final SPEF equals sign-off's extraction line for line, but the check still reads the same 4.06 ps. In a session with both corners and that SPEF, the best ``core_clk`` register pin lies 2.5 ps after the mean at SS and 2.6 ps before it at FF, so one SDC view for both corners cannot meet the check's 2 ps. It stays open.
 
 DRC draws
 ---------

@@ -46,7 +46,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 Closed for release 2.0 (run 22): every target in the table above, with nothing in `signoff/pending`; the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`) and the power plan (Specification, Power); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2, `make spare-reach`); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the hold margin per mode and corner (J3, runs/22_release_2_0_rebuild.rst); the AXI control gated by the hold flag, with its directed bench (K1, `make reset-gate-sim`, `make reset-gate-sim-fails`); the slew split and the last-fix stage after routing (K2). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4). The large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- `make views-check` fails on the SDC views of `func` and `capture`: their worst setup reads 4.06 ps below sign-off at SS and 2.34 ps above it at FF, against 2 ps, because one view serves both corners with one reference register for the core port budgets (Design review K3). Hold and shift agree.
+- `make views-check` fails on the SDC views of `func` and `capture`: their worst setup reads 4.06 ps below sign-off at SS and 2.34 ps above it at FF, against 2 ps, because one view serves both corners with one reference register for the core port budgets, and no register lies within 2.5 ps of the mean at both corners (Design review K3). Hold and shift agree.
 - DRC windows across draws (J4): On the release 2.0 layout of run 22 the whole run's draw and `make drc-draws` with seeds 11 to 14 judged 228 of 437 windows together (`make drc-windows` placed every window file, three of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (`drc_stock_markers`). The release run drew the same windows as the whole run. With 88 of 437 windows drawn at random each time, about a fifth of the windows can be expected to stay unjudged even after seven draws, so not every window has been judged.
 - The hold margin at FF is +4.2 ps, as small as in releases 1.1 and 1.2.
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.40 mW) also holds the switching of the macros' output nets.
