@@ -204,3 +204,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off DRC passed
      - standard cells 38.38 mW of 74.79 mW
+   * - 23_release_2_0_clone
+     - 828fcb2
+     - fresh clone, empty build folder and HOME, ``make signoff SIGNOFF_JOBS=12``: SIGNOFF PASS, the same layout as run 22
+     - +13.0 (sign-off)
+     - 0
+     - +4.2 at FF (sign-off)
+     - 0
+     - 0 violations
+     - standard cells 38.38 mW of 74.79 mW
