@@ -217,7 +217,7 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - Sign-off's DRC judges 88 of the die's 437 windows in a draw, and how many windows the draws covered together had not been counted.
      - ``make drc-windows`` places each window file of each draw on the die's grid by the centres of its small shapes, since the files do not name their windows, and counts the union. ``make drc-draws`` runs further draws, each in a folder of its own.
-     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On run 21's draw the count failed on window85 (59% of its small shapes in its likeliest window, the rest in the margin round it). The count now places such a file by its extent, where one window lies at least 3 um nearer to all its shapes than the next; on run 21's draw the two readings agreed on 86 of 88 files, and window85 was placed 7 um clear. Run 22: On the release 2.0 layout of run 22 the whole run's draw and ``make drc-draws`` with seeds 11 to 14 judged 228 of 437 windows together (``make drc-windows`` placed every window file, three of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (``drc_stock_markers``). The release run drew the same windows as the whole run. With 88 of 437 windows drawn at random each time, about a fifth of the windows can be expected to stay unjudged even after seven draws, so not every window has been judged. Open.
+     - ``make drc-windows`` on one draw of the release 1.2 layout placed all 88 window files, each in one window; ``make drc-windows-fails`` requires a failure on a draw without window files and on a file spread over several windows. On run 21's draw the count failed on window85 (59% of its small shapes in its likeliest window, the rest in the margin round it). The count now places such a file by its extent, where one window lies at least 3 um nearer to all its shapes than the next; on run 21's draw the two readings agreed on 86 of 88 files, and window85 was placed 7 um clear. Run 22: On the release 2.0 layout of run 22 the whole run's draw and ``make drc-draws`` with seeds 11 to 18 judged 275 of 437 windows together (``make drc-windows DRC_SEEDS="11 12 13 14 15 16 17 18"`` placed every window file, six of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (``drc_stock_markers``). The release run drew the same windows as the whole run. The later draws added only 8 to 18 new windows each, so the draws are not spread evenly over the die, and 162 windows have never been judged. Open.
 
 .. list-table:: Findings on release 2.0
    :header-rows: 1

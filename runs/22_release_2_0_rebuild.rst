@@ -133,7 +133,7 @@ Three own checks failed in this run:
 DRC draws
 ---------
 
-``make drc-draws DRC_SEEDS="11 12 13 14" DRC_DRAW_JOBS=3`` ran four further draws of sign-off's DRC on this layout, each passing with 0 violations. ``flow/drc_windows.py`` on the whole run's draw and these four:
+``make drc-draws DRC_SEEDS="11 12 13 14" DRC_DRAW_JOBS=3`` and then seeds 15 to 18 ran eight further draws of sign-off's DRC on this layout, each passing with 0 violations. ``flow/drc_windows.py`` on the whole run's draw and these eight:
 
 .. code-block:: text
 
@@ -142,8 +142,12 @@ DRC draws
    draw build/signoff/drc_seed12: 88 windows, 38 not judged before, 187 of 437 so far
    draw build/signoff/drc_seed13: 88 windows, 20 not judged before, 207 of 437 so far
    draw build/signoff/drc_seed14: 88 windows, 21 not judged before, 228 of 437 so far
+   draw build/signoff/drc_seed15: 88 windows, 18 not judged before, 246 of 437 so far
+   draw build/signoff/drc_seed16: 88 windows, 8 not judged before, 254 of 437 so far
+   draw build/signoff/drc_seed17: 88 windows, 12 not judged before, 266 of 437 so far
+   draw build/signoff/drc_seed18: 88 windows, 9 not judged before, 275 of 437 so far
 
-Three window files were placed by their extent (window85 of the whole run's draw, windows 86 and 87 of seed 14), each at least 4 um nearer its shapes than the next window. 209 windows were never judged.
+Six window files were placed by their extent, each at least 4 um nearer its shapes than the next window. The later draws added few new windows, so the draws are not spread evenly over the die, and 162 windows were never judged.
 
 Release run
 -----------

@@ -47,7 +47,7 @@ Closed for release 2.0 (run 22): every target in the table above, with nothing i
 
 Open, and written down where they stand:
 - `make views-check` fails on the SDC views of `func` and `capture`: their worst setup reads 4.06 ps below sign-off at SS and 2.34 ps above it at FF, against 2 ps, because one view serves both corners with one reference register for the core port budgets, and no register lies within 2.5 ps of the mean at both corners (Design review K3). Hold and shift agree.
-- DRC windows across draws (J4): On the release 2.0 layout of run 22 the whole run's draw and `make drc-draws` with seeds 11 to 14 judged 228 of 437 windows together (`make drc-windows` placed every window file, three of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (`drc_stock_markers`). The release run drew the same windows as the whole run. With 88 of 437 windows drawn at random each time, about a fifth of the windows can be expected to stay unjudged even after seven draws, so not every window has been judged.
+- DRC windows across draws (J4): On the release 2.0 layout of run 22 the whole run's draw and `make drc-draws` with seeds 11 to 18 judged 275 of 437 windows together (`make drc-windows DRC_SEEDS="11 12 13 14 15 16 17 18"` placed every window file, six of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (`drc_stock_markers`). The release run drew the same windows as the whole run. The later draws added only 8 to 18 new windows each, so the draws are not spread evenly over the die, and 162 windows have never been judged.
 - The hold margin at FF is +4.2 ps, as small as in releases 1.1 and 1.2.
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.40 mW) also holds the switching of the macros' output nets.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
