@@ -149,6 +149,24 @@ DRC draws
 
 Six window files were placed by their extent, each at least 4 um nearer its shapes than the next window. The later draws added few new windows, so the draws are not spread evenly over the die, and 162 windows were never judged.
 
+Views
+-----
+
+``make views-update`` after the final SPEF was renewed (commit 828fcb2) gave these checksums (``build/tph/views/SHA256SUMS``). The seven small views are committed under ``views/``; the GDS and the SPEF carry the time of their writing.
+
+.. code-block:: text
+
+   c9817a72c6278883bfd54c8eabbdda212e8fe40e5437ce6bb177195259fb1d02  tph.lef
+   f71528f6aa84efa9c272288cf13f8183c72fd90bd95f5ebe53585eed47db8790  tph_ss.lib
+   f643c16bcb160193e6c67be96fbaf210146defe8003c8cac65b4e8d54d22aefd  tph_ff.lib
+   a0f1a3252acd614f21889fdad5f624afb3a9abbf5a4e1eb434565f43252479bb  tph_func.sdc
+   ca72b747ca2027bb9a589f843444d15a62b9a92cd41df8d4b24a7cc3239a42f3  tph_capture.sdc
+   16ec83399279f6de40c96c79fa0d48b2f43a9c12e411edc9e77c3d097a5c1257  tph_shift.sdc
+   aac2d7c5837a6e354cb96fe637b64415e975b5814887dc971ca32570e2ab0a6b  tph_scan_chains.txt
+   ab2a592795b1b7f92a3897f4293a91c7a3f9c730c76274fa0a155d235938315c  tph.gds
+   d27bf1e7780f13d7a71b6eb76f49444cef8bf35185746cf0456501cc70c60ea5  tph.v
+   d022175540cf5098321f53ab143d8f54c1b72f97b09ebddb3b4df4134a711292  tph.spef
+
 Release run
 -----------
 
