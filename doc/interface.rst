@@ -499,4 +499,4 @@ A slice must treat ``eg_reset`` as follows: it discards every line it has receiv
 
 In the first cycle after a reset ends, each port of the domain accepts a transfer: ``tl_ready`` and ``qr_req_ready`` are high in the first cycle after ``eg_reset`` falls, and the AXI ready outputs are high in the first ``axi_clk`` cycle after the AXI domain leaves reset.
 
-While the AXI domain is held in reset after a joint reset, the core works with ``CTRL`` at its reset value, with no counter clear and no table access, whatever the AXI registers held before. This matters in ``test_mode``, where the reset inputs act directly and the core may leave reset before ``axi_clk`` has risen: a write accepted then is dropped as with ``STEER_EN`` at 0 and is counted.
+While the AXI domain is held in reset after a joint reset, the core works with ``CTRL`` at its reset value, with no counter clear and no table access, whatever the AXI registers held before. This matters in ``test_mode``, where the reset inputs act directly and the core may leave reset before ``axi_clk`` has risen: a write accepted then is dropped, as with ``STEER_EN`` at 0, and counted in ``BEATS_ACCEPTED`` and ``WRITES_DISABLED``.
