@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     }
   ],
   "reset": {

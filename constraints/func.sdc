@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk, 1.1 GHz in this mode (the speed grade of release 3.0)
+create_clock -name core_clk -period 909 [get_ports core_clk]
 
 # axi_clk
 set axi_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *clkgen*axi*u_icg*]
@@ -44,6 +44,6 @@ set reset_inputs [get_ports {core_rst_n axi_rst_n}]
 set_input_delay -clock core_clk 0 $reset_inputs
 # the resets are asynchronous and reach only the first stage of their synchronizers,
 # which may sample them at any time, so the wire is bounded to one core_clk period
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+set_max_delay -ignore_clock_latency 909 -from $reset_inputs
 # the bound replaces the hold check, which means nothing at a synchronizer's first stage
 set_false_path -hold -from $reset_inputs

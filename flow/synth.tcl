@@ -51,7 +51,7 @@ puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.898"
 close $constraints
 set liberty_args [concat {*}[lmap lib $logic_libs { list -liberty $lib }]]
-abc -D 1000 -constr $work_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
+abc -D 909 -constr $work_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
     -script {+strash;dch,-f;map,-B,0.9,{D};topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}}
 opt_clean -purge
 

@@ -16,7 +16,10 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# clocks: the first entry that matches binds, so the test-mode clocks come first
+# clocks: the first entry that matches binds, so the test-mode clocks come first.
+# Speed grade of release 3.0: the core clock at 1.1 GHz in func and at-speed
+# capture, the AXI clock divided by two from it. In shift the tester drives the
+# core clock at 1.0 GHz, so the four shift clocks stay at 250 MHz, 1 ns apart.
 [[timing.clock]]
 name = "shift_clk*"
 modes = ["shift"]
@@ -26,16 +29,24 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func", "capture"]
-period_ns = 2.0
+period_ns = 1.818
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "core_clk"
-modes = ["func", "capture", "shift"]
+modes = ["func", "capture"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
-# ports: the first entry that matches binds
+# ports: the first entry that matches binds. The external delays are the
+# specification's, kept in ns at the faster grade: the paths outside the
+# block do not get shorter with the clock.
 # ingress from the transaction layer, west edge
 [[timing.port]]
 name = "tl_*"
@@ -116,20 +127,21 @@ figure = "die_area_um2"
 min = 42300
 max = 42400
 
-# power at TT on the peak window of the workload run, measured as for
-# release 1.2: the SRAMs at the specification's estimates, added to macro
-# views without power groups
+# power at TT on the peak window of the workload run, run at the 1.1 GHz
+# period (sign-off runs the workload at the SDC's period); the SRAMs at the
+# specification's estimates of one access per cycle, scaled from 1.0 GHz by
+# 1.1, added to macro views without power groups
 [power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram7_256x32 = 1.5
-macro_mw.fakeram7_256x34 = 1.5
-workload = "+test=workload +seed=1"
+macro_mw.fakeram_256x128 = 4.4
+macro_mw.fakeram7_256x32 = 1.65
+macro_mw.fakeram7_256x34 = 1.65
+workload = "+test=workload +seed=1 +period_ns=0.909"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# power recovery of base-layer revision 2.0: the standard cells' power, the
-# SRAM estimates apart, at least 10% below release 1.2's 46.1 mW
+# standard-cell power, the SRAM estimates apart: release 2.0's bar of 41.5 mW
+# at 1.0 GHz held as energy per cycle (41.5 pJ), so 45.6 mW at 1.1 GHz
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 41.5
+max = 45.6
