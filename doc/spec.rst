@@ -902,6 +902,10 @@ The specification and a reference model come before the RTL. The reference model
 
 The simulation assertion ``hold_on_axi_edge`` fails in the first cycle whenever the hold flag powers up high, as from an all-ones start (Verilator's ``+verilator+rand+reset+1``) and from some random starts, before any reset has acted, because Verilator's ``$past`` starts at 0 and the assertion sees a change that did not happen. The sign-off testbench runs on the RTL start from zeros, and its netlist runs carry no assertions, so no sign-off check sees this. It stays listed as a weakness of the assertion, since the proof above covers the same property from the second edge.
 
+Two directed benches check when the core takes ``CTRL`` and what it takes from the AXI domain after a reset. ``make sampling-sim`` runs tests/sampling on the RTL and on the final netlist from the same source, and ``make sampling-sim-rtl`` on the RTL alone. The bench changes ``STEER_EN``, ``DEFAULT_DEST`` and ``ST_INVALID_LOCAL`` by AXI writes -3 to +3 core cycles from the samples of full-line writes, streamed and alone, and of lone partial writes of one and two lines onto queue memory lines of known contents. It changes ``CTRL`` while writes wait behind a credit stall of slice 3, between two reads of ``ST_INVALID`` that show which writes were steered before the change, and it applies a core reset, an AXI reset and a joint reset in a stream of writes, with ``CTRL`` written during the core reset and set again after the other two. Every write is checked by its destination, its east lines and its queue memory line against ``CTRL`` at its samples, in C1 and C2 for a write that does not stall and when it is counted for one that does. Lines that leave within the cycles in which a core reset takes hold may be lost or not. On the RTL the bench checks 733 writes and passes in about 12 s. ``make sampling-sim-fails`` requires four faulty copies of the RTL to fail with their own mismatches only: one that samples one core cycle late (49 mismatches, every one a late sample, partial writes among them), one that applies ``DEFAULT_DEST`` and ``ST_INVALID_LOCAL`` when a write leaves C2 (the held write of each of the three stall trials), one that clears ``CTRL`` with the core reset instead of the AXI reset, and one that keeps ``STEER_EN`` through an AXI reset. The stall, partial-line and reset cases have been run on the RTL only, not yet on the final netlist.
+
+``make reset-gate-sim`` runs tests/reset_gate on the RTL in capture mode, where the reset pins act directly, and checks that the core takes no AXI control while the hold flag is set after a joint reset. A counter clear is left pending across one reset, ``STEER_EN`` is set before a second and held at 1 through the first cycles after a third, and a write of a steering table entry stands in the request registers from the first cycle after a fourth. The last two are forced by the bench while the flag is set. In the RTL no reset sequence leaves them there, because the first ``axi_clk`` edge clears the registers one core cycle after the core leaves reset, before any beat reaches C1, and a request that stands through the core reset is parked by the reset of ``tph_steer`` and never served, with or without the gating. ``make reset-gate-sim-fails`` requires the copy without the gating to fail with six mismatches: one count lost to the stale clear, the held beat steered east, and the table entry overwritten, read back and counted in ``TABLE_ACCESSES``. The case with ``STEER_EN`` set before the reset passes on that copy too.
+
 Each counterexample of the protocol models becomes a testbench case. The runs that cover each review finding are listed in Design review.
 
 References

@@ -10,6 +10,13 @@ module tph_reset_gate_tb;
   localparam logic [57:0] LINE_BASE = 58'h1c7_04a2_5b30_8e00;
   localparam logic [7:0] STEER_TAG = 8'h31;
   localparam logic [2:0] STEER_SLICE = 3'd5;
+  localparam logic [7:0] TABLE_TAG = 8'h32;
+  localparam logic [2:0] TABLE_SLICE = 3'd4;
+  localparam logic [2:0] STALE_SLICE = 3'd6;
+  localparam int ENABLE_HOLD = 4;
+  localparam int TABLE_HOLD = 4;
+  localparam logic [31:0] TABLE_ENTRY = {19'd0, 1'b1, TABLE_SLICE, TABLE_SLICE, TABLE_SLICE, TABLE_SLICE};
+  localparam logic [31:0] STALE_ENTRY = {19'h2_5a5a, 1'b1, STALE_SLICE, STALE_SLICE, STALE_SLICE, STALE_SLICE};
 
   // STEER_EN, ST_INVALID_LOCAL and DEFAULT_DEST 2, every field off its reset value
   localparam logic [31:0] CTRL_VALUE = 32'h0000_0023;
@@ -22,6 +29,7 @@ module tph_reset_gate_tb;
   localparam int BEATS_ACCEPTED = 0;
   localparam int WRITES_DISABLED = 2;
   localparam int LINES_EAST = 5;
+  localparam int TABLE_ACCESSES = 15;
 
   logic core_clk;
   logic core_rst_n;
@@ -155,6 +163,8 @@ module tph_reset_gate_tb;
   // beats
   int beat_index;
 
+  logic [7:0] beat_tag;
+
   function automatic logic [127:0] header_of(input int index, input bit th);
     logic [127:0] header;
 
@@ -163,7 +173,7 @@ module tph_reset_gate_tb;
     header[73:64] = 10'd16;
     header[77:74] = 4'hf;
     header[81:78] = 4'hf;
-    header[89:82] = STEER_TAG;
+    header[89:82] = beat_tag;
     header[92] = th;
     header[120:114] = 7'h60;
     return header;
@@ -405,6 +415,44 @@ module tph_reset_gate_tb;
     end
   endtask
 
+  task automatic send_beat(input bit th, output int taken_at);
+    int waited;
+
+    taken_at = -1;
+    offer_beat(th);
+    waited = 0;
+    while (tl_valid && waited < 32) begin
+      @(negedge core_clk);
+      if (tl_ready === 1'b1) begin
+        taken_at = cycle;
+        beat_index++;
+        next_cycle();
+        tl_valid = 1'b0;
+      end
+      else begin
+        next_cycle();
+      end
+      waited++;
+    end
+    tl_valid = 1'b0;
+    if (taken_at < 0) begin
+      fail($sformatf("beat not taken in 32 cycles before cycle %0d", cycle));
+    end
+  endtask
+
+  // Register values forced while the AXI domain is held, for the cases that a
+  // reset sequence cannot set up in the RTL. The first axi_clk edge after a
+  // joint reset clears the registers one core cycle after the core leaves
+  // reset, before any beat reaches the steering stage, and a request that
+  // stands through the core reset is parked by the steering stage's own reset
+  // and never served. Each force is released while the hold flag is still
+  // set, so that the AXI reset clears the register before the flag falls.
+  task automatic check_hold(input string name, input string signal);
+    if (hold_flag !== 1'b1) begin
+      fail($sformatf("setup: %s: %s released in cycle %0d with the hold flag clear", name, signal, cycle));
+    end
+  endtask
+
   initial begin
     #50us;
     $display("RESET_GATE FAIL: time-out in cycle %0d", cycle);
@@ -422,8 +470,10 @@ module tph_reset_gate_tb;
     logic [31:0] disabled;
     logic [31:0] east;
     logic [31:0] ctrl;
+    logic [31:0] entry;
 
     failures = 0;
+    beat_tag = STEER_TAG;
     mismatches = 0;
     beat_index = 0;
     east_count = 0;
@@ -546,8 +596,87 @@ module tph_reset_gate_tb;
     $display("stale STEER_EN: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d, LINES_EAST %0d, CTRL 0x%08x", value, disabled,
              east, ctrl);
 
+    // STEER_EN held at 1 through the first cycles after the reset, as a
+    // value left by scan shift would stand until the first axi_clk edge. the
+    // beat taken in the first cycle is sampled in C1 while the flag is set
+    joint_reset(started);
+    force dut.\u_axil.enable = 1'b1;
+    east_before = east_count;
+    release_with_beats(1, 1'b1, released, first, taken);
+    while (cycle < first + ENABLE_HOLD) begin
+      next_cycle();
+    end
+    check_hold("held STEER_EN", "STEER_EN");
+    release dut.\u_axil.enable ;
+    $display("held STEER_EN: joint reset in cycles %0d to %0d, beat taken in cycle %0d, STEER_EN held to cycle %0d",
+             started, released - 1, first, cycle);
+    repeat (DRAIN_CYCLES) next_cycle();
+    read_counter(BEATS_ACCEPTED, value);
+    read_counter(WRITES_DISABLED, disabled);
+    read_counter(LINES_EAST, east);
+    axi_read(ADDR_CTRL, ctrl);
+    if (east_count != east_before) begin
+      mismatch($sformatf("held STEER_EN: beat taken in cycle %0d left east to slice %0d in cycle %0d", first,
+                         east_dest[east_before], east_cycle[east_before]));
+    end
+    if (value !== 32'(taken) || disabled !== 32'(taken) || east !== 32'd0) begin
+      mismatch($sformatf("held STEER_EN: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d, LINES_EAST %0d, expected %0d, %0d, 0",
+                         value, disabled, east, taken, taken));
+    end
+    if (ctrl !== 32'd0) begin
+      mismatch($sformatf("held STEER_EN: CTRL reads 0x%08x after the reset", ctrl));
+    end
+    $display("held STEER_EN: BEATS_ACCEPTED %0d, WRITES_DISABLED %0d, LINES_EAST %0d, CTRL 0x%08x", value, disabled,
+             east, ctrl);
+
+    // a steering table write request standing in the AXI registers from the
+    // first cycle after the reset, with the steering stage idle
+    axi_write(ADDR_ST_ENTRY + 12'(4 * TABLE_TAG), TABLE_ENTRY);
+    joint_reset(started);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    released = cycle;
+    next_cycle();
+    force dut.\u_axil.op_write = 1'b1;
+    force dut.\u_axil.aw_addr = 10'((ADDR_ST_ENTRY + 12'(4 * TABLE_TAG)) >> 2);
+    force dut.\u_axil.w_data = STALE_ENTRY;
+    force dut.\u_axil.pasid_high_write = 2'd0;
+    force dut.\u_axil.request = 1'b1;
+    repeat (TABLE_HOLD) next_cycle();
+    check_hold("stale table request", "the request");
+    release dut.\u_axil.request ;
+    release dut.\u_axil.op_write ;
+    release dut.\u_axil.aw_addr ;
+    release dut.\u_axil.w_data ;
+    release dut.\u_axil.pasid_high_write ;
+    $display("stale table request: joint reset in cycles %0d to %0d, write of ST_ENTRY[0x%02x] requested in cycles %0d to %0d",
+             started, released - 1, TABLE_TAG, released + 1, cycle - 1);
+    repeat (DRAIN_CYCLES) next_cycle();
+    read_counter(TABLE_ACCESSES, value);
+    axi_read(ADDR_ST_ENTRY + 12'(4 * TABLE_TAG), entry);
+    if (value !== 32'd0) begin
+      mismatch($sformatf("stale table request: TABLE_ACCESSES is %0d after the reset, expected 0", value));
+    end
+    if (entry !== TABLE_ENTRY) begin
+      mismatch($sformatf("stale table request: ST_ENTRY[0x%02x] reads 0x%08x, expected 0x%08x", TABLE_TAG, entry,
+                         TABLE_ENTRY));
+    end
+    axi_write(ADDR_CTRL, CTRL_VALUE);
+    repeat (4) next_cycle();
+    east_before = east_count;
+    beat_tag = TABLE_TAG;
+    send_beat(1'b1, first);
+    beat_tag = STEER_TAG;
+    repeat (STEER_WAIT) next_cycle();
+    if (east_count != east_before + 1 || east_dest[east_before] !== TABLE_SLICE) begin
+      mismatch($sformatf("stale table request: beat through ST_ENTRY[0x%02x] taken in cycle %0d gave %0d east lines, first to slice %0d, expected one to slice %0d",
+                         TABLE_TAG, first, east_count - east_before, east_dest[east_before], TABLE_SLICE));
+    end
+    $display("stale table request: TABLE_ACCESSES %0d, ST_ENTRY[0x%02x] 0x%08x, beat to slice %0d", value, TABLE_TAG,
+             entry, east_dest[east_before]);
+
     if (mismatches == 0 && failures == 0) begin
-      $display("RESET_GATE PASS: stale counter clear and stale STEER_EN after a joint reset in test mode");
+      $display("RESET_GATE PASS: stale counter clear, stale and held STEER_EN and a stale table request after a joint reset in test mode");
       $finish;
     end
     $display("RESET_GATE FAIL: %0d mismatches, %0d other errors", mismatches, failures);

@@ -8,7 +8,7 @@ module tph_sampling_tb;
   localparam int DIRECTED_WRITES = 3 * OFFSETS * 2 * 2;
   localparam int WRITES = RANDOM_WRITES + DIRECTED_WRITES;
   localparam int MIN_SENSITIVE = 8;
-  localparam int MAX_CHANGES = 512;
+  localparam int MAX_CHANGES = 1024;
   localparam int MAX_LINES = 1024;
   localparam int RETURN_DELAY = 2;
   localparam int AXI_TIMEOUT = 64;
@@ -17,6 +17,22 @@ module tph_sampling_tb;
   localparam int SEVERAL = -2;
   localparam int UNKNOWN = -3;
   localparam logic [57:0] LINE_BASE = 58'h2a5_c3f0_9e1d_6200;
+
+  // later cases, each write on queue memory lines of its own above CASE_LINE_BASE
+  localparam int NONE = -4;
+  localparam int STALL_TRIALS = 3;
+  localparam int STALL_BLOCKERS = 17;
+  localparam int STALL_BEHIND = 10;
+  localparam int STALL_WRITES = STALL_BLOCKERS + STALL_BEHIND;
+  localparam int PARTIAL_TRIALS = 3 * OFFSETS * 2 * 2;
+  localparam int RESET_RUNS = 3;
+  localparam int RESET_STREAM = 40;
+  localparam int STALL_FIRST = WRITES;
+  localparam int BASE_FIRST = STALL_FIRST + STALL_TRIALS * STALL_WRITES;
+  localparam int PARTIAL_FIRST = BASE_FIRST + 2 * PARTIAL_TRIALS;
+  localparam int RESET_FIRST = PARTIAL_FIRST + PARTIAL_TRIALS;
+  localparam int ALL_WRITES = RESET_FIRST + RESET_RUNS * RESET_STREAM;
+  localparam logic [57:0] CASE_LINE_BASE = 58'h0d3_61e8_b07c_4000;
 
   // cycles after the ingress handshake of a write that never stalls. STEER_EN is
   // taken in C1, DEFAULT_DEST and ST_INVALID_LOCAL in C2, and an east line is in
@@ -171,19 +187,23 @@ module tph_sampling_tb;
   logic [33:0] pasid_image [256];
 
   // writes, each to its own queue memory line
-  logic [7:0]  write_st [WRITES];
-  logic [1:0]  write_ph [WRITES];
-  logic        write_th [WRITES];
-  logic [19:0] write_pasid [WRITES];
-  logic        write_pasid_valid [WRITES];
-  int          write_kind [WRITES];
-  int          write_gap [WRITES];
-  int          trial_bit [WRITES];
-  int          trial_offset [WRITES];
-  int          trial_direction [WRITES];
-  int          trial_repeat [WRITES];
-  int          accepted [WRITES];
-  bit          sent [WRITES];
+  logic [7:0]  write_st [ALL_WRITES];
+  logic [1:0]  write_ph [ALL_WRITES];
+  logic        write_th [ALL_WRITES];
+  logic [19:0] write_pasid [ALL_WRITES];
+  logic        write_pasid_valid [ALL_WRITES];
+  logic [63:0] write_address [ALL_WRITES];
+  int          write_length [ALL_WRITES];
+  logic [3:0]  write_first_be [ALL_WRITES];
+  logic [3:0]  write_last_be [ALL_WRITES];
+  int          write_kind [ALL_WRITES];
+  int          write_gap [ALL_WRITES];
+  int          trial_bit [ALL_WRITES];
+  int          trial_offset [ALL_WRITES];
+  int          trial_direction [ALL_WRITES];
+  int          trial_repeat [ALL_WRITES];
+  int          accepted [ALL_WRITES];
+  bit          sent [ALL_WRITES];
   string       kind_names [8];
 
   function automatic logic [57:0] line_of(input int index);
@@ -296,6 +316,13 @@ module tph_sampling_tb;
     pasid_image[8'h06] = {17'h1_5555, 1'b0, 3'd7, 12'h456, 1'b1};
     pasid_image[8'h07] = {17'h0_0000, 1'b1, 3'd1, 12'h789, 1'b1};
     pasid_image[8'h08] = {17'h0_0000, 1'b0, 3'd4, 12'h0ab, 1'b0};
+
+    for (int i = 0; i < WRITES; i++) begin
+      write_address[i] = {line_of(i), 6'b0};
+      write_length[i] = 16;
+      write_first_be[i] = 4'hf;
+      write_last_be[i] = 4'hf;
+    end
 
     for (int i = 0; i < RANDOM_WRITES; i++) begin
       draw_kind = draw(16);
@@ -567,6 +594,7 @@ module tph_sampling_tb;
   // ingress
   bit stream_done;
   int ready_low;
+  int patience;
 
   task automatic send_write(input int index);
     bit taken;
@@ -574,10 +602,10 @@ module tph_sampling_tb;
 
     tl_valid = 1'b1;
     tl_hdr = '0;
-    tl_hdr[63:0] = {line_of(index), 6'b0};
-    tl_hdr[73:64] = 10'd16;
-    tl_hdr[77:74] = 4'hf;
-    tl_hdr[81:78] = 4'hf;
+    tl_hdr[63:0] = write_address[index];
+    tl_hdr[73:64] = 10'(write_length[index]);
+    tl_hdr[77:74] = write_first_be[index];
+    tl_hdr[81:78] = write_last_be[index];
     tl_hdr[89:82] = write_st[index];
     tl_hdr[91:90] = write_ph[index];
     tl_hdr[92] = write_th[index];
@@ -587,7 +615,7 @@ module tph_sampling_tb;
     tl_data = data_of(index);
     taken = 0;
     waited = 0;
-    while (!taken && waited < 32) begin
+    while (!taken && waited < patience) begin
       @(negedge core_clk);
       taken = tl_ready === 1'b1;
       if (!taken) begin
@@ -601,7 +629,7 @@ module tph_sampling_tb;
       sent[index] = 1;
     end
     else begin
-      fail($sformatf("write %0d not taken in 32 cycles", index));
+      fail($sformatf("write %0d not taken in %0d cycles", index, patience));
     end
     next_cycle();
     tl_valid = 1'b0;
@@ -643,8 +671,6 @@ module tph_sampling_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     int stage;
-    int start;
-    int send_at;
 
     old_value = 32'h0000_0021;
     case (trial_bit[index])
@@ -662,12 +688,21 @@ module tph_sampling_tb;
       {old_value, new_value} = {new_value, old_value};
     end
     stage = trial_bit[index] == 0 ? ENABLE_STAGE : RULE_STAGE;
+    timed_change(index, old_value, new_value, stage, trial_offset[index]);
+  endtask
+
+  // the write is sent so that its sample of the given stage falls offset
+  // cycles from the cycle in which the new value acts
+  task automatic timed_change(input int index, input logic [31:0] old_value, input logic [31:0] new_value,
+                              input int stage, input int offset);
+    int start;
+    int send_at;
 
     ctrl_write(old_value);
     repeat (12) next_cycle();
     axi_edge();
     start = cycle;
-    send_at = start + 2 + RESPONSE_CYCLES + 2 + trial_offset[index] - stage;
+    send_at = start + 2 + RESPONSE_CYCLES + 2 + offset - stage;
     fork
       begin
         while (cycle < send_at) begin
@@ -722,10 +757,17 @@ module tph_sampling_tb;
     end
   end
 
+  // the slices drop every line they hold while eg_reset is high, and the
+  // returns stop while credit_hold is set
+  bit credit_hold;
+
   always @(posedge core_clk) begin
     #1;
     cr_valid = 1'b0;
-    if (returned < east_count && east_cycle[returned] + RETURN_DELAY <= cycle) begin
+    if (eg_reset === 1'b1) begin
+      returned = east_count;
+    end
+    else if (!credit_hold && returned < east_count && east_cycle[returned] + RETURN_DELAY <= cycle) begin
       cr_valid = 1'b1;
       cr_dest = east_dest[returned];
       cr_tag = east_tag[returned];
@@ -736,13 +778,22 @@ module tph_sampling_tb;
   // queue memory through the queue read port
   logic [511:0] queue_line [WRITES];
 
+  // Icarus copies a task output into an array element at the wrong index, so
+  // outputs go through a variable
   task automatic queue_read(input int index);
+    logic [511:0] data;
+
+    queue_fetch(9'(line_of(index)), data);
+    queue_line[index] = data;
+  endtask
+
+  task automatic queue_fetch(input logic [8:0] line, output logic [511:0] data);
     bit taken;
     bit answered;
     int waited;
 
     qr_req_valid = 1'b1;
-    qr_req_line = 9'(line_of(index));
+    qr_req_line = line;
     taken = 0;
     waited = 0;
     while (!taken && waited < READ_TIMEOUT) begin
@@ -757,14 +808,14 @@ module tph_sampling_tb;
       @(negedge core_clk);
       if (qr_rsp_valid === 1'b1) begin
         answered = 1;
-        queue_line[index] = qr_rsp_data;
+        data = qr_rsp_data;
       end
       next_cycle();
       waited++;
     end
     if (!answered) begin
-      fail($sformatf("queue read of line %0d timed out", index));
-      queue_line[index] = 'x;
+      fail($sformatf("queue read of line %0d timed out", line));
+      data = 'x;
     end
   endtask
 
@@ -778,6 +829,639 @@ module tph_sampling_tb;
     end
     else begin
       $display("counter %-16s %0d", name, value);
+    end
+  endtask
+
+  // later cases: writes held in C2 by a credit stall, partial lines, and
+  // resets in traffic
+
+  // first cycle with eg_reset low after a reset, and tl_ready in it
+  int reset_fall;
+  bit ready_at_fall;
+  logic eg_reset_before;
+
+  always @(negedge core_clk) begin
+    if (eg_reset === 1'b0 && eg_reset_before === 1'b1) begin
+      reset_fall = cycle;
+      ready_at_fall = tl_ready === 1'b1;
+    end
+    eg_reset_before = eg_reset;
+  end
+
+  int next_queue_line;
+  logic [511:0] base_image [512];
+  logic [511:0] queue_now [512];
+  int case_checked;
+  int case_mismatches;
+  int case_late;
+  int case_early;
+
+  function automatic int line_count(input int index);
+    return 32'(write_address[index][5:0]) + 4 * write_length[index] > 64 ? 2 : 1;
+  endfunction
+
+  function automatic void allocate_write(input int index, input logic [5:0] offset, input int length,
+                                         input logic [3:0] first_be, input logic [3:0] last_be);
+    write_address[index] = {CASE_LINE_BASE | 58'(next_queue_line), offset};
+    write_length[index] = length;
+    write_first_be[index] = first_be;
+    write_last_be[index] = last_be;
+    next_queue_line += line_count(index);
+  endfunction
+
+  // kind 0 through a valid steering entry, 1 through an invalid one, 3 without th
+  function automatic void set_kind(input int index, input int kind, input logic [7:0] st, input logic [1:0] ph);
+    write_kind[index] = kind;
+    write_st[index] = st;
+    write_ph[index] = ph;
+    write_th[index] = kind != 3;
+    write_pasid_valid[index] = 1'b0;
+    write_pasid[index] = {12'h000, 8'h05};
+  endfunction
+
+  // bytes and enables of one line of a write
+  task automatic line_image(input int index, input int part, output logic [57:0] line,
+                            output logic [63:0] enables, output logic [511:0] bytes);
+    logic [511:0] data;
+    int position;
+    int dw;
+    bit enabled;
+
+    data = data_of(index);
+    line = write_address[index][63:6] + 58'(part);
+    enables = '0;
+    bytes = '0;
+    for (int b = 0; b < 4 * write_length[index]; b++) begin
+      position = 32'(write_address[index][5:0]) + b;
+      dw = b / 4;
+      if (dw == 0) begin
+        enabled = write_first_be[index][b % 4];
+      end
+      else if (dw == write_length[index] - 1) begin
+        enabled = write_last_be[index][b % 4];
+      end
+      else begin
+        enabled = 1'b1;
+      end
+      if (position / 64 == part && enabled) begin
+        enables[position % 64] = 1'b1;
+        bytes[8 * (position % 64) +: 8] = data[8 * b +: 8];
+      end
+    end
+  endtask
+
+  function automatic logic [511:0] merged_line(input logic [511:0] base, input logic [511:0] bytes,
+                                               input logic [63:0] enables);
+    logic [511:0] line;
+
+    for (int k = 0; k < 64; k++) begin
+      line[8 * k +: 8] = enables[k] ? bytes[8 * k +: 8] : base[8 * k +: 8];
+    end
+    return line;
+  endfunction
+
+  // where a write went: its lines east from first_east on, and the queue
+  // memory as last fetched. a line not taken locally must leave its queue
+  // memory line as it was
+  task automatic outcome(input int index, input int first_east, output int seen, output string detail);
+    logic [57:0] line;
+    logic [63:0] enables;
+    logic [511:0] bytes;
+    int hits;
+    int local_parts;
+    int east_parts;
+    int dest;
+    int first_dest;
+    bit same_dest;
+    bit merged;
+    int queue;
+
+    detail = "";
+    local_parts = 0;
+    east_parts = 0;
+    same_dest = 1;
+    first_dest = UNKNOWN;
+    for (int part = 0; part < line_count(index); part++) begin
+      line_image(index, part, line, enables, bytes);
+      hits = 0;
+      dest = UNKNOWN;
+      for (int n = first_east; n < east_count; n++) begin
+        if (east_line[n] === line) begin
+          hits++;
+          dest = $isunknown(east_dest[n]) ? UNKNOWN : 32'(east_dest[n]);
+          if (east_be[n] !== enables || east_data[n] !== bytes) begin
+            detail = $sformatf("line 0x%015x left east with wrong byte enables or data", line);
+          end
+          if (east_ph[n] !== (write_th[index] ? write_ph[index] : 2'd0)) begin
+            detail = $sformatf("line 0x%015x left east with eg_ph %b", line, east_ph[n]);
+          end
+        end
+      end
+      queue = 32'(line[8:0]);
+      merged = queue_now[queue] === merged_line(base_image[queue], bytes, enables);
+      if (!merged && !$isunknown(base_image[queue]) && queue_now[queue] !== base_image[queue]) begin
+        detail = $sformatf("queue memory line %0d holds neither its old bytes nor the merge", queue);
+      end
+      if (merged) begin
+        local_parts++;
+      end
+      if (hits == 1) begin
+        east_parts++;
+        if (part == 0) begin
+          first_dest = dest;
+        end
+        else if (dest != first_dest) begin
+          same_dest = 0;
+        end
+      end
+      else if (hits > 1) begin
+        east_parts += 2;
+      end
+    end
+    seen = SEVERAL;
+    if (local_parts == 0 && east_parts == 0) begin
+      seen = DROPPED;
+    end
+    else if (local_parts == line_count(index) && east_parts == 0) begin
+      seen = 7;
+    end
+    else if (local_parts == 0 && east_parts == line_count(index) && same_dest) begin
+      seen = first_dest;
+    end
+  endtask
+
+  task automatic fetch_lines(input int first, input int count);
+    logic [8:0] line;
+    logic [511:0] data;
+
+    for (int i = first; i < first + count; i++) begin
+      for (int part = 0; part < line_count(i); part++) begin
+        line = write_address[i][14:6] + 9'(part);
+        queue_fetch(line, data);
+        queue_now[line] = data;
+      end
+    end
+  endtask
+
+  function automatic string samples_note(input int index);
+    logic [31:0] enable_word;
+    logic [31:0] rule_word;
+
+    enable_word = ctrl_at(accepted[index] + ENABLE_STAGE);
+    rule_word = ctrl_at(accepted[index] + RULE_STAGE);
+    return $sformatf("STEER_EN %0d in cycle %0d, DEFAULT_DEST %0d and ST_INVALID_LOCAL %0d in cycle %0d",
+                     enable_word[0], accepted[index] + ENABLE_STAGE, rule_word[6:4], rule_word[1],
+                     accepted[index] + RULE_STAGE);
+  endfunction
+
+  // goal, or either of two other outcomes that the interface leaves open
+  task automatic judge(input string name, input int index, input int first_east, input int goal, input int other,
+                       input int another, input int late_goal, input int early_goal, input string note);
+    int seen;
+    string detail;
+
+    outcome(index, first_east, seen, detail);
+    case_checked++;
+    if (detail != "") begin
+      fail($sformatf("%s write %0d: %s", name, index, detail));
+    end
+    if (seen != goal && seen != other && seen != another) begin
+      case_mismatches++;
+      if (seen == late_goal) case_late++;
+      if (seen == early_goal) case_early++;
+      $display("mismatch: %s write %0d (%s, accepted in cycle %0d) expected %s, seen %s; %s", name, index,
+               kind_names[write_kind[index]], accepted[index], place(goal), place(seen), note);
+    end
+  endtask
+
+  task automatic read_counter(input int index, output int value);
+    logic [31:0] word;
+
+    axi_read(ADDR_COUNTER + 12'(4 * index), word);
+    value = 32'(word);
+  endtask
+
+  task automatic drain();
+    int waited;
+
+    repeat (30) next_cycle();
+    waited = 0;
+    while (returned < east_count && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    if (returned < east_count) begin
+      fail($sformatf("%0d credits still held in cycle %0d", east_count - returned, cycle));
+    end
+    repeat (4) next_cycle();
+  endtask
+
+  task automatic wait_axi_ready();
+    int waited;
+
+    waited = 0;
+    axi_edge();
+    while (axi_awready !== 1'b1 && waited < AXI_TIMEOUT) begin
+      axi_edge();
+      waited++;
+    end
+  endtask
+
+  task automatic record_change(input int at, input logic [31:0] value);
+    if (changes < MAX_CHANGES) begin
+      change_cycle[changes] = at;
+      change_value[changes] = value;
+      changes++;
+    end
+  endtask
+
+  // Slice 3 gets 16 lines and no credit back, so the 17th waits in C5 and the
+  // writes behind it back up to the ingress. CTRL then changes between two
+  // reads of ST_INVALID, which counts each write behind when it is steered, so
+  // the reads tell which writes were steered before the change and are held.
+  task automatic stall_trial(input int trial);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int first;
+    int first_east;
+    int invalid_start;
+    int invalid_before;
+    int invalid_after;
+    int steered;
+    int index;
+    int goal;
+    int change;
+
+    case (trial)
+      0: begin
+        old_value = 32'h0000_0041;
+        new_value = 32'h0000_0063;
+      end
+      1: begin
+        old_value = 32'h0000_0021;
+        new_value = 32'h0000_0052;
+      end
+      default: begin
+        old_value = 32'h0000_0051;
+        new_value = 32'h0000_0011;
+      end
+    endcase
+    first = STALL_FIRST + trial * STALL_WRITES;
+    for (int j = 0; j < STALL_WRITES; j++) begin
+      allocate_write(first + j, 6'h00, 16, 4'hf, 4'hf);
+      if (j < STALL_BLOCKERS) begin
+        set_kind(first + j, 0, 8'h12, 2'd1);
+      end
+      else begin
+        set_kind(first + j, 1, j % 2 ? 8'h22 : 8'h21, 2'(j));
+      end
+    end
+    ctrl_write(old_value);
+    drain();
+    first_east = east_count;
+    read_counter(4, invalid_start);
+    credit_hold = 1;
+    patience = 400;
+    fork
+      begin
+        for (int j = 0; j < STALL_WRITES; j++) begin
+          send_write(first + j);
+        end
+      end
+      begin
+        repeat (40) next_cycle();
+        if (tl_ready !== 1'b0) begin
+          fail($sformatf("setup: stall trial %0d: tl_ready high in cycle %0d of the stall", trial, cycle));
+        end
+        read_counter(4, invalid_before);
+        ctrl_write(new_value);
+        change = change_cycle[changes - 1];
+        read_counter(4, invalid_after);
+        credit_hold = 0;
+      end
+    join
+    patience = 32;
+    drain();
+
+    steered = invalid_before - invalid_start;
+    if (invalid_after != invalid_before || steered < 1 || steered >= STALL_BEHIND || sent[first + steered]
+        && accepted[first + steered] >= change) begin
+      fail($sformatf("setup: stall trial %0d: ST_INVALID %0d, %0d and %0d around the CTRL write", trial,
+                     invalid_start, invalid_before, invalid_after));
+    end
+    fetch_lines(first, STALL_WRITES);
+    for (int j = 0; j < STALL_BLOCKERS; j++) begin
+      judge("stalled", first + j, first_east, 3, NONE, NONE, NONE, NONE, "line to the slice without credits");
+    end
+    for (int j = 0; j < STALL_BEHIND; j++) begin
+      index = first + STALL_BLOCKERS + j;
+      if (j < steered) begin
+        goal = steer(index, old_value[6:4], old_value[1]);
+        judge("stalled", index, first_east, goal, NONE, NONE, NONE, NONE,
+              $sformatf("steered before the CTRL write in cycle %0d, held until the stall ended", change));
+      end
+      else begin
+        goal = new_value[0] ? steer(index, new_value[6:4], new_value[1]) : DROPPED;
+        judge("stalled", index, first_east, goal, NONE, NONE, NONE, NONE,
+              $sformatf("steered after the CTRL write in cycle %0d", change));
+      end
+    end
+    $display("stall case: CTRL 0x%02x to 0x%02x in cycle %0d, %0d writes steered and held before it, %0d after",
+             old_value[7:0], new_value[7:0], change, steered, STALL_BEHIND - steered);
+  endtask
+
+  // lone partial writes, one line or two, with a CTRL bit changed -3 to +3
+  // cycles from their sample, onto queue memory lines of known contents
+  task automatic partial_case();
+    int index;
+    int bases;
+    int first_east;
+    int goal;
+    int local_lines;
+    int east_lines;
+    int dropped;
+    int partial_before;
+    int east_before;
+    int disabled_before;
+    int value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int stage;
+
+    bases = 0;
+    for (int t = 0; t < PARTIAL_TRIALS; t++) begin
+      index = PARTIAL_FIRST + t;
+      trial_repeat[index] = t % 2;
+      trial_direction[index] = t / 2 % 2;
+      trial_offset[index] = t / 4 % OFFSETS - 3;
+      trial_bit[index] = t / (4 * OFFSETS);
+      if (trial_repeat[index] == 0) begin
+        allocate_write(index, 6'h14, 6, 4'he, 4'h7);
+      end
+      else begin
+        allocate_write(index, 6'h38, 5, 4'hc, 4'h3);
+      end
+      case (trial_bit[index])
+        0: set_kind(index, 0, 8'h11, 2'd1);
+        1: set_kind(index, 3, 8'h11, 2'd0);
+        default: set_kind(index, 1, 8'h21, 2'd2);
+      endcase
+      for (int part = 0; part < line_count(index); part++) begin
+        set_kind(BASE_FIRST + bases, 0, 8'h11, 2'd1);
+        write_address[BASE_FIRST + bases] = {write_address[index][63:6] + 58'(part), 6'b0};
+        write_length[BASE_FIRST + bases] = 16;
+        write_first_be[BASE_FIRST + bases] = 4'hf;
+        write_last_be[BASE_FIRST + bases] = 4'hf;
+        base_image[write_address[index][14:6] + 9'(part)] = data_of(BASE_FIRST + bases);
+        bases++;
+      end
+    end
+
+    // known contents first, through a steering entry to local memory
+    ctrl_write(32'h0000_0031);
+    for (int b = 0; b < bases; b++) begin
+      send_write(BASE_FIRST + b);
+    end
+    drain();
+    read_counter(7, partial_before);
+    read_counter(5, east_before);
+    read_counter(2, disabled_before);
+    first_east = east_count;
+
+    for (int t = 0; t < PARTIAL_TRIALS; t++) begin
+      index = PARTIAL_FIRST + t;
+      case (trial_bit[index])
+        0: begin
+          old_value = 32'h0000_0030;
+          new_value = 32'h0000_0031;
+        end
+        1: begin
+          old_value = 32'h0000_0071;
+          new_value = 32'h0000_0051;
+        end
+        default: begin
+          old_value = 32'h0000_0021;
+          new_value = 32'h0000_0023;
+        end
+      endcase
+      if (trial_direction[index]) begin
+        {old_value, new_value} = {new_value, old_value};
+      end
+      stage = trial_bit[index] == 0 ? ENABLE_STAGE : RULE_STAGE;
+      timed_change(index, old_value, new_value, stage, trial_offset[index]);
+    end
+    drain();
+
+    local_lines = 0;
+    east_lines = 0;
+    dropped = 0;
+    fetch_lines(PARTIAL_FIRST, PARTIAL_TRIALS);
+    for (int t = 0; t < PARTIAL_TRIALS; t++) begin
+      index = PARTIAL_FIRST + t;
+      goal = expected(index, 0, 0, 0);
+      if (goal == DROPPED) dropped++;
+      else if (goal == 7) local_lines += line_count(index);
+      else east_lines += line_count(index);
+      judge("partial", index, first_east, goal, NONE, NONE, expected(index, 1, 1, 1), expected(index, -1, -1, -1),
+            samples_note(index));
+    end
+    read_counter(7, value);
+    if (value - partial_before != local_lines) begin
+      fail($sformatf("partial case: LINES_LOCAL_PARTIAL rose by %0d, expected %0d", value - partial_before,
+                     local_lines));
+    end
+    read_counter(5, value);
+    if (value - east_before != east_lines) begin
+      fail($sformatf("partial case: LINES_EAST rose by %0d, expected %0d", value - east_before, east_lines));
+    end
+    read_counter(2, value);
+    if (value - disabled_before != dropped) begin
+      fail($sformatf("partial case: WRITES_DISABLED rose by %0d, expected %0d", value - disabled_before, dropped));
+    end
+    $display("partial case: %0d lone writes over %0d lines, %0d lines merged, %0d east, %0d writes dropped",
+             PARTIAL_TRIALS, bases, local_lines, east_lines, dropped);
+  endtask
+
+  // A stream of full lines with a reset in its middle: the core reset alone
+  // with CTRL written during it, the AXI reset alone, and a joint reset. After
+  // the AXI and joint resets CTRL reads 0 and is set again while the stream
+  // goes on. Lines still in the pipeline at a core reset are lost, and the
+  // reset takes hold two to three cycles after the pin, so the lines that
+  // leave in that window may be lost or not.
+  task automatic reset_run(input int run);
+    string name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] word;
+    int first;
+    int first_east;
+    int fall_before;
+    int pin;
+    int set_at;
+    int goal;
+    int other;
+    int another;
+    int index;
+    int first_after;
+    int beats;
+    int disabled;
+    int value;
+    int waited;
+
+    case (run)
+      0: begin
+        name = "core reset";
+        old_value = 32'h0000_0023;
+        new_value = 32'h0000_0061;
+      end
+      1: begin
+        name = "AXI reset";
+        old_value = 32'h0000_0041;
+        new_value = 32'h0000_0013;
+      end
+      default: begin
+        name = "joint reset";
+        old_value = 32'h0000_0053;
+        new_value = 32'h0000_0031;
+      end
+    endcase
+    first = RESET_FIRST + run * RESET_STREAM;
+    for (int j = 0; j < RESET_STREAM; j++) begin
+      allocate_write(first + j, 6'h00, 16, 4'hf, 4'hf);
+      case (j % 3)
+        0: set_kind(first + j, 1, j % 2 ? 8'h22 : 8'h21, 2'(j));
+        1: set_kind(first + j, 3, 8'h13, 2'(j));
+        default: set_kind(first + j, 0, 8'h13, 2'(j));
+      endcase
+    end
+
+    ctrl_write(old_value);
+    drain();
+    first_east = east_count;
+    fall_before = reset_fall;
+    patience = 64;
+    pin = -1;
+    set_at = -1;
+    fork
+      begin
+        for (int j = 0; j < RESET_STREAM; j++) begin
+          send_write(first + j);
+        end
+      end
+      begin
+        while (!sent[first + 7]) begin
+          next_cycle();
+        end
+        pin = cycle;
+        if (run != 1) core_rst_n = 1'b0;
+        if (run != 0) axi_rst_n = 1'b0;
+        if (run == 0) begin
+          fork
+            begin
+              repeat (6) next_cycle();
+              core_rst_n = 1'b1;
+            end
+            begin
+              repeat (2) next_cycle();
+              ctrl_write(new_value);
+              set_at = change_cycle[changes - 1];
+            end
+          join
+        end
+        else begin
+          repeat (6) next_cycle();
+          core_rst_n = 1'b1;
+          axi_rst_n = 1'b1;
+          record_change(run == 1 ? pin + 10 : pin, 32'd0);
+        end
+        waited = 0;
+        while (run != 1 && reset_fall == fall_before && waited < 100) begin
+          next_cycle();
+          waited++;
+        end
+        if (run != 0) begin
+          wait_axi_ready();
+          axi_read(ADDR_CTRL, word);
+          if (word !== 32'd0) begin
+            fail($sformatf("reset case: CTRL reads 0x%08x after the %s", word, name));
+          end
+          ctrl_write(new_value);
+          set_at = change_cycle[changes - 1];
+        end
+      end
+    join
+    patience = 32;
+    drain();
+
+    if (run == 0 && (reset_fall == fall_before || set_at >= reset_fall || set_at <= pin + 4)
+        || run == 2 && (reset_fall == fall_before || set_at <= reset_fall)) begin
+      fail($sformatf("setup: %s from cycle %0d, eg_reset fell in cycle %0d, CTRL changed in cycle %0d", name, pin,
+                     reset_fall, set_at));
+    end
+    if (run == 1 && set_at <= pin + 10) begin
+      fail($sformatf("setup: %s from cycle %0d, CTRL set again in cycle %0d", name, pin, set_at));
+    end
+
+    // the first write after the reset is taken in the first cycle after
+    // eg_reset falls
+    first_after = -1;
+    beats = 0;
+    disabled = 0;
+    for (int j = 0; j < RESET_STREAM; j++) begin
+      if (run != 1 && sent[first + j] && accepted[first + j] >= reset_fall) begin
+        if (first_after < 0) first_after = first + j;
+        beats++;
+        if (expected(first + j, 0, 0, 0) == DROPPED) disabled++;
+      end
+    end
+    if (run != 1 && (first_after < 0 || accepted[first_after] != reset_fall || !ready_at_fall)) begin
+      fail($sformatf("reset case: after the %s eg_reset fell in cycle %0d with tl_ready %0d, next write taken in cycle %0d",
+                     name, reset_fall, ready_at_fall, first_after < 0 ? -1 : accepted[first_after]));
+    end
+
+    fetch_lines(first, RESET_STREAM);
+    for (int j = 0; j < RESET_STREAM; j++) begin
+      index = first + j;
+      goal = expected(index, 0, 0, 0);
+      other = NONE;
+      another = NONE;
+      if (run != 1 && accepted[index] < reset_fall) begin
+        if (accepted[index] + EAST_STAGE > pin + 4) begin
+          goal = DROPPED;
+        end
+        else if (accepted[index] + EAST_STAGE > pin + 1) begin
+          other = DROPPED;
+        end
+      end
+      if (run == 1 && accepted[index] + ENABLE_STAGE >= pin + 2 && accepted[index] + ENABLE_STAGE < pin + 10) begin
+        other = DROPPED;
+        another = steer(index, 3'd0, 1'b0);
+      end
+      judge("reset", index, first_east, goal, other, another, expected(index, 1, 1, 1), expected(index, -1, -1, -1),
+            $sformatf("%s from cycle %0d, %s", name, pin, samples_note(index)));
+    end
+
+    // CTRL kept or set again, and counters cleared by a core reset
+    axi_read(ADDR_CTRL, word);
+    if (word !== new_value) begin
+      fail($sformatf("reset case: CTRL reads 0x%08x after the %s, expected 0x%08x", word, name, new_value));
+    end
+    if (run != 1) begin
+      read_counter(0, value);
+      if (value != beats) begin
+        fail($sformatf("reset case: BEATS_ACCEPTED %0d after the %s, expected %0d", value, name, beats));
+      end
+      read_counter(2, value);
+      if (value != disabled) begin
+        fail($sformatf("reset case: WRITES_DISABLED %0d after the %s, expected %0d", value, name, disabled));
+      end
+    end
+    if (run == 1) begin
+      $display("reset case: %s from cycle %0d, CTRL set to 0x%02x in cycle %0d", name, pin, new_value[7:0], set_at);
+    end
+    else begin
+      $display("reset case: %s from cycle %0d, eg_reset fell in cycle %0d, CTRL 0x%02x from cycle %0d, %0d writes after",
+               name, pin, reset_fall, new_value[7:0], set_at, beats);
     end
   endtask
 
@@ -818,16 +1502,30 @@ module tph_sampling_tb;
     axi_timeouts = 0;
     stream_done = 0;
     ready_low = 0;
+    patience = 32;
+    credit_hold = 0;
+    next_queue_line = 0;
+    case_checked = 0;
+    case_mismatches = 0;
+    case_late = 0;
+    case_early = 0;
+    reset_fall = -1;
+    ready_at_fall = 0;
     east_count = 0;
     returned = 0;
     monitoring = 0;
     response_cycle = -1;
     bvalid_before = 1'b0;
     bit_names = '{"STEER_EN", "DEFAULT_DEST", "ST_INVALID_LOCAL"};
-    for (int i = 0; i < WRITES; i++) begin
+    for (int i = 0; i < ALL_WRITES; i++) begin
       sent[i] = 0;
       accepted[i] = 0;
+    end
+    for (int i = 0; i < WRITES; i++) begin
       found[i] = 0;
+    end
+    for (int q = 0; q < 512; q++) begin
+      base_image[q] = 'x;
     end
 
     core_rst_n = 1'b1;
@@ -1037,6 +1735,19 @@ module tph_sampling_tb;
     if (changes < 2) begin
       fail("no CTRL change during the stream");
     end
+
+    // writes held in C2, partial lines and resets
+    for (int t = 0; t < STALL_TRIALS; t++) begin
+      stall_trial(t);
+    end
+    partial_case();
+    for (int r = 0; r < RESET_RUNS; r++) begin
+      reset_run(r);
+    end
+    checked += case_checked;
+    mismatches += case_mismatches;
+    late_like += case_late;
+    early_like += case_early;
 
     if (mismatches == 0 && failures == 0) begin
       $display("SAMPLING PASS: %0d writes checked", checked);
