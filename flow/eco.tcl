@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/extract.tcl
 if {[info exists ::env(DESIGN_DIR)]} {
   set design_dir $::env(DESIGN_DIR)
 }
@@ -11,8 +12,7 @@ set step $::env(ECO_STEP)
 # extraction orders the wires again and drops the router's patches (run 07).
 if {$step eq "extract"} {
   read_design 5_route ss
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   write_spef $design_dir/5_eco.spef
   exit
 }
@@ -360,8 +360,7 @@ if {$step eq "repair"} {
   write_db $design_dir/5_eco.odb
   # a reading of the routed result, after the database is written, since
   # extraction orders the wires again
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]

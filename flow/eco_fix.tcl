@@ -21,6 +21,7 @@
 #                    nets that they touch are routed
 # Each session writes a database of its own and a report under reports/.
 source flow/setup.tcl
+source flow/extract.tcl
 if {[info exists ::env(DESIGN_DIR)]} {
   set design_dir $::env(DESIGN_DIR)
 }
@@ -40,8 +41,7 @@ set repeater_cell BUFx4f_ASAP7_75t_SL
 # since extraction orders the wires again (see eco.tcl)
 if {$step eq "extract"} {
   read_design 5_eco ss
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   write_spef $design_dir/5_fix.spef
   exit
 }
@@ -538,8 +538,7 @@ if {$step eq "route"} {
   write_db $design_dir/5_fix.odb
   # a reading of the routed result, after the database is written, since
   # extraction orders the wires again
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   timing_line $report "routed"
   sta::redirect_string_begin
   report_check_types -max_slew -violators

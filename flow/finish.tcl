@@ -1,10 +1,10 @@
 source flow/setup.tcl
+source flow/extract.tcl
 if {[info exists ::env(DESIGN_DIR)]} {
   set design_dir $::env(DESIGN_DIR)
 }
 set report_dir $design_dir/reports
 set ::clock_tree_built 1
-set rc_rules $platform_dir/rcx_patterns.rules
 
 # timing of one mode at one corner on the final layout
 if {[info exists ::env(MODE)]} {
@@ -115,27 +115,8 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical_only $design_dir/6_final.v
 
-# parasitics
-# The extractor takes via resistance from the technology's cut layers, which
-# the LEF leaves at zero, and not from the platform's set_layer_rc -via. The
-# platform's values go onto the cut layers first (in ohms; setRC.tcl gives
-# kilohms), so that the SPEF of the views holds the vias too. Without them
-# the clock path to a port reference register read 4.1 ps later at SS than
-# sign-off's in the release 2.0 rebuild.
-set rc_file [open $platform_dir/setRC.tcl]
-set via_count 0
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via ohms]} {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$ohms * 1000.0}]
-    incr via_count
-  }
-}
-close $rc_file
-if {$via_count == 0} {
-  error "finish: no via resistance in $platform_dir/setRC.tcl"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
+# parasitics, with the vias (extract_routed in setup.tcl)
+extract_routed
 write_spef $design_dir/6_final.spef
 
 # picture

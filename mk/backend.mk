@@ -19,7 +19,7 @@ BACKEND_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sd
 CTS_INPUTS := $(BACKEND_DIR)/3_spares.odb flow/setup.tcl flow/cts.tcl flow/eco_skew.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
 GLOBAL_ROUTE_INPUTS := $(BACKEND_DIR)/4_cts.odb flow/setup.tcl flow/route.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
 DETAILED_ROUTE_INPUTS := $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl
-FINISH_INPUTS := $(BACKEND_DIR)/5_fix.odb flow/setup.tcl flow/finish.tcl $(BACKEND_LIBS)
+FINISH_INPUTS := $(BACKEND_DIR)/5_fix.odb flow/setup.tcl flow/extract.tcl flow/finish.tcl $(BACKEND_LIBS)
 GDS_INPUTS := $(BACKEND_DIR)/6_final.def flow/gds.py
 
 BACKEND_TIMING = $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_CORNERS), \

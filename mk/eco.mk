@@ -5,7 +5,7 @@
 # routed again
 ECO_THREADS := 4
 
-ECO_INPUTS := $(BACKEND_DIR)/5_route.odb flow/setup.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
+ECO_INPUTS := $(BACKEND_DIR)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_LIBS)
 
 .PHONY: eco
 eco: $(BACKEND_DIR)/5_eco.odb
@@ -36,7 +36,7 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.sha256
 # limit (tt), slower thresholds on hold paths at ff in func and in shift,
 # then repeaters on nets near the data slew limit and the route of the nets
 # that they touch
-FIX_INPUTS := $(BACKEND_DIR)/5_eco.odb flow/setup.tcl flow/eco_fix.tcl flow/eco_skew.tcl $(BACKEND_SDC) \
+FIX_INPUTS := $(BACKEND_DIR)/5_eco.odb flow/setup.tcl flow/extract.tcl flow/eco_fix.tcl flow/eco_skew.tcl $(BACKEND_SDC) \
   $(BACKEND_LIBS) $(filter %_TT_nldm_211120.lib %_TT_nldm_220122.lib %_TT_nldm_220123.lib,$(RUNTIME_LIBS))
 
 .PHONY: eco-fix
