@@ -26,6 +26,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file", help="final DEF, for the die area")
 parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/window*.gds")
 parser.add_argument("--out", required=True, help="windows judged, one line each")
+parser.add_argument("--map", help="the die's windows, judged (#) or never judged (.), north row first")
 args = parser.parse_args()
 
 failures = []
@@ -127,4 +128,9 @@ with open(args.out, "w") as out:
 print(f"windows judged {len(judged)} of {columns * lines} ({columns} x {lines} of {width:.3f} x {height:.3f} um)")
 unjudged = [(column, line) for column in range(columns) for line in range(lines) if (column, line) not in judged]
 print(f"windows never judged {len(unjudged)}" + (f", first {unjudged[:6]}" if unjudged else ""))
+if args.map:
+    with open(args.map, "w") as out:
+        out.write(f"windows of {width:.3f} x {height:.3f} um, west to east, north row first; # judged, . never judged\n")
+        for line in reversed(range(lines)):
+            out.write("".join("#" if (column, line) in judged else "." for column in range(columns)) + "\n")
 finish()

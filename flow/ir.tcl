@@ -27,7 +27,9 @@ set limit_pct 3.0
 set peak_scale 1.25
 
 # sram power in mW, marked as an estimate in the report
-set macro_mw(peak) {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_256x34 1.5}
+# The functional figures are the specification's one access a cycle at 1.0 GHz,
+# scaled by 1.1 for the core clock of 1.1 GHz.
+set macro_mw(peak) {fakeram_256x128 4.4 fakeram7_256x32 1.65 fakeram7_256x34 1.65}
 set macro_mw(shift) {fakeram_256x128 0.2 fakeram7_256x32 0.2 fakeram7_256x34 0.2}
 
 # design at the typical corner

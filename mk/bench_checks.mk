@@ -7,7 +7,7 @@ BENCH_WINDOW_CHECK := tests/window/tph_window_check.sv
 BENCH_WINDOW_FILES := $(shell jq -r '.files[], .bench.files[]' design.json)
 BENCH_WINDOW_MODELS := $(wildcard sim/models/*.sv)
 BENCH_WINDOW_SIM := $(BENCH_WINDOW_DIR)/obj/bench
-BENCH_WINDOW_RUN := +test=workload +seed=1 +period_ns=1
+BENCH_WINDOW_RUN := +test=workload +seed=1 +period_ns=0.909
 
 .PHONY: bench-window bench-idle-fails
 

@@ -8,7 +8,7 @@ DRC_WINDOWS := $(RELEASE_DIR)/reports/drc_windows.txt
 DRC_WINDOWS_WORK := $(BUILD)/drc_windows_work
 DRC_WINDOWS_SCRIPT := $(PYTHON_EXE) flow/drc_windows.py $(RELEASE_DIR)/6_final.def
 
-.PHONY: drc-draws drc-windows drc-windows-fails
+.PHONY: drc-draws drc-draws-until drc-windows drc-windows-fails
 
 # each draw in a folder of its own, since a run empties its folder
 drc-draws:
@@ -20,7 +20,37 @@ drc-draws:
 
 drc-windows:
 	@mkdir -p $(dir $(DRC_WINDOWS))
-	$(DRC_WINDOWS_SCRIPT) $(DRC_RUNS) --out $(DRC_WINDOWS) | tee $(DRC_WINDOWS:.txt=_summary.txt)
+	$(DRC_WINDOWS_SCRIPT) $(DRC_RUNS) --out $(DRC_WINDOWS) --map $(DRC_WINDOWS:.txt=_map.txt) \
+	  | tee $(DRC_WINDOWS:.txt=_summary.txt)
+
+# draws from DRC_FIRST_SEED on, each counted against the whole run and the
+# draws before it, until DRC_QUIET draws in a row add no window or
+# DRC_MAX_DRAWS have run; a failed draw or count stops the loop
+DRC_FIRST_SEED ?= 11
+DRC_QUIET ?= 5
+DRC_MAX_DRAWS ?= 40
+DRC_UNTIL_LOG := $(RELEASE_DIR)/reports/drc_draws_until.txt
+
+drc-draws-until:
+	@mkdir -p $(dir $(DRC_UNTIL_LOG))
+	test -d $(BUILD)/signoff/whole/drc
+	runs="$(BUILD)/signoff/whole"; quiet=0; draws=0; seed=$(DRC_FIRST_SEED); : > $(DRC_UNTIL_LOG); \
+	while [ $$quiet -lt $(DRC_QUIET) ] && [ $$draws -lt $(DRC_MAX_DRAWS) ]; do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_DRAW_JOBS) --out $(BUILD)/signoff/drc_seed$$seed \
+	    > $(BUILD)/signoff/drc_seed$$seed.txt 2>&1 || { tail -3 $(BUILD)/signoff/drc_seed$$seed.txt; exit 1; }; \
+	  runs="$$runs $(BUILD)/signoff/drc_seed$$seed"; \
+	  $(DRC_WINDOWS_SCRIPT) $$runs --out $(DRC_WINDOWS) --map $(DRC_WINDOWS:.txt=_map.txt) > $(DRC_WINDOWS:.txt=_summary.txt) \
+	    || { tail -5 $(DRC_WINDOWS:.txt=_summary.txt); exit 1; }; \
+	  new=$$(sed -n "s|^draw $(BUILD)/signoff/drc_seed$$seed: [0-9]* windows, \([0-9]*\) not judged before.*|\1|p" \
+	    $(DRC_WINDOWS:.txt=_summary.txt)); \
+	  test -n "$$new" || { echo "drc-draws-until: no count for seed $$seed"; exit 1; }; \
+	  if [ $$new -eq 0 ]; then quiet=$$((quiet + 1)); else quiet=0; fi; \
+	  echo "seed $$seed: $$(tail -1 $(BUILD)/signoff/drc_seed$$seed.txt); $$new new windows; $$quiet in a row without one" \
+	    | tee -a $(DRC_UNTIL_LOG); \
+	  seed=$$((seed + 1)); draws=$$((draws + 1)); \
+	done; \
+	grep -h "^windows" $(DRC_WINDOWS:.txt=_summary.txt) | tee -a $(DRC_UNTIL_LOG); \
+	test $$quiet -ge $(DRC_QUIET) || { echo "drc-draws-until: $(DRC_MAX_DRAWS) draws without $(DRC_QUIET) quiet ones" | tee -a $(DRC_UNTIL_LOG); exit 1; }
 
 # the count must fail on a draw without window files and on a window file
 # that falls in no single window
