@@ -29,6 +29,7 @@ SIGNOFF_CONFIG := signoff/tph.toml
 -include mk/reset_gate.mk
 -include mk/power.mk
 -include mk/drc_windows.mk
+-include mk/paths.mk
 
 .PHONY: help
 help:
