@@ -82,11 +82,12 @@ proc timing_line {report label} {
 # The clock limit is judged at tt. A faster threshold of the same cell keeps
 # its outline and pins, so the wires stay. Each swap is kept only where the
 # clock pins below it come inside the margin and no port register leaves the
-# 50 ps window.
+# window of 5% of the core period.
 if {$step eq "clock"} {
   read_design 5_eco tt
   read_spef $design_dir/5_fix.spef
   read_sdc constraints/func.sdc
+  set port_window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
   set report [open $report_dir/5_fix_clock.txt w]
   puts $report "clock slew at tt: limit $clock_slew_limit ps, aim [expr {$clock_slew_limit - $clock_slew_margin}] ps"
   source flow/eco_skew.tcl
@@ -132,7 +133,7 @@ if {$step eq "clock"} {
       swap_to $inst $flavour
       set now [worst_clock_slew $pins]
       lassign [eco_skew::spread [eco_skew::arrivals $registers core_clk]] new_mean new_early new_late
-      set in_window [expr {max(-$new_early, $new_late) <= 50.0 || ($new_late <= $late + 0.5 && $new_early >= $early - 0.5)}]
+      set in_window [expr {max(-$new_early, $new_late) <= $port_window || ($new_late <= $late + 0.5 && $new_early >= $early - 0.5)}]
       puts $report [format "    to %s: worst clock pin %.1f ps, port registers %+.1f to %+.1f ps" \
         $flavour $now $new_early $new_late]
       if {!$in_window || $now > $worst - 1.0} {
@@ -156,6 +157,98 @@ if {$step eq "clock"} {
   puts $report "clock drivers swapped $swapped; still over the aim $left"
   close $report
   write_db $design_dir/5_fix_clock.odb
+  exit
+}
+
+# early port registers at ss
+# Sign-off holds the port registers within 5% of the core period of their
+# mean arrival at every corner, 45.4 ps at 1.1 GHz, and the slow corner
+# spreads them most. The post-route repair only pulls late registers in, so
+# here the clock cells above the earliest register go one threshold slower
+# (SLVT, LVT, RVT), nearest the register first. A swap stays only where the
+# earliest register comes later, the latest stays inside the aim, setup at ss
+# keeps its floor and no register clock pin gets a slower edge than the
+# worst one before the step.
+if {$step eq "window"} {
+  read_design 5_fix_clock ss
+  read_spef $design_dir/5_fix.spef
+  read_sdc constraints/func.sdc
+  set report [open $report_dir/5_fix_window.txt w]
+  set aim [expr {0.05 * [get_property [get_clocks core_clk] period] - 5.0}]
+  source flow/eco_skew.tcl
+  set registers [eco_skew::port_registers {core_clk axi_clk} {scan_en test_mode core_rst_n axi_rst_n}]
+  set entries [eco_skew::arrivals $registers core_clk]
+  lassign [eco_skew::spread $entries] mean early late
+  puts $report [format "port registers at ss: mean %.1f ps, earliest %+.1f ps, latest %+.1f ps, aim %.1f ps (before)" \
+    $mean $early $late $aim]
+  timing_line $report "before"
+  set setup_before [worst_of max]
+  set slew_bound 0.0
+  foreach pin [get_pins -quiet */CLK] {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set slew_bound [expr {max($slew_bound, [get_property $pin slew_max])}]
+    }
+  }
+  puts $report [format "worst register clock pin slew at ss %.1f ps" $slew_bound]
+  proc driven_clock_slew {inst} {
+    set worst 0.0
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    return $worst
+  }
+  set tried [dict create]
+  set swapped 0
+  while {-$early > $aim} {
+    set earliest [lindex [lsort -real -index 1 $entries] 0 0]
+    set candidate ""
+    foreach cell [eco_skew::clock_path $earliest] {
+      set name [$cell getName]
+      set ref [[$cell getMaster] getName]
+      if {[dict exists $tried $name] || ![regexp {^(BUF|INV|CKINV|ICG)} $ref] || [string match *_R $ref]
+          || [string match u_clkgen.* $name]} {
+        continue
+      }
+      set candidate $name
+      break
+    }
+    if {$candidate eq ""} {
+      puts $report "  no clock cell left above [$earliest getName]"
+      break
+    }
+    dict set tried $candidate 1
+    set inst [get_cells $candidate]
+    set first [flavour_of $inst]
+    swap_to $inst [dict get {SL L L R} $first]
+    set entries [eco_skew::arrivals $registers core_clk]
+    lassign [eco_skew::spread $entries] new_mean new_early new_late
+    set setup [worst_of max]
+    set slew [driven_clock_slew $inst]
+    if {$new_early <= $early + 0.2 || $new_late > max($late, $aim) || $setup < min($setup_before, $setup_floor)
+        || $slew > $slew_bound} {
+      swap_to $inst $first
+      set entries [eco_skew::arrivals $registers core_clk]
+      puts $report [format "  %s %s kept: earliest would be %+.1f ps, latest %+.1f ps, setup %.1f ps, slew %.1f ps" \
+        $candidate $first $new_early $new_late $setup $slew]
+      continue
+    }
+    set early $new_early
+    set late $new_late
+    incr swapped
+    puts $report [format "  %s %s to %s: earliest %+.1f ps, latest %+.1f ps, setup %.1f ps" \
+      $candidate $first [flavour_of $inst] $early $late $setup]
+  }
+  lassign [eco_skew::spread $entries] mean early late
+  puts $report [format "port registers at ss: mean %.1f ps, earliest %+.1f ps, latest %+.1f ps (after %d swaps)" \
+    $mean $early $late $swapped]
+  timing_line $report "after"
+  close $report
+  write_db $design_dir/5_fix_window.odb
   exit
 }
 

@@ -33,7 +33,8 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.sha256
 
 # last fixes on the repaired layout (flow/eco_fix.tcl): extraction in a
 # session of its own, faster thresholds above clock pins near the clock slew
-# limit (tt), slower thresholds on hold paths at ff in func and in shift,
+# limit (tt), slower thresholds above the earliest port registers (ss),
+# slower thresholds on hold paths at ff in func and in shift,
 # then repeaters on nets near the data slew limit and the route of the nets
 # that they touch
 FIX_INPUTS := $(BACKEND_DIR)/5_eco.odb flow/setup.tcl flow/extract.tcl flow/eco_fix.tcl flow/eco_skew.tcl $(BACKEND_SDC) \
@@ -47,13 +48,15 @@ $(BACKEND_DIR)/5_fix.sha256: FORCE $(FIX_INPUTS)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BACKEND_DIR)/5_fix.odb: $(BACKEND_DIR)/5_fix.sha256
-	rm -f $(BACKEND_DIR)/5_fix.spef $(BACKEND_DIR)/5_fix_clock.odb $(BACKEND_DIR)/5_fix_func.odb \
+	rm -f $(BACKEND_DIR)/5_fix.spef $(BACKEND_DIR)/5_fix_clock.odb $(BACKEND_DIR)/5_fix_window.odb $(BACKEND_DIR)/5_fix_func.odb \
 	  $(BACKEND_DIR)/5_fix_shift.odb $(BACKEND_DIR)/reports/5_fix_drc.rpt $@
 	FIX_STEP=extract $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_fix_extract.log \
 	  flow/eco_fix.tcl | { grep -E "^(Error|\[ERROR)" || true; }
 	FIX_STEP=clock $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_fix_clock.log \
 	  flow/eco_fix.tcl | { grep -E "^(Error|\[ERROR)" || true; }
-	FIX_STEP=hold FIX_MODE=func FIX_INPUT=5_fix_clock FIX_OUTPUT=5_fix_func \
+	FIX_STEP=window $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_fix_window.log \
+	  flow/eco_fix.tcl | { grep -E "^(Error|\[ERROR)" || true; }
+	FIX_STEP=hold FIX_MODE=func FIX_INPUT=5_fix_window FIX_OUTPUT=5_fix_func \
 	  $(BACKEND_OPENROAD) -threads $(ECO_THREADS) -log $(BACKEND_DIR)/logs/5_fix_func.log flow/eco_fix.tcl \
 	  | { grep -E "^(Error|\[ERROR)" || true; }
 	FIX_STEP=hold FIX_MODE=shift FIX_INPUT=5_fix_func FIX_OUTPUT=5_fix_shift \
@@ -61,6 +64,6 @@ $(BACKEND_DIR)/5_fix.odb: $(BACKEND_DIR)/5_fix.sha256
 	  | { grep -E "^(Error|\[ERROR)" || true; }
 	FIX_STEP=route $(BACKEND_OPENROAD) -threads $(DETAILED_ROUTE_THREADS) \
 	  -log $(BACKEND_DIR)/logs/5_fix_route.log flow/eco_fix.tcl | { grep -E "^(Error|\[ERROR)" || true; }
-	test -s $(BACKEND_DIR)/5_fix_clock.odb && test -s $(BACKEND_DIR)/5_fix_func.odb \
+	test -s $(BACKEND_DIR)/5_fix_clock.odb && test -s $(BACKEND_DIR)/5_fix_window.odb && test -s $(BACKEND_DIR)/5_fix_func.odb \
 	  && test -s $(BACKEND_DIR)/5_fix_shift.odb && test -s $@
 	grep -qx "router_markers 0" $(BACKEND_DIR)/reports/5_fix_route.txt

@@ -35,7 +35,9 @@ SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails
 SIGNOFF_LANES ?= 3
 
 # the IR maps come from the reports of ir-shift and ir-peak, the power
-# breakdown from the whole run's power table and the DRC window count from its draw
+# breakdown from the whole run's power table, the DRC window count from its draw and the
+# setup path groups from the final layout
 signoff: $(RELEASE_DIR)/6_final.gds
 	status=0; $(MAKE) -k -j $(SIGNOFF_LANES) $(SIGNOFF_STEPS) || status=$$?; \
-	  $(MAKE) -k ir-maps power-breakdown power-breakdown-fails drc-windows drc-windows-fails || status=1; exit $$status
+	  $(MAKE) -k ir-maps power-breakdown power-breakdown-fails drc-windows drc-windows-fails path-groups path-groups-fails \
+	  || status=1; exit $$status
