@@ -8,11 +8,11 @@ set sdc $::env(PATH_SDC)
 set out $::env(PATH_OUT)
 set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 3000}]
 
-# the layout as sign-off reads it, or the placed design as repair sees it
-if {$stage eq "6_final"} {
+# a routed stage with its extraction, or a placed one as repair sees it
+if {$stage eq "6_final" || [info exists ::env(PATH_SPEF)]} {
   set ::clock_tree_built 1
-  read_design 6_final ss
-  read_spef $design_dir/6_final.spef
+  read_design $stage ss
+  read_spef [expr {[info exists ::env(PATH_SPEF)] ? $::env(PATH_SPEF) : "$design_dir/6_final.spef"}]
 } else {
   set ::clock_tree_built [expr {$stage ne "3_place"}]
   read_design $stage ss
