@@ -256,6 +256,11 @@ Release 2.0 changed the last session and added a stage after it:
 * In run 21 the split of the last session matched no load whose name holds brackets: the pins went to ``get_pins`` as one Tcl list of escaped names, which it takes as one pattern, and ``insert_buffer`` only warned (``RSZ-3015``). Four of the six nets meant for the split were left whole. Each pin is now looked up alone, and a pin that is not found stops the stage.
 * A stage of last fixes (``flow/eco_fix.tcl``, ``make eco-fix``, ``5_fix.odb``) reads the repaired layout's own extraction. Clock gates and buffers above clock pins within 2 ps of the clock slew limit at TT go to a faster threshold; cells on hold paths at FF with less than 4 ps go one threshold slower (SLVT to LVT to RVT; RVT is the slowest) where setup at SS keeps 25 ps plus three times the shortfall, in ``func`` and then in ``shift``; and a last session adds hold buffers where the swaps fell short and puts a repeater half way from the driver to the far loads of each net within 15 ps of the data slew limit, since those loads are slow through the wire's own resistance. The new cells are legalized with every other cell locked, only the nets on new cells are routed again, and the stage fails on any router marker. The finishing stage reads its database.
 
+Release 3.0 changed two things:
+
+* Every post-route stage extracts as finishing and sign-off do, with the platform's via resistances put on the cut layers first (``flow/extract.tcl``, design review L3).
+* Sign-off holds the port registers within 5% of the period of their mean arrival, 45.4 ps at 0.909 ns, and the stage above only pulls late registers in. After the clock step, a session at SS takes the clock cells above the earliest port register one threshold slower (SLVT to LVT to RVT), nearest the register first. A swap stays only where the earliest register comes later, the latest stays within 5 ps of the window, setup at SS keeps 25 ps or its value before the step, and no register clock pin gets a slower edge than the worst one before. In run 24 three swaps moved the earliest register from -48.6 to -40.2 ps, with the latest at +42.8 ps.
+
 In run 15 that last session had only ``repair_design``. It put one buffer beside the driver of a 19-load net that detours round the keep-out, and the far loads read 0.432 ns. On the same database (run 16, runs/16_slew_split.rst) the split took 14 nets, with 21 buffers, and ``repair_design`` added 7 more. The 14 nets, the new ones and 60 nets of moved cells were routed again, with 0 router markers and no pin over the limit after extraction. Sign-off read a worst data slew of 0.288 ns at SS.
 
 Resets
@@ -563,6 +568,107 @@ The other levers were judged on the same table and left as they are. The payload
 The first layout of release 2.0 (run 21) draws 37.66 mW in its standard cells, 7.12 mW (15.9%) below release 1.2: 3.82 mW less in the clock tree and gates, 1.74 mW less in the payload datapath (almost all of it the queue-read data), 1.26 mW less in flip-flops and 0.32 mW less in control. Sign-off's power check read 74.04 mW in all, with 36.39 mW in the macros.
 
 The released layout (run 22) is a rebuild after the gating of the AXI control by the hold flag (Resets). Its tree came out later, with 1,620 clock cells, and its standard cells draw 38.38 mW, 6.40 mW (14.3%) below release 1.2: clock tree and gates 7.90 mW, flip-flops 13.79 mW, payload datapath 8.57 mW, control 7.33 mW and hold buffers 0.80 mW. Sign-off's power check read 74.79 mW in all, with 36.40 mW in the macros.
+
+Timing plan of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs ``core_clk`` at 1.1 GHz (0.909 ns) in func and capture. Release 2.0's routed layout (run 22, rebuilt byte for byte as run 24's reference) was timed at that period by a sign-off timing run of its own on copies of the constraints, and by ``make path-groups`` on its final database and extraction. Sign-off read setup at SS of -78.0 ps in func and capture, with 607 of 27,381 endpoints missing by 12.44 ns in all. Hold and shift passed. The placed database of release 2.0, read as the placement repair sees it (ideal clocks, placement parasitics, clock wires on M5), gave -88.7 ps at 0.909 ns.
+
+.. list-table:: Setup path groups of release 2.0 at 0.909 ns, SS, sign-off's extraction (make path-groups)
+   :header-rows: 1
+
+   * - Start unit
+     - End unit
+     - Endpoints under 0
+     - Worst slack, ps
+     - Logic depth
+     - Cells, ps
+     - Wires, ps
+     - Clock, ps
+   * - ingress ports (``tl_data``)
+     - ``u_ingress`` skid and C0 registers
+     - 394
+     - -78.0
+     - 4 to 5
+     - 355
+     - 3
+     - budget 500 ps from the mean
+   * - C4 line registers
+     - ``u_inflight.match_a`` / ``match_b``
+     - 57
+     - -73.5
+     - 12
+     - 761
+     - 118
+     - 46
+   * - in-flight entry valids
+     - C5 gate enables in ``u_split``, ``u_inflight`` and the merges
+     - 93
+     - -49.2
+     - 13 to 15
+     - 706
+     - 84
+     - 81
+   * - credit return registers (``ret_dest``)
+     - ``u_egress`` slice counters
+     - 18
+     - -39.0
+     - 21
+     - 832
+     - 47
+     - 14
+   * - ``qr_rsp_ready``
+     - ``u_qread`` response gates
+     - 31
+     - -37.5
+     - 10
+     - 277
+     - 51
+     - budget 450 ps from the mean
+   * - ``u_split`` address adder
+     - C4 line registers
+     - 7
+     - -27.5
+     - 16
+     - 836
+     - 13
+     - 44
+
+The clock column is the launch latency less the capture latency and the common-path credit. Insertion at SS is 451 ps on the mean port register (0.909 ns reading), and 5% OCV on the part that two registers do not share costs every path. The enable of a functional gate copy is captured at the gate's clock pin, one cell above the flip-flops that launch it, so paths into gate enables lose 80 ps to the clock where data paths lose 15 to 45 ps. The causes, ranked by the endpoints and slack that they cost:
+
+#. The period itself at the ingress and queue-read ports. Their budgets stay in ns, so the 500 ps ingress budget leaves 409 ps where it left 500, for four or five cells.
+#. The C5 in-flight compare, a 58-bit compare against 32 entries behind an allocation forward whose select depends on the C5 take.
+#. The entry valids, the credit mux and the take in front of the C5 gate enables, made worse by the gate clock taken one cell early.
+#. The credit return decoded at each entry and counted through a five-bit add in the slice counters, 21 levels.
+#. Routing against the estimates. In run 24 the routed extraction read 25 ps below the global-route estimates, and release 2.0's post-route stages extracted without via resistance, so they aimed a few ps beside sign-off.
+
+Levers
+^^^^^^
+
+Each lever was judged at placement and global route, at SS with the flow's OCV and uncertainty, before a full route.
+
+.. list-table:: Levers of release 3.0
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Lever
+     - Expected
+     - Judged
+   * - Synthesis to 909 ps and repair with SLVT (thresholds)
+     - The placement repair, the repairs after the tree and at global route and the routed threshold swaps all reach SLVT, which is about 15% faster than LVT at SS. At 35% allowed and 0.4% used in release 2.0, about 90 ps can be bought on the worst paths for leakage that is small at TT.
+     - Taken. Run 24 met +4.0 ps after placement repair (from -371.4 ps), +8.9 ps after the tree's repair (estimates), -1.0 ps after global-route repair, -26.1 ps on the routed extraction and +8.8 ps after 86 threshold swaps to SLVT.
+   * - Repair stages with sign-off's extraction
+     - The routed swaps then aim at sign-off's slack, not a few ps beside it.
+     - Taken (design review L3). The last stage read +8.4 ps, and the finishing reading agreed.
+   * - RTL: the C5 compare registered without the allocation forward, the take and the C5 valid computed a cycle early, the credit return decoded at the port register
+     - Three to ten logic levels off each of the three deep groups, 60 to 100 ps each, with no change of latency at any port.
+     - Judged at placement only: +14.3 ps after repair and -223.4 ps before it, against +4.0 and -371.4 ps. It passed the testbench, coverage, ``equiv``, ``rtl`` and the proofs, but the mutant draw on the changed text left four survivors in control logic (16 of 20 caught), two of them in the slice credit count, which the locked testbench does not drain. It is held for a later release.
+   * - The clock tree
+     - A shorter tree lowers the unshared OCV term by about 5% of what it saves.
+     - Left as in release 2.0 (456 ps on the mean port register at SS). Port registers within 5% of the period, 45.4 ps, needed a new step (Repair after routing).
+   * - Floorplan, placement and sizing
+     - The C5 match region and the payload channels are not the binding paths once the compare is repaired.
+     - Left as in release 2.0, with the same outline, keep-out, pins and macro places.
 
 Targets
 -------
