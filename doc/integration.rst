@@ -291,7 +291,7 @@ The tester drives ``core_clk``, the reset inputs, ``scan_en``, ``test_mode`` and
 Hand-off views
 --------------
 
-``make views`` writes the views of the release layout into ``build/tph_1_2/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and each mode's SDC in OpenSTA on the netlist and SPEF with one corner's Liberty a session, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of runs 15 and 16 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
+``make views`` writes the views of the release layout into ``build/tph/views``, with ``SHA256SUMS`` over all of them. The LEF, the Liberty models, the SDC files and the chain list open with a line that names their source and one that points to the README and ``signoff/pending`` of the commit that made them for the layout's sign-off state. ``make views-update`` copies these small views into ``views/`` in the repository. ``make views-check`` reads the abstract and both models back in OpenROAD, and the SDC of each mode and corner in OpenSTA on the netlist and SPEF with that corner's Liberty alone, where its worst setup and hold must come within 2 ps of those of sign-off's own slack run. With both corners in one session, a generated clock (``axi_clk`` and the four shift clocks) takes its latency up to its gate from the worse corner for each check, with no common-path credit, which gave hold -91.46 ps at SS and -183.91 ps at FF on release 1.0. Read one corner at a time, every figure of release 1.0 came within 1.1 ps and every figure of runs 15 and 16 within 1.2 ps of sign-off's. Run 12 built the views of its layout, and sign-off found the committed small views equal to those just built (``rebuilt``, 7 of 7). Run 14 built the same layout again from a fresh clone and wrote the SRAM derate lines of the SDC views in another order; since commit a732a21 that run of lines is written sorted, each line once, and the small views of both builds are equal byte for byte. GDS and SPEF carry the time of their writing, so their checksums change from build to build; the checksums of release 1.0 are in runs/14_release.rst.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -315,9 +315,9 @@ Hand-off views
    * - SPEF, ``tph.spef``
      - Copy of the extraction of the final layout
      - Signal nets of the final layout. The platform's extraction rules have one corner, so the same file serves SS and FF.
-   * - SDC, ``tph_func.sdc``, ``tph_capture.sdc``, ``tph_shift.sdc``
-     - Each mode's constraints read on the final layout with SS and FF loaded, and written out with ``write_sdc``
-     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival, so the files serve this netlist alone. Read one corner at a time, as sign-off times, they give sign-off's worst setup and hold within 2 ps (``make views-check``). With SS and FF in one session the generated clocks mix the corners' latencies, so such a reading is not sign-off's.
+   * - SDC, ``tph_MODE_CORNER.sdc`` for ``func``, ``capture`` and ``shift`` at ``ss`` and ``ff``
+     - Each mode's constraints read on the final layout with one corner loaded, one session for each mode and corner, and written out with ``write_sdc``
+     - Clocks, case analysis, port budgets, drivers and loads, derates and exceptions of each mode. The port delays refer to register pins of this netlist, which stand for the mean clock arrival at the file's corner, so each file serves this netlist at its own corner alone. On the release 2.0 layout no register lay within 2.5 ps of the mean at both corners, so each corner has files of its own. Read at its own corner, as sign-off times, each gives sign-off's worst setup and hold within 2 ps (``make views-check``). With SS and FF in one session the generated clocks mix the corners' latencies, so such a reading is not sign-off's.
    * - Scan chains, ``tph_scan_chains.txt``
      - The stitching report traced again through the final netlist by ``flow/views.tcl``
      - The four groups with their shift clocks, phases, flip-flop counts and gates, the two flip-flops held out of the chains, and each chain's ports, length, flip-flops in order and polarity. Stitching also writes the chains as a DEF ``SCANCHAINS`` section (``build/tph/reports/scan_chains.def``, one partition per group).

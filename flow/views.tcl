@@ -113,36 +113,34 @@ proc sort_lib_cell_derates {text} {
   return [join $result "\n"]
 }
 
-# Both corners are loaded, so that the reference pins of the port delays are
-# the registers nearest the mean arrival at each of them.
+# Each corner gets a view of its own, read in a session with that corner
+# alone, so that the reference pins of the port delays are the registers
+# nearest the mean arrival at that corner as sign-off chooses them. No register
+# lay within 2.5 ps of the mean at both corners (run 22).
 if {$step eq "sdc"} {
   set mode $::env(MODE)
-  read_design 6_final {ss ff}
-  # one read for each corner: read once, the SPEF annotated the slow corner
-  # alone, and the reference register was chosen against fast-corner arrivals
-  # without wires (4.1 ps from the mean at SS in the release 2.0 rebuild)
-  foreach corner {ss ff} {
-    read_spef -corner $corner $design_dir/6_final.spef
-  }
+  set corner $::env(CORNER)
+  set view tph_${mode}_$corner
+  read_design 6_final $corner
+  read_spef $design_dir/6_final.spef
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
 
   # clocks and check_setup, which views-check must find again from the written copy
-  # Slack is not taken here, because a generated clock mixes the corners in
-  # this session. views-check compares it with sign-off's own report instead.
+  # views-check compares the slack with sign-off's own report.
   source flow/views_timing.tcl
   lassign [timing_figures] figures found
-  set out [open $work_dir/tph_$mode.figures w]
+  set out [open $work_dir/$view.figures w]
   puts $out $figures
   close $out
 
-  set written $work_dir/tph_$mode.sdc
+  set written $work_dir/$view.sdc
   write_sdc -no_timestamp $written
   set text [sort_lib_cell_derates [read_text $written]]
   if {[regexp {sdc\.tcl|at_mean_arrival} $text]} {
-    error "views: the written constraints of $mode still need the sign-off helpers"
+    error "views: the written constraints of $mode at $corner still need the sign-off helpers"
   }
-  write_view $text $views_dir/tph_$mode.sdc "# %s" "constraints/$mode.sdc"
+  write_view $text $views_dir/$view.sdc "# %s" "constraints/$mode.sdc at the [string toupper $corner] corner"
   exit
 }
 

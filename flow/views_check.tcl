@@ -30,14 +30,15 @@ proc read_text {path} {
   return $text
 }
 
-# constraints of one mode, read by OpenSTA on the written netlist and SPEF
-# Each session holds one corner, as sign-off's do. With both corners loaded, a
-# generated clock takes its source latency up to its gate from whichever
-# corner is worse for the check, and slack read up to 190 ps short.
+# constraints of one mode and corner, read by OpenSTA on the written netlist and SPEF
+# Each session holds the view's own corner, as sign-off's do. With both
+# corners loaded, a generated clock takes its source latency up to its gate
+# from whichever corner is worse for the check, and slack read up to 190 ps
+# short.
 if {$step eq "sdc"} {
   set mode $::env(MODE)
   set corner $::env(CORNER)
-  set sdc $views_dir/tph_$mode.sdc
+  set sdc $views_dir/tph_${mode}_$corner.sdc
   puts "views-check sdc: $sdc on $views_dir/tph.v and $views_dir/tph.spef at $corner alone"
   judge {![regexp {sdc\.tcl|at_mean_arrival} [read_text $sdc]]} "$sdc needs no sign-off helper"
 

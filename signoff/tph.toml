@@ -19,16 +19,28 @@ committed = "views/tph_ff.lib"
 built = "build/tph/views/tph_ff.lib"
 
 [[rebuilt]]
-committed = "views/tph_func.sdc"
-built = "build/tph/views/tph_func.sdc"
+committed = "views/tph_func_ss.sdc"
+built = "build/tph/views/tph_func_ss.sdc"
 
 [[rebuilt]]
-committed = "views/tph_capture.sdc"
-built = "build/tph/views/tph_capture.sdc"
+committed = "views/tph_func_ff.sdc"
+built = "build/tph/views/tph_func_ff.sdc"
 
 [[rebuilt]]
-committed = "views/tph_shift.sdc"
-built = "build/tph/views/tph_shift.sdc"
+committed = "views/tph_capture_ss.sdc"
+built = "build/tph/views/tph_capture_ss.sdc"
+
+[[rebuilt]]
+committed = "views/tph_capture_ff.sdc"
+built = "build/tph/views/tph_capture_ff.sdc"
+
+[[rebuilt]]
+committed = "views/tph_shift_ss.sdc"
+built = "build/tph/views/tph_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/tph_shift_ff.sdc"
+built = "build/tph/views/tph_shift_ff.sdc"
 
 [[rebuilt]]
 committed = "views/tph_scan_chains.txt"

@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make check-power-sources`, `make power-sources` | Compare and renew the committed bump feed points that sign-off reads |
 | `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF, clock buffers above late port registers to SLVT), then buffers that split by place the nets over the slew limit or within 30 ps of it and hold buffers at FF, routed again, and a clean-up route |
 | `make eco-fix` | The last fixes on the repaired layout: faster thresholds above clock pins near the clock slew limit, slower ones and hold buffers on hold paths at FF, and repeaters half way to the far loads of nets near the data slew limit, routed again; finishing reads its result |
-| `make views`, `make views-check`, `make views-check-fails`, `make views-update` | The hand-off views of the final layout (LEF, Liberty at SS and FF, SDC of each mode, scan chains, netlist, SPEF, GDS), read back in OpenROAD and OpenSTA, the bad views that the read-back must reject, and the copy of the small views into `views/` |
+| `make views`, `make views-check`, `make views-check-fails`, `make views-update` | The hand-off views of the final layout (LEF, Liberty at SS and FF, SDC of each mode at SS and FF, scan chains, netlist, SPEF, GDS), read back in OpenROAD and OpenSTA, the bad views that the read-back must reject, and the copy of the small views into `views/` |
 | `make ir-maps` | Pictures of the static IR drop of both rails in both modes, from the reports of `make ir-shift` and `make ir-peak` |
 | `make bench-window`, `make bench-idle-fails` | Every bank and table accesses its macros in every cycle of the power window, and a run with one bank idled that must fail |
 | `make formal-mutant`, `make formal-mutant-fails` | The k-induction proof that mutant 92 is not observable with `scan_en` low, and two observable changes that must give counterexamples |
