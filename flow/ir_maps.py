@@ -12,9 +12,9 @@ MODES = {
         "report_title": "static IR drop at 1.25 times the functional peak",
         "title": "functional peak at 1.25 times its power",
         "scale": 1.25,
-        "sram_mw": {"fakeram_256x128": 4.0, "fakeram7_256x32": 1.5, "fakeram7_256x34": 1.5},
-        "sram_text": ["SRAM power is an estimate: 4 mW per 256x128 macro and 1.5 mW per table at one access per cycle,",
-                      "times 1.25 here with the rest of the peak (5 mW and 1.875 mW a macro)."],
+        "sram_mw": {"fakeram_256x128": 4.4, "fakeram7_256x32": 1.65, "fakeram7_256x34": 1.65},
+        "sram_text": ["SRAM power is an estimate: 4.4 mW per 256x128 macro and 1.65 mW per table at one access per cycle",
+                      "of 1.1 GHz, times 1.25 here with the rest of the peak (5.5 mW and 2.06 mW a macro)."],
     },
     "shift": {
         "report_title": "static IR drop in scan shift",

@@ -1,10 +1,12 @@
 # Sumbawa-TPH
 
-Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per 1.0 GHz cycle, steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 67,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
+Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per core cycle (1.1 GHz from release 3.0, 1.0 GHz before), steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 67,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by this commit (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, queue-read data held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`, and the release run at commit 2146212 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_2.0_signoff.txt). A fresh clone of commit 828fcb2 with an empty build folder and an empty HOME rebuilt the same layout byte for byte with `make signoff SIGNOFF_JOBS=12` and ended `SIGNOFF PASS tph: 30 passed` in 2 h 6 min (run 23, runs/23_release_2_0_clone.rst); of the own checks only `make views-check` failed, as listed below. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
+**Release 3.0** is a 1.1 GHz speed grade of release 2.0: a new layout from the same RTL, with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, timed with `core_clk` at 0.909 ns in func and capture (1.0 ns from the tester in shift). Its layout is run 24 (runs/24_release_3_0.rst), built by the flow of commit d4daee9 and later. The repair reached SLVT at every stage, every post-route stage extracts as sign-off does, and a new step keeps the port registers within 5% of the period of their mean arrival (Specification, Timing plan of release 3.0). The whole sign-off run of run 24 met setup at SS with +8.4 ps and hold at FF with +1.7 ps. Still open for release 3.0: the release run, a fresh clone's rebuild, and the DRC draws until five in a row add no window (design review L4). The chip tells the grades apart by its die revision (Interface).
+
+**Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by commit f3240ed (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, queue-read data held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`, and the release run at commit 2146212 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_2.0_signoff.txt). A fresh clone of commit 828fcb2 with an empty build folder and an empty HOME rebuilt the same layout byte for byte with `make signoff SIGNOFF_JOBS=12` and ended `SIGNOFF PASS tph: 30 passed` in 2 h 6 min (run 23, runs/23_release_2_0_clone.rst); of the own checks only `make views-check` failed, as listed below. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
 
 **Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
@@ -12,7 +14,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 **Release 1.0** (run 12, runs/12_store_enable.rst, and run 14, runs/14_release.rst) has no spare cells. Its release run at commit 5ba6202 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1.0_signoff.txt), and it is built from commit 41e4a54 (a rebuild gave the same netlist, `tph.v` SHA-256 88e1566c..., and the same seven small views).
 
-**Building a release.** Check out the commit that builds it (e813fa3 for release 1.2, 628cd9c for 1.1, 41e4a54 for 1.0) into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. Builds of different releases must not share a `build/` folder. On this commit the same command builds release 2.0 into `build/tph`.
+**Building a release.** Check out the commit that builds it (f3240ed for release 2.0, e813fa3 for 1.2, 628cd9c for 1.1, 41e4a54 for 1.0) into a new folder with an empty `build/` and run `make signoff SIGNOFF_JOBS=12`. Builds of different releases must not share a `build/` folder. On this commit the same command builds release 3.0 into `build/tph`.
 
 ## Targets and results
 
