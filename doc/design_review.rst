@@ -241,5 +241,35 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
    * - K3
      - Minor
      - The SDC views read worst setup 4.06 ps below sign-off at SS and 2.34 ps above it at FF in ``func`` and ``capture``, against the 2 ps of ``make views-check``, because the one view serves both corners with one reference register for the core port budgets.
-     - Not fixed. The final SPEF now holds the platform's via resistances and equals sign-off's extraction, and the SDC views read it once per corner, which did not change the figure. With both corners loaded, the best of the 12,586 ``core_clk`` register pins lies 2.5 ps after the mean at SS and 2.6 ps before it at FF (``qr_rsp_data[427]``, the one chosen), so one reference register cannot bring both corners within 2 ps. Views written per corner would.
-     - ``make views-check`` fails on the four readings, listed in the README.
+     - The final SPEF holds the platform's via resistances and equals sign-off's extraction. With both corners loaded, the best of the 12,586 ``core_clk`` register pins lies 2.5 ps after the mean at SS and 2.6 ps before it at FF, so one reference register cannot bring both corners within 2 ps. Since release 3.0 the views are written per mode and corner (L1).
+     - Closed by L1.
+
+.. list-table:: Findings on the reading of release 2.0 for release 3.0
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - Minor
+     - ``make views-check`` failed on the ``func`` and ``capture`` SDC views (4.06 ps at SS against 2 ps), so ``make signoff`` exited 2 on a layout that sign-off passed. One view per mode with one reference register cannot be right at both corners.
+     - One SDC view per mode and corner (``tph_MODE_CORNER.sdc``), each written in a session with that corner alone and its own reference register, and read back at its corner (Integration notes, Hand-off views).
+     - On release 2.0's layout all six readings came within 0.00 ps of sign-off's. ``make views-check-fails`` adds an FF view whose port budgets are 3 ps longer and requires that its setup line fail alone. That case fails only while the worst FF setup path of ``func`` runs through a port. Run 24: see runs/24_release_3_0.rst.
+   * - L2
+     - Moderate
+     - The sampling bench covered non-stalling full-line traffic only. The reset-gate bench's ``STEER_EN`` case could not fail on the ungated copy, and no case drove a stale table request.
+     - The sampling bench changes ``CTRL`` while writes wait behind a credit stall, around partial lines of one and two lines, and through core, AXI and joint resets in traffic (733 writes). The reset-gate bench holds ``STEER_EN`` and a table request in the AXI registers into the first cycles after a joint reset.
+     - ``make sampling-sim-fails`` requires four faulty copies to fail with their own mismatches (late sample 49, held sample 3, ``CTRL`` cleared by the core reset 46, ``STEER_EN`` kept through the AXI reset 30). ``make reset-gate-sim-fails`` requires six mismatches on the ungated copy, among them the held beat steered east and the stale table write. The held ``STEER_EN`` and the stale request are forced by the bench, because no reset sequence at the ports leaves them in the RTL. The new sampling cases ran on the RTL and, in run 24, on the final netlist.
+   * - L3
+     - Moderate
+     - The post-route repair and the last-fix stage extracted without via resistance, so their slack read a few ps beside sign-off's.
+     - Every post-route stage extracts with ``flow/extract.tcl``, as finishing does.
+     - Run 24: the last stage read setup +8.4 ps and hold +4.0 ps, sign-off +8.4 ps at SS and +1.7 ps at FF. The largest difference is 0.0 ps in setup and 2.3 ps in hold. The last stage reads hold with SS and FF loaded in one session, and the finishing stage's reading at FF alone equals sign-off's.
+   * - L4
+     - Minor
+     - Nine DRC draws of release 2.0 judged 275 of 437 windows together, and the later draws added 8 to 18 windows each.
+     - ``make drc-draws-until`` draws from a first seed until five draws in a row add no window, and writes a map of the windows never judged.
+     - Open. Run 24's whole run judged 88 windows with 0 violations. The further draws were started beside the closure runs and had not reached five quiet draws when this record was written (runs/24_release_3_0.rst).

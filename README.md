@@ -20,45 +20,47 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture | slack >= 0 | met, +13.0 ps (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +19.4 ps at SS and +287.9 ps at TT (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +4.2 ps at FF, +10.8 ps at TT, +13.1 ps at SS, the same in func, capture and shift (sign-off) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Port budgets from the mean clock arrival | as specified per interface | written with `at_mean_arrival`; port registers within 45.1 ps of the mean at SS against 50 ps (0 of 2,487 over) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Standard-cell power, TT, peak window (`cell_power_mw`) | at most 41.5 mW | 38.38 mW (74.79 mW in all, 36.40 mW in the SRAMs at their estimates); release 1.2 44.78 mW | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Full lines per cycle | >= 1.0 | 1.0 (workload run, sign-off `goals`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Partial lines per cycle, alternating banks | >= 1.0 | 1.0 (workload run, sign-off `goals`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 63,516 standard cells in the final layout of release 2.0, 672 spare cells among them, all free | 5533782, runs/01_first_synthesis.rst; 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| SLVT share | <= 35% of instances | 0.40% (final layout, `make check-final`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2), LEF unchanged since release 1.0; the scan-inserted netlist of the frozen RTL filled 54.18% of the core, the final layout of release 2.0 57.41% | 5048eb9 RTL, specification (Floorplan); 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func and capture, `core_clk` at 0.909 ns | slack >= 0 | met, +8.4 ps (sign-off); release 2.0 read -78.0 ps at this period | d4daee9, runs/24_release_3_0.rst |
+| Setup in shift (four 250 MHz clocks, 1 ns stagger) | slack >= 0 | met, +104.8 ps at SS and +341.3 ps at TT (sign-off) | d4daee9, runs/24_release_3_0.rst |
+| Hold at SS, TT and FF, 8 ps uncertainty, every mode | slack >= 0 | met, +1.7 ps at FF, +11.4 ps at TT, +16.8 ps at SS in func and capture; +4.0, +11.4 and +17.5 ps in shift (sign-off) | d4daee9, runs/24_release_3_0.rst |
+| Port budgets from the mean clock arrival | as specified per interface, in ns | written with `at_mean_arrival`; port registers within 40.9 ps of the mean at SS against 5% of the period, 45.45 ps (0 of 2,486 over) | d4daee9, runs/24_release_3_0.rst |
+| Standard-cell power, TT, peak window of the workload at 0.909 ns (`cell_power_mw`) | at most 45.6 mW (release 2.0's 41.5 mW as energy per cycle) | 42.27 mW (82.28 mW in all, 40.02 mW in the SRAMs at their estimates); release 2.0 38.38 mW at 1.0 GHz | d4daee9, runs/24_release_3_0.rst |
+| Full lines per cycle | >= 1.0 | 1.0 (workload run, sign-off `goals`) | d4daee9, runs/24_release_3_0.rst |
+| Partial lines per cycle, alternating banks | >= 1.0 | 1.0 (workload run, sign-off `goals`) | d4daee9, runs/24_release_3_0.rst |
+| Planned size | about 48,000 instances | 47,834 cells without buffers and ties at synthesis of the frozen RTL; 63,495 standard cells in the final layout of release 3.0, 672 spare cells among them, all free | 5533782, runs/01_first_synthesis.rst; d4daee9, runs/24_release_3_0.rst |
+| SLVT share | <= 35% of instances | 0.69% (436 cells, final layout, `make check-final`) | d4daee9, runs/24_release_3_0.rst |
+| Outline and utilization | 1.2 tall by 1 wide, 54% | die 187.812 x 225.450 um (42,342 um2), LEF unchanged since release 1.0; the scan-inserted netlist of the frozen RTL filled 54.18% of the core, the final layout of release 3.0 57.39% | 5048eb9 RTL, specification (Floorplan); d4daee9, runs/24_release_3_0.rst |
 | Keep-out | 25 x 25 um at one third of the width, no cells, no M1 to M7 | held by `make check-placed` | d32ea9b, runs/02_placement.rst |
-| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Scan balance | groups and chains within 2% | groups of 3,178, 3,177, 3,177 and 3,177 flops, chains of 794 and 795, `ST_INVALID_LOCAL` among them | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (74.79 mW): VDD 1.75%, VSS 1.65%; own script in shift 1.16% and 1.05%, at 1.25 times an assumed peak 2.49% and 2.37% (maps in runs/ir); SRAM power is an estimate | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Hold buffers | under 8% of standard-cell area | 6.25% (5,856 cells, final layout, `make check-final`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Coverage of the testbench | 90% of lines and branches | 100% and 100% | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (one set aside); the survivor, mutant 92, is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`) | 3c2e35b, runs/22_release_2_0_rebuild.rst; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
-| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 53.7 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass, `test=shift` on the final netlist among them | 3c2e35b, runs/22_release_2_0_rebuild.rst |
-| Spare cells | spares for metal-only changes, at least release 1.1's count and mix | 42 clusters of 16, 672 cells, fixed and tied, all free (`make check-final`); every unit's control registers within 30.8 um of a whole free cluster (`make spare-reach`) | 3c2e35b, runs/22_release_2_0_rebuild.rst |
+| Routing layers | signals on M1 to M7, M8 and M9 supply only | routed on M2 to M7, 0 router markers; sign-off routing, DRC and LVS pass | d4daee9, runs/24_release_3_0.rst |
+| Scan balance | groups and chains within 2% | groups of 3,178, 3,177, 3,177 and 3,177 flops, chains of 794 and 795, `ST_INVALID_LOCAL` among them | d4daee9, runs/24_release_3_0.rst |
+| Static IR drop | 2.4% at peak power (3% at 1.25 times), 3% in shift | sign-off at the workload window (82.28 mW): VDD 1.89%, VSS 1.71%; own script in shift 1.19% and 1.07%, at 1.25 times an assumed peak at 1.1 GHz 2.70% and 2.50% (maps in runs/ir); SRAM power is an estimate | d4daee9, runs/24_release_3_0.rst |
+| Hold buffers | under 8% of standard-cell area | 5.70% (5,339 cells, final layout, `make check-final`) | d4daee9, runs/24_release_3_0.rst |
+| Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | d4daee9, runs/24_release_3_0.rst |
+| Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | d4daee9, runs/24_release_3_0.rst |
+| Coverage of the testbench | 90% of lines and branches | 100% and 100% | d4daee9, runs/24_release_3_0.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (one set aside); the control survivor, mutant 92, is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); the other survivor, mutant 8, holds a counter's clock gate open and is not proved | d4daee9, runs/24_release_3_0.rst; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
+| Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 51.2 ps at TT against 60 ps; data pins at most 0.288 ns against 0.32 ns at SS | d4daee9, runs/24_release_3_0.rst |
+| Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass, `test=shift` on the final netlist among them | d4daee9, runs/24_release_3_0.rst |
+| Spare cells | spares for metal-only changes, at least release 1.1's count and mix | 42 clusters of 16, 672 cells, fixed and tied, all free (`make check-final`); every unit's control registers within 30.5 um of a whole free cluster (`make spare-reach`) | d4daee9, runs/24_release_3_0.rst |
 
 ## Closed and open
 
-Closed for release 2.0 (run 22): every target in the table above, with nothing in `signoff/pending`; the power of release 1.2 by unit and cell class (run 20, `make power-breakdown`) and the power plan (Specification, Power); `CTRL.ST_INVALID_LOCAL` in the base layers, scanned and reset; spares within 40 um of every unit's control registers (Design review J2, `make spare-reach`); the directed bench of when `CTRL` is sampled, with its late-sampling fault (J1, `make sampling-sim`, `make sampling-sim-fails`); the hold margin per mode and corner (J3, runs/22_release_2_0_rebuild.rst); the AXI control gated by the hold flag, with its directed bench (K1, `make reset-gate-sim`, `make reset-gate-sim-fails`); the slew split and the last-fix stage after routing (K2). Closed since release 1.1: the first functional metal-only change (Design review H1 to H3). Closed since release 1.0: the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3), further DRC and mutant draws (G4). The large views of release 1.2 and their checksums are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
+Closed for release 3.0 (run 24): every target in the table above at 0.909 ns, with nothing in `signoff/pending`; the reading of release 2.0 at 0.909 ns and the timing plan (Specification, Timing plan of release 3.0); SDC views per mode and corner, read back within 2 ps (Design review L1; on release 2.0's layout all six readings equal to sign-off's); the new sampling and reset-gate cases, each failing on its faulty copy (L2); sign-off's extraction in every post-route stage (L3). The whole sign-off run of run 24 ended `SIGNOFF FAIL tph: 28 passed; failed: rebuilt`, because the views were renewed after it started; `signoff run --only rebuilt` then passed 10 of 10 against the committed views. Closed for release 2.0 (run 22) and earlier: the power plan and its breakdown, `CTRL.ST_INVALID_LOCAL` in the base layers, the spares within 40 um of every unit's control registers (J2), the sampling bench (J1), the hold margin per mode and corner (J3), the AXI control gated by the hold flag (K1), the slew split and the last-fix stage (K2), the first functional metal-only change (H1 to H3), the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3) and further DRC and mutant draws (G4). The large views of release 1.2 are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- `make views-check` fails on the SDC views of `func` and `capture`: their worst setup reads 4.06 ps below sign-off at SS and 2.34 ps above it at FF, against 2 ps, because one view serves both corners with one reference register for the core port budgets, and no register lies within 2.5 ps of the mean at both corners (Design review K3). Hold and shift agree.
-- DRC windows across draws (J4): On the release 2.0 layout of run 22 the whole run's draw and `make drc-draws` with seeds 11 to 18 judged 275 of 437 windows together (`make drc-windows DRC_SEEDS="11 12 13 14 15 16 17 18"` placed every window file, six of them by their extent). Each draw had 0 violations, and 59,669 to 64,766 markers of the rules that stock blocks break, which the check counts apart (`drc_stock_markers`). The release run drew the same windows as the whole run. The later draws added only 8 to 18 new windows each, so the draws are not spread evenly over the die, and 162 windows have never been judged.
-- The hold margin at FF is +4.2 ps, as small as in releases 1.1 and 1.2.
-- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates. The power check's macro power (36.40 mW) also holds the switching of the macros' output nets.
+- Release 3.0 has no release run yet (`signoff run signoff/tph.toml --release`), and no fresh clone has rebuilt its layout with an empty build folder and HOME. Its layout was built in two parts across a flow change (runs/24_release_3_0.rst).
+- DRC windows across draws (L4): `make drc-draws-until` was started on the release 3.0 layout beside the closure runs and had not reached five draws in a row without a new window (runs/24_release_3_0.rst). On release 2.0, nine draws judged 275 of 437 windows.
+- The hold margin at FF is +1.7 ps in func and capture, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session, which read 2.3 ps more than sign-off at FF alone (L3).
+- `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). On run 24 `make views-check` was run again after the views rules changed (runs/24_release_3_0.rst).
+- The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
+- Mutant 8 of the default draw, which holds a counter's clock gate open, survives and is not proved.
+- The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
+- The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
-- The mutant that survives the default draw is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
+- The mutant that survives the default draw in control logic is proved unobservable only in `tph_split`, and mutant 21 of the `--seed 2` draw only in `tph_inflight` (`make formal-mutant`, `make formal-inflight-east`); the rest of the block is argued from the RTL (specification, Verification).
 - The simulation assertion `hold_on_axi_edge` fails in the first cycle whenever the hold flag powers up high; the property itself is proved from the second core edge (`make formal-axi-hold`).
-- The sampling bench covers non-stalling full-line traffic only: a write that waits in C2 across a `CTRL` change, partial lines and resets are not tested, and its netlist runs are zero-delay. The reset-gate bench has no case that fails on the ungated copy through `STEER_EN`, and none for a stale table request.
-- The post-route repair and the last-fix stage extract without the platform's via resistances, which the finishing stage now applies; their slack readings can differ from sign-off's by a few ps.
-- The metal-only ECO stage (`flow/eco_metal.tcl`) has not been run on the release 2.0 layout, and the sign-off configuration that freezes the base layers for a change is not on this commit (it is on e813fa3).
-- Payload registers in the channels and the corridor still lie up to 99.4 um from a spare cluster, so a datapath change needs long wires (integration notes, Spare reach).
+- The metal-only ECO stage (`flow/eco_metal.tcl`) has not been run on the release 2.0 or 3.0 layout, and the sign-off configuration that freezes the base layers for a change is not on this commit (it is on e813fa3).
+- Registers outside the units' control sets lie up to 107.5 um from a whole free spare cluster in run 24 (`make spare-reach`), so a datapath change there needs long wires (integration notes, Spare reach).
 
 ## Tools
 
@@ -81,7 +83,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make ir-shift`, `make ir-peak`, `make ir-fails` | Static IR drop in shift and at 1.25 times the functional peak, and a grid fed at one point that must fail |
 | `make check-power-sources`, `make power-sources` | Compare and renew the committed bump feed points that sign-off reads |
 | `make eco` | Threshold swaps on the routed database with its own extraction, keeping every wire (setup to SLVT at SS, hold to RVT at FF, clock buffers above late port registers to SLVT), then buffers that split by place the nets over the slew limit or within 30 ps of it and hold buffers at FF, routed again, and a clean-up route |
-| `make eco-fix` | The last fixes on the repaired layout: faster thresholds above clock pins near the clock slew limit, slower ones and hold buffers on hold paths at FF, and repeaters half way to the far loads of nets near the data slew limit, routed again; finishing reads its result |
+| `make eco-fix` | The last fixes on the repaired layout: faster thresholds above clock pins near the clock slew limit, slower ones above the earliest port registers at SS, slower ones and hold buffers on hold paths at FF, and repeaters half way to the far loads of nets near the data slew limit, routed again; finishing reads its result |
 | `make views`, `make views-check`, `make views-check-fails`, `make views-update` | The hand-off views of the final layout (LEF, Liberty at SS and FF, SDC of each mode at SS and FF, scan chains, netlist, SPEF, GDS), read back in OpenROAD and OpenSTA, the bad views that the read-back must reject, and the copy of the small views into `views/` |
 | `make ir-maps` | Pictures of the static IR drop of both rails in both modes, from the reports of `make ir-shift` and `make ir-peak` |
 | `make bench-window`, `make bench-idle-fails` | Every bank and table accesses its macros in every cycle of the power window, and a run with one bank idled that must fail |
@@ -93,6 +95,8 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
 | `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode, on the RTL, and the copy without the hold-flag gating that must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
+| `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on until `DRC_QUIET` draws in a row add no window (five by default, at most `DRC_MAX_DRAWS`), with a map of the windows never judged |
+| `make path-groups`, `make path-groups-fails` | Setup paths at SS grouped by start and end unit, with logic depth, cell and wire delay and the clock's share (`PATH_STAGE`, `PATH_MODE`; `PATH_SPEF` for a routed stage), and the bad reports that the grouping must reject |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
 `build/` is a work folder and is never committed. The documents are in `doc/`: the specification, the interface (ports and registers), the integration notes, the design review table and the protocol models.
