@@ -213,3 +213,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 violations
      - standard cells 38.38 mW of 74.79 mW
+   * - 24_release_3_0
+     - d4daee9
+     - release 3.0 at 0.909 ns to GDS, whole sign-off run (failed only ``rebuilt``, views renewed during the run; ``--only rebuilt`` then passed); release 2.0 read at 0.909 ns: setup -78.0 ps
+     - +8.4 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0 router markers, sign-off DRC passed
+     - standard cells 42.27 mW of 82.28 mW
