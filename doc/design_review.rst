@@ -257,7 +257,7 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - ``make views-check`` failed on the ``func`` and ``capture`` SDC views (4.06 ps at SS against 2 ps), so ``make signoff`` exited 2 on a layout that sign-off passed. One view per mode with one reference register cannot be right at both corners.
      - One SDC view per mode and corner (``tph_MODE_CORNER.sdc``), each written in a session with that corner alone and its own reference register, and read back at its corner (Integration notes, Hand-off views).
-     - On release 2.0's layout all six readings came within 0.00 ps of sign-off's. ``make views-check-fails`` adds an FF view whose port budgets are 3 ps longer and requires that its setup line fail alone. That case fails only while the worst FF setup path of ``func`` runs through a port. Run 24: see runs/24_release_3_0.rst.
+     - On release 2.0's layout all six readings came within 0.00 ps of sign-off's. ``make views-check-fails`` adds an FF view whose port budgets are 3 ps longer and requires that its setup line fail alone. That case fails only while the worst FF setup path of ``func`` runs through a port. Run 24: all six readings of release 3.0 within 0.01 ps of sign-off's, and the 3 ps view failed with -3.00 ps at FF. ``make signoff`` has not yet run from start to end on release 3.0 with these rules.
    * - L2
      - Moderate
      - The sampling bench covered non-stalling full-line traffic only. The reset-gate bench's ``STEER_EN`` case could not fail on the ungated copy, and no case drove a stale table request.
@@ -272,4 +272,4 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - Nine DRC draws of release 2.0 judged 275 of 437 windows together, and the later draws added 8 to 18 windows each.
      - ``make drc-draws-until`` draws from a first seed until five draws in a row add no window, and writes a map of the windows never judged.
-     - Open. Run 24's whole run judged 88 windows with 0 violations. The further draws were started beside the closure runs and had not reached five quiet draws when this record was written (runs/24_release_3_0.rst).
+     - Open. Run 24's whole run judged 88 windows with 0 violations. The first further draw (seed 101) had not ended after about 30 minutes on a loaded machine and was stopped, so no further window was judged on release 3.0 (runs/24_release_3_0.rst).

@@ -162,3 +162,45 @@ Own checks
 * ``make shift-sim``, ``make xcheck-sim``, ``make bench-window`` (784 cycles of the peak window at 0.909 ns, 10 macros), ``make sampling-sim`` (733 writes on the RTL and on the final netlist), ``make reset-gate-sim`` and the three proofs passed, and so did every bad input.
 * ``make ir-maps`` failed at first: its captions still gave the 1.0 GHz SRAM figures, which the script compares with the report. The captions were changed to 4.4 and 1.65 mW, and the maps in runs/ir were drawn again.
 * ``make views-check`` and ``make views-check-fails`` failed in this make, because the per-corner view rules were merged while it ran and the old rules called the new scripts. Both were run again on their own afterwards (below).
+
+Views
+-----
+
+``make views-check views-check-fails ir-maps SIGNOFF_JOBS=4`` after the make above, with the per-corner rules of commit 25a3131, read each SDC view at its own corner against a slack run of sign-off's own:
+
+.. code-block:: text
+
+   views-check block: every item passed
+   func ss     setup 8.41 ps, sign-off 8.41 ps     hold 16.81 ps, sign-off 16.80 ps
+   func ff     setup 148.29 ps, sign-off 148.30 ps hold 1.73 ps, sign-off 1.73 ps
+   capture ss  setup 8.41 ps, sign-off 8.41 ps     hold 16.81 ps, sign-off 16.80 ps
+   capture ff  setup 148.29 ps, sign-off 148.30 ps hold 1.73 ps, sign-off 1.73 ps
+   shift ss    setup 104.80 ps, sign-off 104.80 ps hold 17.49 ps, sign-off 17.49 ps
+   shift ff    setup 470.77 ps, sign-off 470.77 ps hold 4.02 ps, sign-off 4.02 ps
+   FAIL  worst setup slack at ff 145.29 ps, sign-off 148.30 ps, difference -3.00 ps
+   views-check-fails: the four bad views failed
+
+The views of commit e9d319e and their checksums (``build/tph/views/SHA256SUMS``); the GDS and the SPEF carry the time of their writing:
+
+.. code-block:: text
+
+   c9817a72c6278883bfd54c8eabbdda212e8fe40e5437ce6bb177195259fb1d02  tph.lef
+   05fb81ba50ed0e2f89e66288b22fda7fde6179d40ec82fc7bb96217a4b21d18a  tph_ss.lib
+   9d8fc00edf3cdae2dd011e50e0740bb6fb021810b37f40e30c3d747d414b0b5d  tph_ff.lib
+   e5a97c7017de3a55b220b17dcfd3e77be9b7fc7610adefaab8e5acb435c45018  tph_func_ss.sdc
+   a6b8aec812b23e46d0eb829567485d26a8367ec593343330d909f2b7137a2e68  tph_func_ff.sdc
+   e08d62d3fb1dee672a0674fece84902f77c6d45b2544f5dbe76efc9e82e9552d  tph_capture_ss.sdc
+   9673cbfa854da204c70c3c6a084da920b857a78262c26a22837bffef03948873  tph_capture_ff.sdc
+   2467601785332b712e8665eef5969ddd804bb746e8b9241cc13eb61bcdf71299  tph_shift_ss.sdc
+   8db145fe55f8137dc25832abd9997e49496218c7db93cf801c1cf0024fce00cc  tph_shift_ff.sdc
+   caca7a0d9c45ce96c77f44fdac6698e9b194399473b655c62892c8940232273b  tph_scan_chains.txt
+   fa2fb21586509d541d84456941f9160930f7c6260fd2fa816402fa3a31f763d6  tph.gds
+   358fbc82bbe24d6ecf447d02a84b5983db6de3a61bc611b419c15cd26c6db194  tph.v
+   bc4a0d7d5610e80d0993e24f6c9acb03717d0894125036df34f68c7ce5cd4228  tph.spef
+
+``make signoff`` has not yet run from start to end with these rules, so its exit status on release 3.0 is not measured.
+
+DRC draws
+---------
+
+The whole run's draw judged 88 windows with 0 violations (window85 placed by its extent, 0.60 um against 9.14 um for the next). ``make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_JOBS=3`` was started beside the other checks. Its first draw (seed 101) had not ended after about 30 minutes of a loaded machine and was stopped to make room for the release run and CI, so no further window was judged on release 3.0 and design review L4 stays open.

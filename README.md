@@ -51,7 +51,7 @@ Open, and written down where they stand:
 - Release 3.0 has no release run yet (`signoff run signoff/tph.toml --release`), and no fresh clone has rebuilt its layout with an empty build folder and HOME. Its layout was built in two parts across a flow change (runs/24_release_3_0.rst).
 - DRC windows across draws (L4): `make drc-draws-until` was started on the release 3.0 layout beside the closure runs and had not reached five draws in a row without a new window (runs/24_release_3_0.rst). On release 2.0, nine draws judged 275 of 437 windows.
 - The hold margin at FF is +1.7 ps in func and capture, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session, which read 2.3 ps more than sign-off at FF alone (L3).
-- `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). On run 24 `make views-check` was run again after the views rules changed (runs/24_release_3_0.rst).
+- `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). On run 24 `make views-check` passed all six readings within 0.01 ps of sign-off's and `make views-check-fails` caught the 3 ps view, each run on its own after the views rules changed, so `make signoff` has not yet run to its end with exit 0 on release 3.0 (runs/24_release_3_0.rst).
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
 - Mutant 8 of the default draw, which holds a counter's clock gate open, survives and is not proved.
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
