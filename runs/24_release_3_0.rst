@@ -204,3 +204,12 @@ DRC draws
 ---------
 
 The whole run's draw judged 88 windows with 0 violations (window85 placed by its extent, 0.60 um against 9.14 um for the next). ``make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_JOBS=3`` was started beside the other checks. Its first draw (seed 101) had not ended after about 30 minutes of a loaded machine and was stopped to make room for the release run and CI, so no further window was judged on release 3.0 and design review L4 stays open.
+
+Release run
+-----------
+
+``signoff run signoff/tph.toml --release -j 8`` at commit 81bc5bc, which names release 3.0 in the README, on this build ended::
+
+   SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its console output is ``runs/release_3.0_signoff.txt``. CI (``.ci/run`` in a fresh clone of 8e9b9ab with ``env -i`` and an empty HOME) ended ``ci: 22 passed, 0 failed`` in 38 min on the loaded machine.
