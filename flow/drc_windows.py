@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import math
 import os
 import re
@@ -27,6 +28,8 @@ parser.add_argument("def_file", help="final DEF, for the die area")
 parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/window*.gds")
 parser.add_argument("--out", required=True, help="windows judged, one line each")
 parser.add_argument("--map", help="the die's windows, judged (#) or never judged (.), north row first")
+parser.add_argument("--cache", help="folder of earlier placements, one file for each draw, named by the SHA-256 "
+                    "of the draw's window files (names and contents), so that a changed file is placed anew")
 args = parser.parse_args()
 
 failures = []
@@ -69,6 +72,27 @@ for run in args.runs:
     if not files:
         failures.append(f"no window files in {folder}")
         continue
+    key = None
+    if args.cache:
+        digest = hashlib.sha256()
+        for name in files:
+            digest.update(name.encode() + b"\0")
+            with open(os.path.join(folder, name), "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
+        key = os.path.join(args.cache, digest.hexdigest() + ".txt")
+        if os.path.isfile(key):
+            squares = [tuple(int(value) for value in line.split()) for line in open(key) if line.strip()]
+            if len(squares) != len(files) or any(len(square) != 2 for square in squares):
+                failures.append(f"cache {key} holds {len(squares)} placements for {len(files)} files in {folder}")
+                continue
+            new = len(set(squares) - set(judged))
+            for square in squares:
+                judged.setdefault(square, run)
+            print(f"draw {run}: {len(files)} windows, {new} not judged before, {len(judged)} of {columns * lines} so far"
+                  f" (placements from {key})")
+            continue
+    before = len(failures)
     squares = []
     for name in files:
         layout = db.Layout()
@@ -115,6 +139,11 @@ for run in args.runs:
         squares.append(square)
     if len(set(squares)) != len(squares):
         failures.append(f"{folder} places two files in one window")
+    if key and len(failures) == before:
+        os.makedirs(args.cache, exist_ok=True)
+        with open(key + ".part", "w") as out:
+            out.write("".join(f"{column} {line}\n" for column, line in squares))
+        os.replace(key + ".part", key)
     new = len(set(squares) - set(judged))
     for square in squares:
         judged.setdefault(square, run)

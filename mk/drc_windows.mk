@@ -23,34 +23,28 @@ drc-windows:
 	$(DRC_WINDOWS_SCRIPT) $(DRC_RUNS) --out $(DRC_WINDOWS) --map $(DRC_WINDOWS:.txt=_map.txt) \
 	  | tee $(DRC_WINDOWS:.txt=_summary.txt)
 
-# draws from DRC_FIRST_SEED on, each counted against the whole run and the
-# draws before it, until DRC_QUIET draws in a row add no window or
-# DRC_MAX_DRAWS have run; a failed draw or count stops the loop
+# draws from DRC_FIRST_SEED on, DRC_DRAW_PARALLEL at once, each counted in
+# seed order against the whole run and the draws before it, until DRC_QUIET
+# draws in a row add no window; at most DRC_MAX_DRAWS, and none started after
+# DRC_UNTIL_MINUTES (0: no limit). A draw of this GDS that passed is used
+# again, so the loop goes on where an earlier one stopped. A failed draw or
+# count, or either limit, ends it with exit 1.
 DRC_FIRST_SEED ?= 11
 DRC_QUIET ?= 5
 DRC_MAX_DRAWS ?= 40
+DRC_DRAW_PARALLEL ?= 1
+DRC_UNTIL_MINUTES ?= 0
 DRC_UNTIL_LOG := $(RELEASE_DIR)/reports/drc_draws_until.txt
+DRC_WINDOWS_CACHE := $(BUILD)/drc_windows_cache
 
 drc-draws-until:
 	@mkdir -p $(dir $(DRC_UNTIL_LOG))
-	test -d $(BUILD)/signoff/whole/drc
-	runs="$(BUILD)/signoff/whole"; quiet=0; draws=0; seed=$(DRC_FIRST_SEED); : > $(DRC_UNTIL_LOG); \
-	while [ $$quiet -lt $(DRC_QUIET) ] && [ $$draws -lt $(DRC_MAX_DRAWS) ]; do \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_DRAW_JOBS) --out $(BUILD)/signoff/drc_seed$$seed \
-	    > $(BUILD)/signoff/drc_seed$$seed.txt 2>&1 || { tail -3 $(BUILD)/signoff/drc_seed$$seed.txt; exit 1; }; \
-	  runs="$$runs $(BUILD)/signoff/drc_seed$$seed"; \
-	  $(DRC_WINDOWS_SCRIPT) $$runs --out $(DRC_WINDOWS) --map $(DRC_WINDOWS:.txt=_map.txt) > $(DRC_WINDOWS:.txt=_summary.txt) \
-	    || { tail -5 $(DRC_WINDOWS:.txt=_summary.txt); exit 1; }; \
-	  new=$$(sed -n "s|^draw $(BUILD)/signoff/drc_seed$$seed: [0-9]* windows, \([0-9]*\) not judged before.*|\1|p" \
-	    $(DRC_WINDOWS:.txt=_summary.txt)); \
-	  test -n "$$new" || { echo "drc-draws-until: no count for seed $$seed"; exit 1; }; \
-	  if [ $$new -eq 0 ]; then quiet=$$((quiet + 1)); else quiet=0; fi; \
-	  echo "seed $$seed: $$(tail -1 $(BUILD)/signoff/drc_seed$$seed.txt); $$new new windows; $$quiet in a row without one" \
-	    | tee -a $(DRC_UNTIL_LOG); \
-	  seed=$$((seed + 1)); draws=$$((draws + 1)); \
-	done; \
-	grep -h "^windows" $(DRC_WINDOWS:.txt=_summary.txt) | tee -a $(DRC_UNTIL_LOG); \
-	test $$quiet -ge $(DRC_QUIET) || { echo "drc-draws-until: $(DRC_MAX_DRAWS) draws without $(DRC_QUIET) quiet ones" | tee -a $(DRC_UNTIL_LOG); exit 1; }
+	$(PYTHON_EXE) flow/drc_draws_until.py --config $(SIGNOFF_CONFIG) --gds $(RELEASE_DIR)/6_final.gds \
+	  --whole $(BUILD)/signoff/whole --draws $(BUILD)/signoff \
+	  --first-seed $(DRC_FIRST_SEED) --quiet $(DRC_QUIET) --max-draws $(DRC_MAX_DRAWS) \
+	  --parallel $(DRC_DRAW_PARALLEL) --jobs $(DRC_DRAW_JOBS) --minutes $(DRC_UNTIL_MINUTES) \
+	  --count "$(DRC_WINDOWS_SCRIPT) --out $(DRC_WINDOWS) --map $(DRC_WINDOWS:.txt=_map.txt) --cache $(DRC_WINDOWS_CACHE)" \
+	  --summary $(DRC_WINDOWS:.txt=_summary.txt) --log $(DRC_UNTIL_LOG)
 
 # the count must fail on a draw without window files and on a window file
 # that falls in no single window
@@ -67,4 +61,24 @@ drc-windows-fails:
 	if $(DRC_WINDOWS_SCRIPT) $(DRC_WINDOWS_WORK)/spread --out $(DRC_WINDOWS_WORK)/spread.txt \
 	  > $(DRC_WINDOWS_WORK)/spread.log 2>&1; then echo "drc_windows passed a file spread over windows"; exit 1; fi
 	grep "^FAIL  .*window0.gds does not fall clearly in one window" $(DRC_WINDOWS_WORK)/spread.log
-	@echo "drc-windows-fails: both bad inputs failed"
+	# a failed placement is not cached, and a cache entry that does not fit its draw fails
+	for pass in 1 2; do \
+	  if $(DRC_WINDOWS_SCRIPT) $(DRC_WINDOWS_WORK)/spread --out $(DRC_WINDOWS_WORK)/spread.txt --cache $(DRC_WINDOWS_WORK)/cache \
+	    > $(DRC_WINDOWS_WORK)/spread_cached$$pass.log 2>&1; then echo "drc_windows passed a cached spread file"; exit 1; fi; \
+	  grep -q "^FAIL  .*window0.gds does not fall clearly in one window" $(DRC_WINDOWS_WORK)/spread_cached$$pass.log; \
+	done
+	test ! -d $(DRC_WINDOWS_WORK)/cache || test -z "$$(ls $(DRC_WINDOWS_WORK)/cache)"
+	mkdir -p $(DRC_WINDOWS_WORK)/cache
+	key=$$($(PYTHON_EXE) -c "import hashlib, sys; print(hashlib.sha256(b'window0.gds\0' + open(sys.argv[1], 'rb').read()).hexdigest())" \
+	  $(DRC_WINDOWS_WORK)/spread/drc/window0.gds); printf '1 1\n2 2\n' > $(DRC_WINDOWS_WORK)/cache/$$key.txt
+	if $(DRC_WINDOWS_SCRIPT) $(DRC_WINDOWS_WORK)/spread --out $(DRC_WINDOWS_WORK)/spread.txt --cache $(DRC_WINDOWS_WORK)/cache \
+	  > $(DRC_WINDOWS_WORK)/cache_bad.log 2>&1; then echo "drc_windows passed a cache entry of two windows for one file"; exit 1; fi
+	grep "^FAIL  cache .* holds 2 placements for 1 files" $(DRC_WINDOWS_WORK)/cache_bad.log
+	# the loop of draws fails without the whole run's drc folder
+	if $(PYTHON_EXE) flow/drc_draws_until.py --config $(SIGNOFF_CONFIG) --gds $(DRC_WINDOWS_WORK)/spread/drc/window0.gds \
+	  --whole $(DRC_WINDOWS_WORK)/empty_run --draws $(DRC_WINDOWS_WORK) --first-seed 1 --quiet 5 --max-draws 1 \
+	  --parallel 1 --jobs 1 --minutes 0 --count "true" --summary $(DRC_WINDOWS_WORK)/until_summary.txt \
+	  --log $(DRC_WINDOWS_WORK)/until.log > $(DRC_WINDOWS_WORK)/until_out.log 2>&1; then \
+	  echo "drc-draws-until passed without the whole run"; exit 1; fi
+	grep "^drc-draws-until: FAIL no drc folder" $(DRC_WINDOWS_WORK)/until.log
+	@echo "drc-windows-fails: every bad input failed"
