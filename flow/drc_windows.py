@@ -8,20 +8,26 @@ import sys
 import klayout.db as db
 
 # Sign-off's DRC cuts each window it judges into a file of its own, with every
-# shape that touches the window grown by its margin. The files do not name
-# their window, so each is placed on the die's grid of 10 um windows by the
-# centres of its small shapes (vias and cell geometry), which lie in the
-# window and its margin only. Where the small shapes do not point clearly at
-# one window (a window over a macro holds few of them, and its margin many),
-# the file's extent decides: every shape touches the window grown by the
-# margin, so the window is the one that lies nearest to all of them, taken
-# only where it is at least CLEAR_EXTENT_UM nearer than the next. On run 21's
-# draw the two readings agreed on 86 of 88 files; the extent placed the one
-# ambiguous file (59% by centres) 7 um clear of the next window.
+# shape that touches the window grown by its margin (MARGIN_UM), and the
+# nearest tap. The files do not name their window, so each is placed on the
+# die's grid of 10 um windows. The file's extent decides first: every shape
+# touches the grown window, so each shape's right edge lies at most the margin
+# west of the window's left edge, and so on for each side. The window whose
+# edges lie nearest to those bounds is taken where it is within the margin
+# (EXTENT_SLACK_UM for rounding) and at least CLEAR_EXTENT_UM nearer than the
+# next. Where a tap outside the margin or an open side leaves the extent
+# unclear, the centres of the small shapes (vias and cell geometry) decide,
+# taken only where one window holds at least CLEAR_SHARE of them. On run 21's
+# draw the centres and the extent agreed on 86 of 88 files. On the draw of
+# seed 102 of release 3.0's layout the centres put a window beside a macro
+# (59% against 26% in the window west of it) into the window of another file,
+# where the extent placed it 0.59 um from its shapes, within the margin.
 WINDOW_UM = 10.0
 SMALL_UM = 1.0
 CLEAR_SHARE = 0.6
 CLEAR_EXTENT_UM = 3.0
+MARGIN_UM = 0.6
+EXTENT_SLACK_UM = 0.01
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file", help="final DEF, for the die area")
@@ -94,6 +100,7 @@ for run in args.runs:
             continue
     before = len(failures)
     squares = []
+    placed = {}
     for name in files:
         layout = db.Layout()
         layout.read(os.path.join(folder, name))
@@ -118,27 +125,30 @@ for run in args.runs:
         if not counts:
             failures.append(f"{folder}/{name} holds no small shapes")
             continue
-        ranked = sorted(counts.values(), reverse=True)
         square = max(counts, key=counts.get)
         share = counts[square] / sum(counts.values())
-        # a window beside a macro or the die edge holds few shapes, so one
-        # with twice the shapes of any other square counts as clear too
-        if share < CLEAR_SHARE and (len(ranked) > 1 and ranked[0] < 2 * ranked[1]):
-            distances = sorted(
-                (max(0.0, left + column * width - reach[0], reach[1] - (left + (column + 1) * width),
-                     bottom + line * height - reach[2], reach[3] - (bottom + (line + 1) * height)), (column, line))
-                for column in range(columns) for line in range(lines))
-            if len(distances) > 1 and distances[1][0] - distances[0][0] >= CLEAR_EXTENT_UM:
-                square = distances[0][1]
-                print(f"{folder}/{name}: {share:.0%} by centres, placed by extent at {square}, "
+        distances = sorted(
+            (max(0.0, left + column * width - reach[0], reach[1] - (left + (column + 1) * width),
+                 bottom + line * height - reach[2], reach[3] - (bottom + (line + 1) * height)), (column, line))
+            for column in range(columns) for line in range(lines))
+        if distances[0][0] <= MARGIN_UM + EXTENT_SLACK_UM and distances[1][0] - distances[0][0] >= CLEAR_EXTENT_UM:
+            if distances[0][1] != square:
+                print(f"{folder}/{name}: {share:.0%} by centres at {square}, placed by extent at {distances[0][1]}, "
                       f"{distances[0][0]:.2f} um from its shapes against {distances[1][0]:.2f} um for the next")
-            else:
-                failures.append(f"{folder}/{name} does not fall clearly in one window ({share:.0%} in the likeliest, "
-                                f"and by extent {distances[0][0]:.2f} um against {distances[1][0]:.2f} um)")
-                continue
+            square = distances[0][1]
+        elif share >= CLEAR_SHARE:
+            print(f"{folder}/{name}: extent unclear (nearest {distances[0][1]} at {distances[0][0]:.2f} um against "
+                  f"{distances[1][0]:.2f} um), placed by centres at {square} with {share:.0%}"
+                  + ("" if distances[0][1] == square else ", NOT the nearest by extent"))
+        else:
+            failures.append(f"{folder}/{name} does not fall clearly in one window ({share:.0%} in the likeliest, "
+                            f"and by extent {distances[0][0]:.2f} um against {distances[1][0]:.2f} um)")
+            continue
         squares.append(square)
-    if len(set(squares)) != len(squares):
-        failures.append(f"{folder} places two files in one window")
+        placed.setdefault(square, []).append(f"{name} ({share:.0%} by centres)")
+    for square, names in placed.items():
+        if len(names) > 1:
+            failures.append(f"{folder} places {len(names)} files in window {square}: {', '.join(names)}")
     if key and len(failures) == before:
         os.makedirs(args.cache, exist_ok=True)
         with open(key + ".part", "w") as out:
