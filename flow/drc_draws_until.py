@@ -66,8 +66,9 @@ gds_sha = sha256(args.gds)
 
 
 def last_line(path):
+    """The verdict of a draw, without the list of checks that --only left out."""
     lines = [line.rstrip() for line in open(path)] if os.path.isfile(path) else []
-    return lines[-1] if lines else "(no output)"
+    return lines[-1].split("; not run:")[0] if lines else "(no output)"
 
 
 def reusable(folder):
