@@ -167,9 +167,36 @@ with open(args.out, "w") as out:
 print(f"windows judged {len(judged)} of {columns * lines} ({columns} x {lines} of {width:.3f} x {height:.3f} um)")
 unjudged = [(column, line) for column in range(columns) for line in range(lines) if (column, line) not in judged]
 print(f"windows never judged {len(unjudged)}" + (f", first {unjudged[:6]}" if unjudged else ""))
+# what the never-judged windows hold: the origins of the placed cells in the
+# final DEF, fill, decap and tap cells left out
+cells = {}
+in_components = False
+component = re.compile(r"^\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+for line in open(args.def_file):
+    if line.startswith("COMPONENTS"):
+        in_components = True
+        continue
+    if line.startswith("END COMPONENTS"):
+        break
+    match = component.match(line) if in_components else None
+    if match and not re.match(r"^(FILLER|DECAP|TAPCELL)", match.group(1)):
+        square = (min(columns - 1, int((int(match.group(2)) / units - left) / width)),
+                  min(lines - 1, int((int(match.group(3)) / units - bottom) / height)))
+        cells[square] = cells.get(square, 0) + 1
+if not cells:
+    failures.append(f"no placed cells in the COMPONENTS of {args.def_file}")
+    finish()
+empty = [square for square in unjudged if not cells.get(square)]
+held = sum(cells.get(square, 0) for square in unjudged)
+print(f"never judged: {len(empty)} windows hold no cell origin (macros, or fill alone); the other "
+      f"{len(unjudged) - len(empty)} hold {held} of {sum(cells.values())} placed instances "
+      f"({100.0 * held / sum(cells.values()):.1f}%), at most {max([cells.get(square, 0) for square in unjudged] or [0])} "
+      f"in one window, against {max(cells.values())} in the fullest window")
 if args.map:
     with open(args.map, "w") as out:
-        out.write(f"windows of {width:.3f} x {height:.3f} um, west to east, north row first; # judged, . never judged\n")
+        out.write(f"windows of {width:.3f} x {height:.3f} um, west to east, north row first; # judged, "
+                  f". never judged, o never judged and without a cell origin (macros, or fill alone)\n")
         for line in reversed(range(lines)):
-            out.write("".join("#" if (column, line) in judged else "." for column in range(columns)) + "\n")
+            out.write("".join("#" if (column, line) in judged else "." if cells.get((column, line)) else "o"
+                              for column in range(columns)) + "\n")
 finish()

@@ -74,6 +74,19 @@ drc-windows-fails:
 	if $(DRC_WINDOWS_SCRIPT) $(DRC_WINDOWS_WORK)/spread --out $(DRC_WINDOWS_WORK)/spread.txt --cache $(DRC_WINDOWS_WORK)/cache \
 	  > $(DRC_WINDOWS_WORK)/cache_bad.log 2>&1; then echo "drc_windows passed a cache entry of two windows for one file"; exit 1; fi
 	grep "^FAIL  cache .* holds 2 placements for 1 files" $(DRC_WINDOWS_WORK)/cache_bad.log
+	# a DEF without placed cells fails the count of what the never-judged windows hold
+	mkdir -p $(DRC_WINDOWS_WORK)/one/drc
+	$(PYTHON_EXE) -c "import klayout.db as db, sys; \
+	  layout = db.Layout(); layout.dbu = 0.001; cell = layout.create_cell('tph'); layer = layout.layer(19, 0); \
+	  [cell.shapes(layer).insert(db.DBox(x, y, x + 0.1, y + 0.1)) for x in (3.0, 5.0, 7.0) for y in (3.0, 5.0, 7.0)]; \
+	  layout.write(sys.argv[1])" $(DRC_WINDOWS_WORK)/one/drc/window0.gds
+	$(DRC_WINDOWS_SCRIPT) $(DRC_WINDOWS_WORK)/one --out $(DRC_WINDOWS_WORK)/one.txt > $(DRC_WINDOWS_WORK)/one.log 2>&1 \
+	  || { cat $(DRC_WINDOWS_WORK)/one.log; echo "drc_windows failed a window file in window (0, 0)"; exit 1; }
+	grep "^windows judged 1 of" $(DRC_WINDOWS_WORK)/one.log
+	grep -E "^(UNITS|DIEAREA)" $(RELEASE_DIR)/6_final.def > $(DRC_WINDOWS_WORK)/no_cells.def
+	if $(PYTHON_EXE) flow/drc_windows.py $(DRC_WINDOWS_WORK)/no_cells.def $(DRC_WINDOWS_WORK)/one --out $(DRC_WINDOWS_WORK)/no_cells.txt \
+	  > $(DRC_WINDOWS_WORK)/no_cells.log 2>&1; then echo "drc_windows passed a DEF without placed cells"; exit 1; fi
+	grep "^FAIL  no placed cells in the COMPONENTS" $(DRC_WINDOWS_WORK)/no_cells.log
 	# the loop of draws fails without the whole run's drc folder
 	if $(PYTHON_EXE) flow/drc_draws_until.py --config $(SIGNOFF_CONFIG) --gds $(DRC_WINDOWS_WORK)/spread/drc/window0.gds \
 	  --whole $(DRC_WINDOWS_WORK)/empty_run --draws $(DRC_WINDOWS_WORK) --first-seed 1 --quiet 5 --max-draws 1 \
