@@ -257,7 +257,7 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - ``make views-check`` failed on the ``func`` and ``capture`` SDC views (4.06 ps at SS against 2 ps), so ``make signoff`` exited 2 on a layout that sign-off passed. One view per mode with one reference register cannot be right at both corners.
      - One SDC view per mode and corner (``tph_MODE_CORNER.sdc``), each written in a session with that corner alone and its own reference register, and read back at its corner (Integration notes, Hand-off views).
-     - On release 2.0's layout all six readings came within 0.00 ps of sign-off's. ``make views-check-fails`` adds an FF view whose port budgets are 3 ps longer and requires that its setup line fail alone. That case fails only while the worst FF setup path of ``func`` runs through a port. Run 24: all six readings of release 3.0 within 0.01 ps of sign-off's, and the 3 ps view failed with -3.00 ps at FF. ``make signoff`` has not yet run from start to end on release 3.0 with these rules.
+     - On release 2.0's layout all six readings came within 0.00 ps of sign-off's. ``make views-check-fails`` adds an FF view whose port budgets are 3 ps longer and requires that its setup line fail alone. That case fails only while the worst FF setup path of ``func`` runs through a port. Run 24: all six readings of release 3.0 within 0.01 ps of sign-off's, and the 3 ps view failed with -3.00 ps at FF. Run 25: a fresh clone's ``make signoff`` passed ``make views-check`` and ``make views-check-fails`` and exited 0.
    * - L2
      - Moderate
      - The sampling bench covered non-stalling full-line traffic only. The reset-gate bench's ``STEER_EN`` case could not fail on the ungated copy, and no case drove a stale table request.
@@ -271,5 +271,5 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
    * - L4
      - Minor
      - Nine DRC draws of release 2.0 judged 275 of 437 windows together, and the later draws added 8 to 18 windows each.
-     - ``make drc-draws-until`` draws from a first seed until five draws in a row add no window, and writes a map of the windows never judged.
-     - Open. Run 24's whole run judged 88 windows with 0 violations. The first further draw (seed 101) had not ended after about 30 minutes on a loaded machine and was stopped, so no further window was judged on release 3.0 (runs/24_release_3_0.rst).
+     - ``make drc-draws-until`` draws from a first seed until five draws in a row add no window, several at once and counted in seed order, using again a passed draw of the same GDS. It writes a map of the windows never judged and what they hold. The count places a window file by its extent within sign-off's 0.6 um margin first, and by the centres of its small shapes only where the extent is unclear: by centres, a file beside a macro in the draw of seed 102 fell into another file's window.
+     - Open. Run 25: seeds 101 to 113 on release 3.0's GDS, each with 0 violations. Together with the whole run they judged 292 of 437 windows. The last five draws added 16, 4, 6, 4 and 6, so five draws in a row without a new window are not reached. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, runs/25_drc_draws.txt). ``make drc-windows-fails`` requires failures on a draw without window files, a file spread over windows, a cache entry that does not fit its draw, a DEF without placed cells, and the loop without the whole run.

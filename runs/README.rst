@@ -222,3 +222,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 router markers, sign-off DRC passed
      - standard cells 42.27 mW of 82.28 mW
+   * - 25_release_3_0_clone
+     - 72cf8e6
+     - fresh clone, empty build folder and HOME, ``make signoff SIGNOFF_JOBS=12``: SIGNOFF PASS and exit 0, the same layout as run 24; 13 further DRC draws on run 24's GDS judged 292 of 437 windows with 0 violations (L4 open)
+     - +8.4 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0 violations
+     - standard cells 42.27 mW of 82.28 mW

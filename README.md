@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 3.0** is a 1.1 GHz speed grade of release 2.0: a new layout from the same RTL, with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, timed with `core_clk` at 0.909 ns in func and capture (1.0 ns from the tester in shift). Its layout is run 24 (runs/24_release_3_0.rst), built by the flow of commit d4daee9 and later. The repair reached SLVT at every stage, every post-route stage extracts as sign-off does, and a new step keeps the port registers within 5% of the period of their mean arrival (Specification, Timing plan of release 3.0). The whole sign-off run of run 24 met setup at SS with +8.4 ps and hold at FF with +1.7 ps. The release run at commit 81bc5bc ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.0_signoff.txt). Still open for release 3.0: a fresh clone's rebuild, and the DRC draws until five in a row add no window (design review L4). The chip tells the grades apart by its die revision (Interface).
+**Release 3.0** is a 1.1 GHz speed grade of release 2.0: a new layout from the same RTL, with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, timed with `core_clk` at 0.909 ns in func and capture (1.0 ns from the tester in shift). Its layout is run 24 (runs/24_release_3_0.rst), built by the flow of commit d4daee9 and later. The repair reached SLVT at every stage, every post-route stage extracts as sign-off does, and a new step keeps the port registers within 5% of the period of their mean arrival (Specification, Timing plan of release 3.0). The whole sign-off run of run 24 met setup at SS with +8.4 ps and hold at FF with +1.7 ps. The release run at commit 81bc5bc ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.0_signoff.txt). A fresh clone of commit 72cf8e6 with an empty build folder and an empty HOME rebuilt the same layout with `make signoff SIGNOFF_JOBS=12`, ended `SIGNOFF PASS tph: 30 passed` and exited 0 in 4 h 34 min (run 25, runs/25_release_3_0_clone.rst). Still open for release 3.0: the DRC draws until five in a row add no window (design review L4); thirteen further draws judged 292 of 437 windows with no violation. The chip tells the grades apart by its die revision (Interface).
 
 **Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by commit f3240ed (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, queue-read data held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`, and the release run at commit 2146212 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_2.0_signoff.txt). A fresh clone of commit 828fcb2 with an empty build folder and an empty HOME rebuilt the same layout byte for byte with `make signoff SIGNOFF_JOBS=12` and ended `SIGNOFF PASS tph: 30 passed` in 2 h 6 min (run 23, runs/23_release_2_0_clone.rst); of the own checks only `make views-check` failed, as listed below. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
 
@@ -45,13 +45,12 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 ## Closed and open
 
-Closed for release 3.0 (run 24): every target in the table above at 0.909 ns, with nothing in `signoff/pending`; the reading of release 2.0 at 0.909 ns and the timing plan (Specification, Timing plan of release 3.0); SDC views per mode and corner, read back within 2 ps (Design review L1; on release 2.0's layout all six readings equal to sign-off's); the new sampling and reset-gate cases, each failing on its faulty copy (L2); sign-off's extraction in every post-route stage (L3). The whole sign-off run of run 24 ended `SIGNOFF FAIL tph: 28 passed; failed: rebuilt`, because the views were renewed after it started; `signoff run --only rebuilt` then passed 10 of 10 against the committed views. Closed for release 2.0 (run 22) and earlier: the power plan and its breakdown, `CTRL.ST_INVALID_LOCAL` in the base layers, the spares within 40 um of every unit's control registers (J2), the sampling bench (J1), the hold margin per mode and corner (J3), the AXI control gated by the hold flag (K1), the slew split and the last-fix stage (K2), the first functional metal-only change (H1 to H3), the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3) and further DRC and mutant draws (G4). The large views of release 1.2 are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
+Closed for release 3.0 (runs 24 and 25): every target in the table above at 0.909 ns, with nothing in `signoff/pending`; the reading of release 2.0 at 0.909 ns and the timing plan (Specification, Timing plan of release 3.0); SDC views per mode and corner, read back within 2 ps (Design review L1; on release 2.0's layout all six readings equal to sign-off's); the new sampling and reset-gate cases, each failing on its faulty copy (L2); sign-off's extraction in every post-route stage (L3); a fresh clone's `make signoff` to SIGNOFF PASS with exit 0 (run 25). The whole sign-off run of run 24 ended `SIGNOFF FAIL tph: 28 passed; failed: rebuilt`, because the views were renewed after it started; `signoff run --only rebuilt` then passed 10 of 10 against the committed views. Closed for release 2.0 (run 22) and earlier: the power plan and its breakdown, `CTRL.ST_INVALID_LOCAL` in the base layers, the spares within 40 um of every unit's control registers (J2), the sampling bench (J1), the hold margin per mode and corner (J3), the AXI control gated by the hold flag (K1), the slew split and the last-fix stage (K2), the first functional metal-only change (H1 to H3), the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3) and further DRC and mutant draws (G4). The large views of release 1.2 are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- No fresh clone has rebuilt the release 3.0 layout with an empty build folder and HOME. Its layout was built in two parts across a flow change (runs/24_release_3_0.rst).
-- DRC windows across draws (L4): `make drc-draws-until` was started on the release 3.0 layout beside the closure runs and had not reached five draws in a row without a new window (runs/24_release_3_0.rst). On release 2.0, nine draws judged 275 of 437 windows.
+- DRC windows across draws (L4): in run 25, `make drc-draws-until` drew seeds 101 to 113 on the release 3.0 GDS. Together with the whole run these judged 292 of 437 windows, with 0 violations in each draw. The last five draws added 16, 4, 6, 4 and 6 windows, so five draws in a row without a new window are not reached, and the loop stopped at its time budget. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, map in runs/25_drc_draws.txt). On release 2.0, nine draws judged 275 windows.
 - The hold margin at FF is +1.7 ps in func and capture, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session, which read 2.3 ps more than sign-off at FF alone (L3).
-- `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). On run 24 `make views-check` passed all six readings within 0.01 ps of sign-off's and `make views-check-fails` caught the 3 ps view, each run on its own after the views rules changed, so `make signoff` has not yet run to its end with exit 0 on release 3.0 (runs/24_release_3_0.rst).
+- `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 25, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`, which exited 0.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
 - Mutant 8 of the default draw, which holds a counter's clock gate open, survives and is not proved.
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
@@ -95,7 +94,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
 | `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode, on the RTL, and the copy without the hold-flag gating that must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
-| `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on until `DRC_QUIET` draws in a row add no window (five by default, at most `DRC_MAX_DRAWS`), with a map of the windows never judged |
+| `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on, `DRC_DRAW_PARALLEL` at once with `DRC_DRAW_JOBS` cores each, counted in seed order until `DRC_QUIET` draws in a row add no window (five by default; at most `DRC_MAX_DRAWS`, and none started after `DRC_UNTIL_MINUTES`). It writes a map of the windows never judged and what they hold. A passed draw of the same GDS is used again, so a stopped loop goes on where it ended |
 | `make path-groups`, `make path-groups-fails` | Setup paths at SS grouped by start and end unit, with logic depth, cell and wire delay and the clock's share (`PATH_STAGE`, `PATH_MODE`; `PATH_SPEF` for a routed stage), and the bad reports that the grouping must reject |
 | `make shift-sim`, `make xcheck-sim` and their `-negative` targets | Shift simulation through all sixteen chains, the four-state simulation, and the bad inputs that each must reject |
 
