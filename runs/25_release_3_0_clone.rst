@@ -81,3 +81,6 @@ Every draw's ``drc`` check passed with 0 violations. The loop stopped at its tim
 The map is in runs/25_drc_draws.txt.
 
 Since seed 109 the draws have added 3 to 16 windows each. Sign-off seldom draws windows with few wires, so five draws in a row without a new window are still far off. The loop takes up again where it stopped, because a passed draw of the same GDS is used again. L4 stays open.
+
+A third loop drew seeds 114 to 117, four at a time (``DRC_DRAW_PARALLEL=4``, 38 and 39 minutes each). Each of the four draws passed ``drc`` with 0 violations. Seeds 114 and 115 added 5 and 3 windows, so 300 of 437 windows are judged. The count then failed on seed 116: one of its files (window87, 58% of its small shapes in the likeliest window) lies 9.84 um from two windows by its extent, so the count cannot place it. Seeds 116 and 117 are therefore not counted. This is a listed miss of the count, not of the layout. The map in runs/25_drc_draws.txt is the one of seeds 101 to 113.
+

@@ -48,7 +48,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 Closed for release 3.0 (runs 24 and 25): every target in the table above at 0.909 ns, with nothing in `signoff/pending`; the reading of release 2.0 at 0.909 ns and the timing plan (Specification, Timing plan of release 3.0); SDC views per mode and corner, read back within 2 ps (Design review L1; on release 2.0's layout all six readings equal to sign-off's); the new sampling and reset-gate cases, each failing on its faulty copy (L2); sign-off's extraction in every post-route stage (L3); a fresh clone's `make signoff` to SIGNOFF PASS with exit 0 (run 25). The whole sign-off run of run 24 ended `SIGNOFF FAIL tph: 28 passed; failed: rebuilt`, because the views were renewed after it started; `signoff run --only rebuilt` then passed 10 of 10 against the committed views. Closed for release 2.0 (run 22) and earlier: the power plan and its breakdown, `CTRL.ST_INVALID_LOCAL` in the base layers, the spares within 40 um of every unit's control registers (J2), the sampling bench (J1), the hold margin per mode and corner (J3), the AXI control gated by the hold flag (K1), the slew split and the last-fix stage (K2), the first functional metal-only change (H1 to H3), the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3) and further DRC and mutant draws (G4). The large views of release 1.2 are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- DRC windows across draws (L4): in run 25, `make drc-draws-until` drew seeds 101 to 113 on the release 3.0 GDS. Together with the whole run these judged 292 of 437 windows, with 0 violations in each draw. The last five draws added 16, 4, 6, 4 and 6 windows, so five draws in a row without a new window are not reached, and the loop stopped at its time budget. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, map in runs/25_drc_draws.txt). On release 2.0, nine draws judged 275 windows.
+- DRC windows across draws (L4): in run 25, `make drc-draws-until` drew seeds 101 to 113 on the release 3.0 GDS. Together with the whole run these judged 292 of 437 windows, with 0 violations in each draw. The last five draws added 16, 4, 6, 4 and 6 windows, so five draws in a row without a new window are not reached, and the loop stopped at its time budget. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, map in runs/25_drc_draws.txt). Seeds 114 and 115 brought the count to 300. Seeds 116 and 117 also passed with 0 violations but are not counted: the count cannot place one of seed 116's files, which by its extent lies 9.84 um from two windows, and fails there. On release 2.0, nine draws judged 275 windows.
 - The hold margin at FF is +1.7 ps in func and capture, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session, which read 2.3 ps more than sign-off at FF alone (L3).
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 25, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`, which exited 0.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
