@@ -89,10 +89,17 @@ check(keepout is not None, f"a hard placement blockage of at least {KEEPOUT_SIZE
 if keepout is not None:
     centre_x = um(keepout.xMin() + keepout.xMax()) / 2
     centre_y = um(keepout.yMin() + keepout.yMax()) / 2
-    want_x = um(core.xMin()) + um(core.dx()) / 3
+    # a third of the way in from the die's west edge, half way up the core
+    want_x = um(die.xMin()) + um(die.dx()) / 3
     want_y = um(core.yMin()) + um(core.dy()) / 2
     check(abs(centre_x - want_x) <= KEEPOUT_PLACE_TOLERANCE_UM and abs(centre_y - want_y) <= KEEPOUT_PLACE_TOLERANCE_UM,
           f"keep-out centred at {centre_x:.3f} {centre_y:.3f}, planned {want_x:.3f} {want_y:.3f}")
+    half = KEEPOUT_SIZE_UM / 2
+    check(um(keepout.xMin()) <= want_x - half and um(keepout.xMax()) >= want_x + half
+          and um(keepout.yMin()) <= want_y - half and um(keepout.yMax()) >= want_y + half,
+          f"keep-out x {um(keepout.xMin()):.3f} to {um(keepout.xMax()):.3f}, y {um(keepout.yMin()):.3f} to "
+          f"{um(keepout.yMax()):.3f} um covers the monitor's x {want_x - half:.3f} to {want_x + half:.3f}, "
+          f"y {want_y - half:.3f} to {want_y + half:.3f} um")
     check(um(keepout.dx()) <= KEEPOUT_SIZE_UM + 1 and um(keepout.dy()) <= KEEPOUT_SIZE_UM + 1,
           f"keep-out {um(keepout.dx()):.3f} x {um(keepout.dy()):.3f} um")
 

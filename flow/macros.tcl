@@ -142,11 +142,14 @@ place_on_grid $steer_table $table_left [expr {$core_top - $table_height}] MY -1
 place_on_grid $pasid_table [left_on_sites [expr {$table_left + $steer_width + $table_channel}] 1] \
   [expr {$core_top - $table_height}] R0 -1
 
-# keep-out for the process and thermal monitor
+# keep-out for the process and thermal monitor, centred a third of the way
+# in from the block's west edge (the die outline, which the chip sees) and
+# half way up the core; its edges move outward onto sites and rows
 set keepout_size 25.0
-set core_width [expr {$core_right - [microns [$core xMin]]}]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
 set core_height [expr {$core_top - $core_bottom}]
-set keepout_x [expr {[microns [$core xMin]] + $core_width / 3.0}]
+set keepout_x [expr {[microns [$die xMin]] + $die_width / 3.0}]
 set keepout_y [expr {$core_bottom + $core_height / 2.0}]
 set keepout [list \
   [left_on_sites [expr {$keepout_x - $keepout_size / 2}] -1] \

@@ -78,7 +78,8 @@ check-placed: $(PNR_DIR)/3_place.odb
 	$(CHECK_PLACED) $(PNR_DIR)/3_place.odb --chains $(PNR_DIR)/reports/scan_chains.txt --settings mk/pnr.mk \
 	  2>&1 | tee $(PNR_DIR)/reports/check_placed.txt | grep -E "^(pass|FAIL|check_placed)"
 
-# the check must fail on a cell in the keep-out and on M8 as the top routing layer
+# the check must fail on a cell in the keep-out, on the keep-out centred on the
+# core's third instead of the die's, and on M8 as the top routing layer
 check-placed-fails: $(PNR_DIR)/3_place.odb
 	@mkdir -p $(PNR_WORK)
 	PLACED_DB=$(PNR_DIR)/3_place.odb BAD_DB=$(PNR_WORK)/keepout_cell.odb \
@@ -87,6 +88,13 @@ check-placed-fails: $(PNR_DIR)/3_place.odb
 	  --settings mk/pnr.mk > $(PNR_WORK)/check_keepout_cell.txt 2>&1; then \
 	  echo "check_placed passed a cell in the keep-out"; exit 1; fi
 	grep "^FAIL  no instance in the keep-out" $(PNR_WORK)/check_keepout_cell.txt
+	PLACED_DB=$(PNR_DIR)/3_place.odb BAD_DB=$(PNR_WORK)/keepout_core_third.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/keepout_core_third.tcl > $(PNR_WORK)/keepout_core_third.log
+	if $(CHECK_PLACED) $(PNR_WORK)/keepout_core_third.odb --chains $(PNR_DIR)/reports/scan_chains.txt \
+	  --settings mk/pnr.mk > $(PNR_WORK)/check_keepout_core_third.txt 2>&1; then \
+	  echo "check_placed passed the keep-out centred on the core's third"; exit 1; fi
+	grep "^FAIL  keep-out centred at" $(PNR_WORK)/check_keepout_core_third.txt
+	grep "^FAIL  keep-out x .* covers the monitor's" $(PNR_WORK)/check_keepout_core_third.txt
 	sed 's/^MAX_ROUTING_LAYER := M7$$/MAX_ROUTING_LAYER := M8/' mk/pnr.mk > $(PNR_WORK)/settings_m8.mk
 	if $(CHECK_PLACED) $(PNR_DIR)/3_place.odb --chains $(PNR_DIR)/reports/scan_chains.txt \
 	  --settings $(PNR_WORK)/settings_m8.mk > $(PNR_WORK)/check_settings_m8.txt 2>&1; then \
