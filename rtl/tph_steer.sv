@@ -93,7 +93,13 @@ module tph_steer
   logic st_invalid;
 
   // register port access. the table is taken in the cycle after the request
-  // is seen, so that the front knows a cycle ahead that its lookup must wait
+  // is seen, so that the front knows a cycle ahead that its lookup must wait.
+  // the error flag says whether the macro missed the access: it is cleared
+  // at the edge that ends ACCESS_TABLE with the reset low, which is the edge
+  // that writes or reads the macro, and a reset sets it only before that
+  // edge. a reset in ACCESS_DATA or ACCESS_DONE leaves the response of an
+  // access that has reached the table as it is; a read still captures its
+  // word at the end of ACCESS_DATA, since the macro output holds it then
   assign access = (access_state == ACCESS_TABLE);
   assign access_next = !rst & (access_state == ACCESS_IDLE) & tbl_req;
 
@@ -105,7 +111,9 @@ module tph_steer
       else begin
         access_state <= ACCESS_IDLE;
       end
-      access_err <= 1'b1;
+      if ((access_state == ACCESS_IDLE) | (access_state == ACCESS_TABLE)) begin
+        access_err <= 1'b1;
+      end
     end
     else begin
       case (access_state)
@@ -116,10 +124,10 @@ module tph_steer
         end
         ACCESS_TABLE: begin
           access_state <= ACCESS_DATA;
+          access_err <= 1'b0;
         end
         ACCESS_DATA: begin
           access_state <= ACCESS_DONE;
-          access_err <= 1'b0;
         end
         default: begin
           if (!tbl_req) begin
