@@ -95,34 +95,44 @@ Positions are pin centres along the edge, in um from the die's lower left corner
 Clocks
 ------
 
-``core_clk`` is the only clock input. It runs at 1.0 GHz in functional and capture modes, and at up to 1.0 GHz in shift. Every flip-flop hangs from its one root, and the block makes its other clocks from it with clock gates in ``tph_clkgen``.
+``core_clk`` is the only clock input. Every flip-flop hangs from its one root, and the block makes its other clocks from it with clock gates in ``tph_clkgen``. Release 3.0 is timed at the periods of its 1.1 GHz grade.
 
-.. list-table:: Clocks at the registers, run 12
+.. list-table:: Clocks of release 3.0
    :header-rows: 1
-   :widths: 18 34 14 14 20
+   :widths: 18 40 24 18
 
    * - Clock
      - Source
      - Period
      - Modes
-     - Mean arrival at SS and FF (ps)
    * - ``core_clk``
      - Port ``core_clk``
-     - 1.0 ns
+     - 0.909 ns in func and capture, 1.0 ns in shift
      - all
-     - 420, 248
    * - ``axi_clk``
      - ``core_clk`` gated every second cycle
-     - 2.0 ns
+     - 1.818 ns
      - func, capture
-     - 497, 288
    * - ``shift_clk0`` to ``shift_clk3``
      - ``core_clk`` gated at shift phase 0 to 3
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - shift
-     - 399 to 444, 238 to 263
 
-The arrivals are the mean over the registers of each clock in the final timing reports of ``make finish``, on the extraction that sign-off's slack agrees with, counted from the ``core_clk`` pin. They are part of the block's timing model, and the chip balances its own ``core_clk`` tree against the ``core_clk`` figure. The registers on port paths lie within 40.1 ps of that mean at SS (sign-off of run 12).
+.. list-table:: Clock insertion at the ``core_clk`` pin, run 24
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Liberty view
+     - Shortest (ps)
+     - Longest (ps)
+   * - ``tph_ss.lib``, SS
+     - 218.0
+     - 508.8
+   * - ``tph_ff.lib``, FF
+     - 163.8
+     - 325.0
+
+The insertion figures are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``core_clk`` pin in the Liberty views of run 24, which run 25 rebuilt byte for byte. They give the shortest and longest clock path from the pin to a register clock pin inside the block. The views time the AXI registers from the ``core_clk`` pin through their divider gate, so those registers lie within the same range. The views hold no mean arrival and nothing of the shift clocks. A chip that times the block through these views finds the tree inside every arc, and its clock tree builder takes the two figures as the insertion delay of the ``core_clk`` pin. The port budgets count from the mean clock arrival at the port registers, and every port register of run 24 lies within 40.9 ps of that mean at SS (sign-off).
 
 The block divides ``core_clk`` by two into ``axi_clk`` for its AXI4-Lite slave, so the AXI ports are synchronous to ``core_clk`` but change and are sampled only on every second core edge. ``axi_clk_phase`` is a ``core_clk`` register output that is high in each core cycle ending on a rising edge of ``axi_clk``.
 
@@ -147,7 +157,7 @@ Both reset inputs are asynchronous and active low. The block samples each throug
      - What the block does
      - What the chip must do
    * - ``core_rst_n`` alone
-     - Resets the core domain and holds it for at least 16 core cycles after the synchronized release. ``eg_reset`` is high, and ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low. Lines in the pipeline and open queue reads are lost, the in-flight table empties, every slice gets its 16 credits back and the counters clear. Queue memory and tables keep their contents, since the SRAMs are disabled during the reset. Table accesses answer SLVERR and ``STATUS.CORE_RESET`` reads 1.
+     - Resets the core domain and, in func, holds it for 16 core cycles after the synchronized release. ``eg_reset`` is high, and ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low. Lines in the pipeline and open queue reads are lost, the in-flight table empties, every slice gets its 16 credits back and the counters clear. Queue memory and tables keep their contents, since the SRAMs are disabled during the reset. Table accesses that meet the reset answer SLVERR (Interface, Resets) and ``STATUS.CORE_RESET`` reads 1.
      - Quiesce the transaction layer and the queue engine first, or have the queue engine reissue its open reads. The slices clear themselves under ``eg_reset`` as described below. The AXI clock keeps running.
    * - ``axi_rst_n`` alone
      - Resets the AXI domain. ``CTRL`` clears, so ``STEER_EN`` is 0 and every following write is dropped. The staging registers clear and a transaction in progress is lost. The AXI ready and valid outputs are low. Lines already steered complete.
@@ -163,9 +173,9 @@ The combination of ``scan_en`` high and ``test_mode`` low is not a mode. The chi
 ``eg_reset`` and the slices
 ---------------------------
 
-``eg_reset`` is a registered ``core_clk`` output with the egress budget. It is high while the core domain is in reset, including the stretch after the reset input is released, and it rises and falls at the times given in Specification, Resets. While it is high every slice must discard the lines it has received and not finished, empty its receive buffer, and keep no credit and no state for those lines. All of this must be done before ``eg_reset`` falls, within its minimum width of 16 core cycles. After it falls the block sends up to 16 lines to each slice before the first credit comes back, so each slice must then have 16 free places.
+``eg_reset`` is a registered ``core_clk`` output with the egress budget. It is high while the core domain is in reset, including the stretch after the reset input is released, and it rises and falls at the times given in Specification, Resets. While it is high every slice must discard the lines it has received and not finished, empty its receive buffer, and keep no credit and no state for those lines. All of this must be done before ``eg_reset`` falls. In func ``eg_reset`` lasts at least 16 core cycles, and in ``test_mode`` it follows ``core_rst_n``. After it falls the block sends up to 16 lines to each slice before the first credit comes back, so each slice must then have 16 free places.
 
-A slice on ``core_clk`` samples ``eg_reset`` directly. A slice on another clock synchronizes it, and its synchronizer latency counts against the same minimum width.
+A slice on ``core_clk`` samples ``eg_reset`` directly. A slice on another clock synchronizes it, and its synchronizer latency counts against the width of ``eg_reset``.
 
 ``eg_reset`` and ``eg_valid`` are unknown after power-up until ``eg_reset`` first rises, because both come from flip-flops that load the next value of the core reset. The slices must be held in their own reset over that time and ignore the egress port until ``eg_reset`` has been seen high.
 
@@ -238,34 +248,46 @@ The block has one supply, VDD, and its ground, VSS, at the kit's nominal 0.70 V.
 
 Twenty bumps, ten of each net, alternate on a 50 um grid centred on the die, at the sites given in Specification, Power. The pads are taken as 16 um squares. Each pad feeds the M9 straps of its own net under it at points 2 um apart (``signoff/tph.sources.toml``), and every drop figure below is taken from these points. The chip places the block so that its bump grid falls on these sites with the same nets, or reruns the IR analysis with its own bump positions and pad sizes.
 
-The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the layout of run 12. The functional row is the project's own script, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
+The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the release 3.0 layout. The functional row is the project's own script at 1.25 times an assumed peak at 1.1 GHz, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
 
-.. list-table:: IR share of the block, run 12, TT
+.. list-table:: IR share of the block, run 24, TT
    :header-rows: 1
-   :widths: 34 12 13 13 14 14
+   :widths: 24 10 9 12 12 9 12 12
 
    * - Case
      - Power
      - VDD, block
      - VDD, left
+     - VDD, worst cell pin (um)
      - VSS, block
      - VSS, left
+     - VSS, worst cell pin (um)
    * - 1.25 times the functional peak, ``make ir-peak``
-     - 149.0 mW
-     - 2.41%
-     - 0.59% (4.1 mV)
-     - 2.49%
-     - 0.51% (3.6 mV)
+     - 151.0 mW
+     - 2.70%
+     - 0.30% (2.1 mV)
+     - 51.4, 113.7
+     - 2.50%
+     - 0.50% (3.5 mV)
+     - 51.4, 113.4
    * - Shift at 50% toggle, ``make ir-shift``
-     - 23.6 mW
-     - 0.77%
-     - 2.23% (15.6 mV)
-     - 0.90%
-     - 2.10% (14.7 mV)
+     - 21.1 mW
+     - 1.19%
+     - 1.81% (12.7 mV)
+     - 51.4, 113.7
+     - 1.07%
+     - 1.93% (13.5 mV)
+     - 51.4, 113.9
+   * - Sign-off's IR check, peak window of the workload
+     - 82.28 mW
+     - 1.89%
+     - 
+     - 
+     - 1.71%
+     - 
+     - 
 
-Sign-off's own IR check of run 12, on the peak window of the workload at 81.21 mW, found 1.74% on VDD and 1.65% on VSS against its limit of 2.4% (3% / 1.25). Scaled to 1.25 times that power these give 2.18% and 2.06%, below the script's figures. Every one of these figures rests on the SRAM power estimates of Specification, Power (4 mW per 256x128 macro and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates.
-
-In the maps of run 12 the worst drop lies near x = 112.6 um in every case: at (112.64, 91.53) um on VDD and (112.64, 140.94) um on VSS at 1.25 times the peak, and near (112.59, 48.7) um on both rails in shift. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
+Run 25 rebuilt the layout, and its ``make ir-peak`` and ``make ir-shift`` reports equal those of run 24. Sign-off's own check is held to 2.4% (3% / 1.25) at the workload's power, and its figures scaled to 1.25 times that power stay below the script's. Every one of these figures rests on the SRAM power estimates of Specification, Power, taken at 1.1 GHz (4.4 mW per 256x128 macro and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates. The worst cell pins are given in um from the die's lower left corner, and in run 24 they lie at the west edge of the monitor keep-out at half height, in both modes and on both rails. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
 
 Monitor keep-out
 ----------------
@@ -522,7 +544,7 @@ Open items
 
 The layout of run 18, release 1.1's with the metal change, passed the whole sign-off run with nothing in ``signoff/pending``, and release 1.2 rests on it: a fresh clone rebuilt it and passed, and the release run on commit d940685 ended ``SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults`` (runs/19_release_1_2.rst). The layout of run 16 is release 1.1's: the release run on commit 3cf97a8 ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults`` (runs/17_release_1_1.rst). Release 1.0 rests on run 12's layout (runs/14_release.rst). What stays open:
 
-- The SRAMs are the platform's placeholder macros, with a typical timing view only and no layout. Arcs through them are estimates, their cells are empty in the GDS, and their power is assumed (4 mW per 256x128 bank and 1.5 mW per table at one access per cycle, 0.2 mW each in shift), so the power and IR figures and maps are estimates.
+- The SRAMs are the platform's placeholder macros, with a typical timing view only and no layout. Arcs through them are estimates, their cells are empty in the GDS, and their power is assumed (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so the power and IR figures and maps are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck. Its DRC judges 88 of the die's 437 windows in a draw; besides each release run's draw, four further draws passed on the layouts of runs 15 and 16, and the number of different windows that the draws covered together was not counted.
 - The chip's two-cycle AXI paths are the chip's to state where it uses the Liberty models (Clocks).
 - The flip-flop of ``ST_INVALID_LOCAL`` is on no scan chain, so a pattern generator sees it as unknown in capture (Spare cells and metal-only changes).

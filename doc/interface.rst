@@ -20,7 +20,7 @@ The ingress, egress, credit-return and queue-read ports and ``axi_clk_phase`` ar
      - in
      - 1
      - south
-     - Core clock, 1.1 GHz from release 3.0 (1.0 GHz in earlier releases); 1.0 GHz from the tester in scan shift
+     - Core clock, 0.909 ns in func and capture from release 3.0 (1.0 ns in earlier releases), 1.0 ns from the tester in scan shift
    * - ``core_rst_n``
      - in
      - 1
@@ -45,7 +45,7 @@ The ingress, egress, credit-return and queue-read ports and ``axi_clk_phase`` ar
      - in, out
      - 1, 1
      - west
-     - Ingress handshake; a beat is accepted in a cycle with both high
+     - Ingress handshake. A beat is accepted only in a cycle with both high, so ``tl_valid`` may fall, and the beat change, before it is accepted
    * - ``tl_hdr``
      - in
      - 128
@@ -110,7 +110,7 @@ The ingress, egress, credit-return and queue-read ports and ``axi_clk_phase`` ar
      - in, out
      - 1, 1
      - north
-     - Queue read request handshake
+     - Queue read request handshake. A request is accepted only in a cycle with both high, so ``qr_req_valid`` may fall, and the request change, before it is accepted
    * - ``qr_req_line``
      - in
      - 9
@@ -125,7 +125,7 @@ The ingress, egress, credit-return and queue-read ports and ``axi_clk_phase`` ar
      - out
      - 512
      - north
-     - Line read, byte k in bits 8k+7:8k
+     - Line read, byte k in bits 8k+7:8k, valid only while ``qr_rsp_valid`` is high
    * - ``s_axil_awvalid``, ``s_axil_awready``
      - in, out
      - 1, 1
@@ -323,17 +323,17 @@ Writes to one line complete in arrival order, whatever their destinations. A wri
 
 A slice holds at most 16 lines, so a stream of east lines to a single slice runs at 16 lines per credit round trip. One line per cycle needs the credits of at least two slices, or local lines, in the mix.
 
-With credits available and no queue reads, the block accepts one beat per cycle while the beats are full aligned lines, and one beat per cycle while they are partial local lines that alternate banks, including repeated writes to one line. A beat of an unaligned 64-byte local write gives two partial lines, one in each bank, and also passes at one beat per cycle.
+With credits available and no queue reads, the block accepts one beat per cycle while the beats are full aligned lines, and one beat per cycle while they are partial local lines that alternate banks, including repeated writes to one line. A beat of an unaligned 64-byte local write gives two partial lines, one in each bank, so a stream of them passes at one beat every two cycles, one partial line per cycle, and at one beat per cycle when they alternate with full lines east.
 
 Queue read port
 ---------------
 
-A request names a queue memory line. Responses return in request order, each with the 512-bit line. The port takes a new request while its response buffer has room. A read returns the line as it stands at its bank access, which includes every bank write issued before it. The order between a read and a host write whose bank write has not been issued is free. The port takes a request while fewer than four requests are waiting for their response to be taken. A request waits for a bank cycle that host writes leave free. Once the oldest request has waited 8 cycles, no host line is given its bank until that request has had its access, so while ``qr_rsp_ready`` is high a request has its bank access at most 10 cycles after it is accepted, or 11 when it was queued behind another, and ``qr_rsp_valid`` rises for it at most 13 cycles after it is accepted. Each accepted request is counted in ``QUEUE_READS``, and each request served after waiting 8 cycles in ``QUEUE_READ_FORCED``.
+A request names a queue memory line. Responses return in request order, each with the 512-bit line. ``qr_req_ready`` is high while fewer than four requests wait for their response to be taken and at most one waits for its bank access. A read returns the line as it stands at its bank access, which includes every bank write issued before it. The order between a read and a host write whose bank write has not been issued is free. A request waits for a bank cycle that host writes leave free. Once the oldest request has waited 8 cycles, no host line is given its bank until that request has had its access, so while ``qr_rsp_ready`` is high a request has its bank access at most 10 cycles after it is accepted, or 11 when it was queued behind another, and ``qr_rsp_valid`` rises for it at most 13 cycles after it is accepted. Each accepted request is counted in ``QUEUE_READS``, and each request served after waiting 8 cycles in ``QUEUE_READ_FORCED``.
 
 Register map
 ------------
 
-The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address, write data and read address channels each have a holding register and complete their handshakes whenever it is empty, while transactions execute one at a time. When a write (address and data both held) and a read are both waiting, the write goes first. A register access answers one ``axi_clk`` cycle after it starts, and a table access three cycles later than that. Addresses with bits 1:0 not zero are handled as if those bits were zero. Unmapped addresses read as 0, ignore writes and answer OKAY.
+The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address, write data and read address channels each have a holding register and complete their handshakes whenever it is empty, while transactions execute one at a time. When a write (address and data both held) and a read are both waiting, the write goes first. An access starts at the ``axi_clk`` edge at which its last address or data handshake completes, or, when another transaction is executing then, at the edge at which the response of that transaction is taken. A register access answers one ``axi_clk`` cycle after it starts, and a table access three ``axi_clk`` cycles later than that. Addresses with bits 1:0 not zero are handled as if those bits were zero. Unmapped addresses read as 0, ignore writes and answer OKAY. Writes to RO registers are ignored and answer OKAY.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -357,7 +357,7 @@ The AXI4-Lite port has 12-bit byte addresses and 32-bit data. The write address,
      - ``STATUS``
      - RO
      - 
-     - Bit 0 ``CORE_RESET``, the core domain is in reset (including its 16-cycle extension); bits 13:8 ``INFLIGHT_USED``, entries in use
+     - Bit 0 ``CORE_RESET``, the core domain is in reset (Resets). Bits 13:8 ``INFLIGHT_USED``, entries in use, local lines included for the one or two cycles they hold one. Both read as they stand at the ``axi_clk`` edge at which ``s_axil_rvalid`` rises
    * - 0x010
      - ``COUNTER_CLEAR``
      - WO
@@ -388,11 +388,11 @@ Table entries have no reset value; their contents after power-up are unknown.
 
 Releases 1.2 and 2.0 have the same function, register map and ``ID``, and differ in their base layers. No register of the block tells them apart, so a chip that carries the block tells them apart by its own die revision.
 
-Release 3.0 is a speed grade of release 2.0: a new layout with the same function, pins, register map and ``ID``, timed for ``core_clk`` at 1.1 GHz (0.909 ns) in functional operation and at-speed capture and for ``axi_clk`` at 550 MHz. The port budgets keep their values in ns, and every latency in cycles is unchanged. The block cannot tell the grades apart either, so the chip reads the grade from its own die revision and sets the clock to match.
+Release 3.0 is a speed grade of release 2.0: a new layout with the same function, pins, register map and ``ID``, timed for ``core_clk`` at 1.1 GHz (0.909 ns) in functional operation and at-speed capture and for ``axi_clk`` at 550 MHz (1.818 ns). The port budgets keep their values in ns, and every latency in cycles is unchanged. The block cannot tell the grades apart either, so the chip reads the grade from its own die revision and sets the clock to match.
 
 A PASID context entry is replaced with two writes, ``PASID_HI`` first. A write of ``PASID_HI`` only loads a staging register. A write of ``PASID_LO`` writes all 34 bits, the staged two and its own 32, in one access, so a lookup never sees a mixed entry. A read of ``PASID_LO`` reads the entry, returns bits 31:0 and keeps bits 33:32 for a following read of ``PASID_HI``, which returns them without reading the table. There is one staging register for writes and one for reads, shared by all entries, so the index of a ``PASID_HI`` access does not matter. Staged write bits stay until the next ``PASID_HI`` write or an AXI reset. A ``PASID_HI`` read returns the bits kept by the last ``PASID_LO`` read that answered OKAY, or 0 after an AXI reset. ``PASID_HI`` accesses never use the table, answer OKAY even during a core reset and are not counted in ``TABLE_ACCESSES``. Writes anywhere from 0x400 to 0xFFF with ``wstrb`` other than 0xF are discarded and answer SLVERR. A table read that answers SLVERR returns 0. Accesses that answer SLVERR are not counted.
 
-A table access from the register port takes the table in one core cycle. A lookup that needs the table in that cycle waits one cycle and so sees the new entry; a lookup that read the table earlier keeps the entry it read. A write reaches every lookup after its response.
+A table access from the register port takes the table in one core cycle. A lookup that needs the table in that cycle waits one cycle and so sees the new entry; a lookup that read the table earlier keeps the entry it read. A table write or a ``CTRL`` write reaches every lookup after its response.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -444,7 +444,7 @@ A table access from the register port takes the table in one core cycle. A looku
      - Queue read requests accepted
    * - 14
      - ``QUEUE_READ_FORCED``
-     - Bank cycles held free for an old queue read
+     - Queue reads served after waiting 8 cycles
    * - 15
      - ``TABLE_ACCESSES``
      - Table reads and writes from the register port
@@ -476,6 +476,8 @@ Clocks and test modes
 
 ``axi_clk`` runs whenever the joint reset (both reset inputs asserted) is not active. ``axi_clk_phase`` is high in the core cycle that ends on a rising edge of ``axi_clk``, so it alternates every cycle.
 
+In func, ``core_clk`` may be stopped low while the block is idle and no reset input is low. The block is idle when every accepted beat has left the pipeline, every line sent east has had its credit returned, every queue read has been answered and no AXI4-Lite transaction is open. The block keeps its state, and ``axi_clk`` stops with it.
+
 In ``test_mode`` the reset synchronizers are bypassed and the reset inputs act directly, so the tester controls reset; the order in which the port handshakes and ``eg_reset`` change at the end of such a reset is not specified. The SRAMs are disabled while ``scan_en`` is high and while the core domain is reset, so in a scan test with ``core_rst_n`` held low through the capture pulses the queue memory and tables keep their contents. While ``scan_en`` is high the block takes and offers no transfer: ``tl_ready``, ``qr_req_ready``, ``eg_valid``, ``qr_rsp_valid`` and the AXI ready and valid outputs are low.
 
 A pin state with ``scan_en`` high and ``test_mode`` low is not a mode and must not be applied. The sixteen chains form four groups of four; chain 4g to 4g+3 form group g. The tester changes ``scan_en`` only while ``core_clk`` is stopped low, and leaves it settled for at least 10 ns before the next rising edge. After ``scan_en`` rises, group g shifts on rising edges 4n+g+1 of ``core_clk``, so one bit moves through every chain in four core cycles. A pattern is loaded with 4 x L core edges for chains of length L. Capture follows with ``core_clk`` stopped, ``scan_en`` low, then exactly two ``core_clk`` pulses at speed, and ``core_clk`` stopped again before ``scan_en`` rises. The scan chains invert between flip-flops, as the scan flip-flop has only an inverted output.
@@ -491,13 +493,15 @@ Each reset input may change at any time. It is sampled by a two-stage synchroniz
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - The core domain is reset and stays in reset for at least 16 core cycles after the synchronized reset is released. During that time ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low and ``eg_reset`` is high. Lines in the pipeline and queue reads not yet answered are lost. The in-flight table is emptied, every slice gets its 16 credits back and the event counters clear. Queue memory and tables keep their contents: the SRAMs are disabled in every cycle of the reset, so an access that was due in the cycle the reset took effect is dropped. Register port accesses to a table answer SLVERR, counter reads return 0, and ``STATUS.CORE_RESET`` reads 1. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
+     - The core domain is reset and, in func, stays in reset for 16 core cycles after the synchronized reset is released. During that time ``tl_ready``, ``qr_req_ready``, ``qr_rsp_valid`` and ``eg_valid`` are low and ``eg_reset`` is high. Lines in the pipeline and queue reads not yet answered are lost. The in-flight table is emptied, every slice gets its 16 credits back and the event counters clear. Queue memory and tables keep their contents: the SRAMs are disabled in every cycle of the reset, so an access that was due in the cycle the reset took effect is dropped. Table accesses from the register port answer SLVERR as set out below, counter reads return 0, and ``STATUS.CORE_RESET`` reads 1. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - ``axi_rst_n`` alone
      - The AXI domain is reset: ``CTRL`` clears, so ``STEER_EN`` and ``ST_INVALID_LOCAL`` are 0 and every following write is dropped until software sets it again. The staging registers clear. The AXI ready and valid outputs are low during the reset, and a transaction in progress is lost. Lines already steered complete. ``axi_clk`` and ``axi_clk_phase`` run on unbroken.
    * - both
-     - Both domains are reset as above. The ``axi_clk`` divider and ``axi_clk_phase`` are reset too: ``axi_clk`` stops low and ``axi_clk_phase`` is low. When the joint reset ends, the first rising edge of ``axi_clk`` comes at the fourth or fifth core edge after the first of the two inputs is released, and the AXI domain stays in reset for 8 core cycles after that edge, with the AXI ready and valid outputs low, whatever state its synchronizer powered up in.
+     - Both inputs low together for at least four core cycles is a joint reset. A shorter overlap acts either as a joint reset or as the two resets alone. Both domains are reset as above. The ``axi_clk`` divider and ``axi_clk_phase`` are reset too: ``axi_clk`` stops low and ``axi_clk_phase`` is low. When the joint reset ends, the first rising edge of ``axi_clk`` comes at the fourth or fifth core edge after the first of the two inputs is released, and the AXI domain stays in reset for 8 core cycles after that edge, with the AXI ready and valid outputs low, whatever state its synchronizer powered up in.
 
-A slice must treat ``eg_reset`` as follows: it discards every line it has received and not finished, empties its receive buffer, returns no credit for those lines and keeps no state of them, all before ``eg_reset`` falls. ``eg_reset`` lasts at least 16 core cycles. After it falls, the block assumes 16 free places in each slice.
+A table access takes the table in its table cycle, the core cycle that ends on the second ``axi_clk`` edge after the access starts. It answers SLVERR, and leaves the table unchanged, when the core domain is in reset in its table cycle or in the core cycle before it. A reset in the core cycle before it also brings the response one ``axi_clk`` cycle early. An access whose table cycle has passed out of reset answers as usual, OKAY and with its data for a read, even when a core reset comes before its response.
+
+A slice must treat ``eg_reset`` as follows: it discards every line it has received and not finished, empties its receive buffer, returns no credit for those lines and keeps no state of them, all before ``eg_reset`` falls. In func, ``eg_reset`` lasts at least 16 core cycles. In ``test_mode`` it follows ``core_rst_n``. After it falls, the block assumes 16 free places in each slice.
 
 In the first cycle after a reset ends, each port of the domain accepts a transfer: ``tl_ready`` and ``qr_req_ready`` are high in the first cycle after ``eg_reset`` falls, and the AXI ready outputs are high in the first ``axi_clk`` cycle after the AXI domain leaves reset.
 

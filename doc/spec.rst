@@ -1,7 +1,7 @@
 Specification
 =============
 
-Sumbawa-TPH is the inbound TLP processing-hint and steering translator of the 400G server NIC. It sits behind the transaction layer of the PCIe Gen5 x16 controller and takes one host memory write per 1.0 GHz cycle as a 512-bit payload beat with a 128-bit header sideband. Each write is steered by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory. The block cuts every write into 64-byte lines, keeps the writes to one line in arrival order, and merges partial local lines into the queue memory by byte-enable read-modify-write. The queue engine reads that memory over its own port, and software reaches the steering tables and event counters over AXI4-Lite at 500 MHz. The block is hardened flat in ASAP7 as the single level ``tph`` with ten SRAM macros.
+Sumbawa-TPH is the inbound TLP processing-hint and steering translator of the 400G server NIC. It sits behind the transaction layer of the PCIe Gen5 x16 controller and takes one host memory write per ``core_clk`` cycle as a 512-bit payload beat with a 128-bit header sideband. Each write is steered by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory. The block cuts every write into 64-byte lines, keeps the writes to one line in arrival order, and merges partial local lines into the queue memory by byte-enable read-modify-write. The queue engine reads that memory over its own port, and software reaches the steering tables and event counters over AXI4-Lite on ``axi_clk``, which is ``core_clk`` divided by two. The block is hardened flat in ASAP7 as the single level ``tph`` with ten SRAM macros.
 
 What the block shows at its ports and registers, including every count, bound and reset behaviour that the testbench checks, is specified in Interface. This chapter describes how the block is built.
 
@@ -198,18 +198,18 @@ Clocks
      - Modes
    * - ``core_clk``
      - Port ``core_clk``
-     - 1.0 ns
+     - 0.909 ns in func and capture, 1.0 ns in shift
      - func, capture, shift
    * - ``axi_clk``
      - ``core_clk`` gated every second cycle in ``tph_clkgen``
-     - 2.0 ns
+     - 1.818 ns
      - func, capture
    * - ``shift_clk0`` to ``shift_clk3``
      - ``core_clk`` gated at shift phase 0 to 3 in ``tph_clkgen``
      - 4.0 ns, staggered by 1.0 ns
      - shift
 
-Every flip-flop hangs from the one ``core_clk`` root. The gated clocks keep the core clock's high pulse, so ``axi_clk`` is high for 0.5 ns in 2.0 ns and each shift clock for 0.5 ns in 4.0 ns. Only rising edges are used. Paths between ``core_clk`` and ``axi_clk`` are synchronous and timed over one core period, and no synchronizer is used between them.
+Every flip-flop hangs from the one ``core_clk`` root. The gated clocks keep the core clock's high pulse, so ``axi_clk`` is high for 0.4545 ns in 1.818 ns and each shift clock for 0.5 ns in 4.0 ns. Only rising edges are used. Paths between ``core_clk`` and ``axi_clk`` are synchronous and timed over one core period, and no synchronizer is used between them.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ Before the first joint reset every register of ``tph_clkgen`` may hold any value
 
 In ``test_mode`` the synchronizers are bypassed and the reset inputs act directly, so the tester controls every reset in one cycle. The AXI port gating still follows ``axi_rst_n`` through its synchronizer.
 
-The core reads the AXI domain's control through the hold flag (release 2.0): ``steer_en``, ``default_dest``, ``st_invalid_local``, the counter clears and the table request read as their reset values while the flag is set. A joint reset stops ``axi_clk``, so the AXI registers keep their old values until the first ``axi_clk`` edge after it, and after scan shift those values are arbitrary. In functional mode the core reset outlasts the flag (the stretch of 15 core cycles against four ``axi_clk`` edges), so the gating changes no output. In ``test_mode`` the core leaves reset with the pins while the flag is still set, and without the gating the core took the old values for a cycle or two: in the gate-level run ``test=shift`` of run 21 a counter clear left over from scan shift cleared ``BEATS_ACCEPTED`` in the cycle that counted the first beat after the capture-mode reset, from three of the four starts (all ones and two random ones). The flag lets the AXI reset act at each of its four ``axi_clk`` edges, so the registers hold their reset values by the time it clears.
+The core reads the AXI domain's control through the hold flag (release 2.0): ``steer_en``, ``default_dest``, ``st_invalid_local``, the counter clears and the table request read as their reset values while the flag is set. A joint reset stops ``axi_clk``, so the AXI registers keep their old values until the first ``axi_clk`` edge after it, and after scan shift those values are arbitrary. In functional mode the core reset outlasts the flag (16 core cycles of stretch against four ``axi_clk`` edges), so the gating changes no output. In ``test_mode`` the core leaves reset with the pins while the flag is still set, and without the gating the core took the old values for a cycle or two: in the gate-level run ``test=shift`` of run 21 a counter clear left over from scan shift cleared ``BEATS_ACCEPTED`` in the cycle that counted the first beat after the capture-mode reset, from three of the four starts (all ones and two random ones). The flag lets the AXI reset act at each of its four ``axi_clk`` edges, so the registers hold their reset values by the time it clears.
 
 Modes
 ~~~~~
@@ -684,7 +684,7 @@ Targets
      - Setup at SS, 0.63 V, 100 C with OCV. Hold at SS and at FF.
      - Sign-off
    * - Clocks
-     - ``core_clk`` 1.0 ns. ``axi_clk`` 2.0 ns, divided from ``core_clk`` and synchronous to it. ``shift_clk0`` to ``shift_clk3`` 4.0 ns, staggered by 1.0 ns.
+     - ``core_clk`` 0.909 ns (1.1 GHz) in func and capture, against the requirement's 1.0 GHz, and 1.0 ns in shift. ``axi_clk`` 1.818 ns, divided from ``core_clk`` and synchronous to it. ``shift_clk0`` to ``shift_clk3`` 4.0 ns, staggered by 1.0 ns.
      - Sign-off
    * - Uncertainty
      - Setup 30 ps, hold 8 ps, every clock

@@ -6,7 +6,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 **Release 3.0** is a 1.1 GHz speed grade of release 2.0: a new layout from the same RTL, with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, timed with `core_clk` at 0.909 ns in func and capture (1.0 ns from the tester in shift). Its layout is run 24 (runs/24_release_3_0.rst), built by the flow of commit d4daee9 and later. The repair reached SLVT at every stage, every post-route stage extracts as sign-off does, and a new step keeps the port registers within 5% of the period of their mean arrival (Specification, Timing plan of release 3.0). The whole sign-off run of run 24 met setup at SS with +8.4 ps and hold at FF with +1.7 ps. The release run at commit 81bc5bc ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.0_signoff.txt). A fresh clone of commit 72cf8e6 with an empty build folder and an empty HOME rebuilt the same layout with `make signoff SIGNOFF_JOBS=12`, ended `SIGNOFF PASS tph: 30 passed` and exited 0 in 4 h 34 min (run 25, runs/25_release_3_0_clone.rst). Still open for release 3.0: the DRC draws until five in a row add no window (design review L4); thirteen further draws judged 292 of 437 windows with no violation. The chip tells the grades apart by its die revision (Interface).
 
-**Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by commit f3240ed (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, queue-read data held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`, and the release run at commit 2146212 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_2.0_signoff.txt). A fresh clone of commit 828fcb2 with an empty build folder and an empty HOME rebuilt the same layout byte for byte with `make signoff SIGNOFF_JOBS=12` and ended `SIGNOFF PASS tph: 30 passed` in 2 h 6 min (run 23, runs/23_release_2_0_clone.rst); of the own checks only `make views-check` failed, as listed below. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
+**Release 2.0** is a base-layer revision of release 1.2 with the same function, register map, `ID` (0x5450_0101), pins, outline and LEF, built by commit f3240ed (run 22, runs/22_release_2_0_rebuild.rst). Its standard cells draw 38.38 mW at TT on the workload's peak window (`cell_power_mw`, goal at most 41.5 mW), 14.3% below release 1.2's 44.78 mW (run 20, runs/20_power_baseline.rst), through gated clock nets without buffers below the gates, the queue-read data path inside the block held at zero outside a response and clock-gated counters (Specification, Power plan of release 2.0). `CTRL.ST_INVALID_LOCAL` is an ordinary scanned register, the spares reach every unit's control registers within 30.8 um, and the core takes the AXI domain's control through the hold flag, which mends a counter clear left from scan shift that run 21's gate-level `test=shift` run found (Specification, Resets). The whole sign-off run of run 22 ended `SIGNOFF PASS tph: 29 passed`, and the release run at commit 2146212 ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_2.0_signoff.txt). A fresh clone of commit 828fcb2 with an empty build folder and an empty HOME rebuilt the same layout byte for byte with `make signoff SIGNOFF_JOBS=12` and ended `SIGNOFF PASS tph: 30 passed` in 2 h 6 min (run 23, runs/23_release_2_0_clone.rst); of the own checks only `make views-check` failed, as listed below. The chip tells release 2.0 from release 1.2 by its die revision (Interface).
 
 **Release 1.2** is built from commit e813fa3 (runs 18 and 19, runs/18_release_1_2.rst and runs/19_release_1_2.rst): release 1.1's layout changed in metal alone, `CTRL.ST_INVALID_LOCAL` on a spare flip-flop and `ID` 0x5450_0101. Its release run at commit d940685 ended `SIGNOFF PASS tph: 31 passed; not applicable: antenna, levels, faults` (runs/release_1.2_signoff.txt).
 
