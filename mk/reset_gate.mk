@@ -5,13 +5,27 @@ RESET_GATE_WORK := $(BUILD)/reset_gate
 RESET_GATE_PATCH := tests/reset_gate/no_gate.patch
 RESET_GATE_OPEN_RTL := $(RESET_GATE_WORK)/no_gate_rtl
 
+# table access error flag set by a core reset in every access state
+RESET_GATE_ERROR_PATCH := tests/reset_gate/err_on_reset.patch
+RESET_GATE_ERROR_RTL := $(RESET_GATE_WORK)/err_on_reset_rtl
+
+# entry index, fall of core_rst_n after the handshake and mode of each write
+# that must answer SLVERR with the table written. In func the reset
+# synchronizer adds three core cycles here, which moves the window from 4 to 6
+# in capture to 1 to 3.
+RESET_GATE_ERROR_POINTS := 0x46:4:capture 0x47:5:capture 0x48:6:capture 0xc3:1:func 0xc4:2:func 0xc5:3:func
+
+# read word not captured while the core domain is in reset
+RESET_GATE_CAPTURE_PATCH := tests/reset_gate/capture_in_reset.patch
+RESET_GATE_CAPTURE_RTL := $(RESET_GATE_WORK)/capture_in_reset_rtl
+
 .PHONY: reset-gate-sim reset-gate-sim-fails
 
 reset-gate-sim:
 	@mkdir -p $(RESET_GATE_WORK)
 	tests/reset_gate/run.sh "$(DFT_RTL)" $(RESET_GATE_WORK)/rtl > $(RESET_GATE_WORK)/reset_gate_rtl.txt 2>&1 \
 	  || { tail -30 $(RESET_GATE_WORK)/reset_gate_rtl.txt; exit 1; }
-	@grep -h "^stale\|^held\|^RESET_GATE\|took" $(RESET_GATE_WORK)/reset_gate_rtl.txt
+	@grep -h "^stale\|^held\|^table reset\|^RESET_GATE\|took" $(RESET_GATE_WORK)/reset_gate_rtl.txt
 
 # The patched copy passes the AXI registers to the core without the hold flag.
 # The bench must fail on it with exactly these mismatches, and with the setup of
@@ -20,6 +34,14 @@ reset-gate-sim:
 # domain is held. The stale STEER_EN case passes on it, because the steering
 # stage takes STEER_EN two cycles after the first beat, when the first axi_clk
 # edge after the reset has already cleared the register.
+#
+# The copy with the old error flag must fail on the writes of both tables at
+# RESET_GATE_ERROR_POINTS, and on nothing else. Reads there answer SLVERR with
+# 0, which the bench accepts.
+#
+# The copy that captures no read word in reset must fail on the first read of
+# each table that took the table before the reset, in capture and in func, and
+# on the PASID_HI read after it.
 reset-gate-sim-fails:
 	rm -rf $(RESET_GATE_OPEN_RTL)
 	mkdir -p $(RESET_GATE_OPEN_RTL)
@@ -38,3 +60,41 @@ reset-gate-sim-fails:
 	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale STEER_EN" $(RESET_GATE_WORK)/reset_gate_no_gate.txt
 	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_no_gate.txt
 	@echo "reset-gate-sim-fails: the RTL without the gating failed on the stale counter clear, the held STEER_EN and the stale table request"
+
+	rm -rf $(RESET_GATE_ERROR_RTL)
+	mkdir -p $(RESET_GATE_ERROR_RTL)
+	cp --parents $(DFT_RTL) $(RESET_GATE_ERROR_RTL)
+	patch -s -p1 -d $(RESET_GATE_ERROR_RTL) < $(RESET_GATE_ERROR_PATCH)
+	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_ERROR_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/err_on_reset \
+	  > $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt 2>&1
+	for point in $(RESET_GATE_ERROR_POINTS); do \
+	  IFS=: read -r index offset mode <<< "$$point"; \
+	  for table in ST_ENTRY PASID_LO; do \
+	    grep -Eq "^mismatch: table reset: write of $$table\[$$index\] \(0x[0-9a-f]{3}\) with core_rst_n low from handshake\+$$offset in $$mode answered SLVERR, reads 0x[0-9a-f_]+, expected the old 0x[0-9a-f_]+$$" \
+	      $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt || { echo "no mismatch of $$table[$$index] at +$$offset in $$mode"; exit 1; }; \
+	  done; \
+	done
+	grep -q "^RESET_GATE FAIL: 12 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
+	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
+	@echo "reset-gate-sim-fails: the RTL with the old error flag failed on the table writes that a core reset answered SLVERR after they took the table"
+
+	rm -rf $(RESET_GATE_CAPTURE_RTL)
+	mkdir -p $(RESET_GATE_CAPTURE_RTL)
+	cp --parents $(DFT_RTL) $(RESET_GATE_CAPTURE_RTL)
+	patch -s -p1 -d $(RESET_GATE_CAPTURE_RTL) < $(RESET_GATE_CAPTURE_PATCH)
+	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_CAPTURE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/capture_in_reset \
+	  > $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt 2>&1
+	for point in 0x66:4:capture 0xe3:1:func; do \
+	  IFS=: read -r index offset mode <<< "$$point"; \
+	  for table in ST_ENTRY PASID_LO; do \
+	    grep -Eq "^mismatch: table reset: read of $$table\[$$index\] \(0x[0-9a-f]{3}\) with core_rst_n low from handshake\+$$offset in $$mode answered OKAY with 0x[0-9a-f]+, expected 0x[0-9a-f]+$$" \
+	      $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt || { echo "no read mismatch of $$table[$$index] at +$$offset in $$mode"; exit 1; }; \
+	  done; \
+	  grep -Eq "^mismatch: table reset: read of PASID_LO\[$$index\] .* in $$mode answered OKAY, then PASID_HI reads" \
+	    $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt || { echo "no PASID_HI mismatch at +$$offset in $$mode"; exit 1; }; \
+	done
+	grep -q "^RESET_GATE FAIL: 6 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held\|^mismatch: table reset: write of" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
+	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
+	@echo "reset-gate-sim-fails: the RTL that captures no read word in reset failed on the reads that took the table before the reset"

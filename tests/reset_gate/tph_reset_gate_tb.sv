@@ -25,6 +25,25 @@ module tph_reset_gate_tb;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h010;
   localparam logic [11:0] ADDR_COUNTER = 12'h100;
   localparam logic [11:0] ADDR_ST_ENTRY = 12'h400;
+  localparam logic [11:0] ADDR_PASID_LO = 12'h800;
+  localparam logic [11:0] ADDR_PASID_HI = 12'h804;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // core reset alone through table accesses
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST = 10;
+  localparam int SWEEP_POINTS = SWEEP_LAST - SWEEP_FIRST + 1;
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int EG_RESET_WAIT = 64;
+  localparam int WRITE_BASE = 8'h40;
+  localparam int READ_BASE = 8'h60;
+  localparam int FUNC_BASE = 8'h80;
+  localparam int REFERENCE_INDEX = 8'hff;
+  localparam logic [1:0] OLD_HIGH = 2'd1;
+  localparam logic [1:0] NEW_HIGH = 2'd2;
+  localparam logic [1:0] REFERENCE_HIGH = 2'd3;
 
   localparam int BEATS_ACCEPTED = 0;
   localparam int WRITES_DISABLED = 2;
@@ -34,6 +53,7 @@ module tph_reset_gate_tb;
   logic core_clk;
   logic core_rst_n;
   logic axi_rst_n;
+  logic test_mode;
 
   logic         tl_valid;
   wire          tl_ready;
@@ -71,13 +91,14 @@ module tph_reset_gate_tb;
   wire          axi_clk_phase;
   wire  [15:0]  scan_out;
 
-  // capture mode throughout, so the reset pins act directly
+  // capture mode, where the reset pins act directly, up to the table sweep
+  // in func
   tph dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b1),
+    .test_mode(test_mode),
     .tl_valid(tl_valid),
     .tl_ready(tl_ready),
     .tl_hdr(tl_hdr),
@@ -453,8 +474,296 @@ module tph_reset_gate_tb;
     end
   endtask
 
+  // core reset alone
+  bit eg_reset_seen;
+
+  always @(negedge core_clk) begin
+    if (eg_reset === 1'b1) begin
+      eg_reset_seen = 1;
+    end
+  end
+
+  task automatic core_reset_at(input int fall);
+    while (cycle < fall) begin
+      next_cycle();
+    end
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) next_cycle();
+    core_rst_n = 1'b1;
+  endtask
+
+  // one table access whose address and data handshakes complete at the next
+  // axi_clk edge but one, with core_rst_n falling offset core cycles after
+  // that edge. returns once eg_reset has risen and fallen again
+  task automatic access_through_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input int offset, output bit answered, output logic [1:0] response,
+                                      output logic [31:0] read_data);
+    int handshake;
+    int waited;
+
+    axi_edge();
+    handshake = cycle + 2;
+    eg_reset_seen = 0;
+    answered = 0;
+    response = 'x;
+    read_data = 'x;
+    if (write) begin
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr = address;
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hf;
+      s_axil_bready = 1'b1;
+    end
+    else begin
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr = address;
+      s_axil_rready = 1'b1;
+    end
+
+    fork
+      core_reset_at(handshake + offset);
+      begin
+        axi_edge();
+        if (cycle != handshake || (write ? (axi_awready !== 1'b1 || axi_wready !== 1'b1) : axi_arready !== 1'b1)) begin
+          fail($sformatf("setup: handshake of 0x%03x not at the axi_clk edge of cycle %0d", address, handshake));
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        waited = 0;
+        while (!answered && waited < AXI_TIMEOUT) begin
+          axi_edge();
+          if (write ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1) begin
+            answered = 1;
+            response = write ? axi_bresp : axi_rresp;
+            read_data = axi_rdata;
+          end
+          waited++;
+        end
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+      end
+    join
+
+    waited = 0;
+    while ((!eg_reset_seen || eg_reset !== 1'b0) && waited < EG_RESET_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (!eg_reset_seen || eg_reset !== 1'b0) begin
+      fail($sformatf("setup: eg_reset seen %0d and %b %0d cycles after the core reset of cycle %0d", eg_reset_seen,
+                     eg_reset, EG_RESET_WAIT, handshake + offset));
+    end
+  endtask
+
+  function automatic logic [31:0] old_word(input int index);
+    return {8'h5a, 8'(index), 8'h0f, 8'(~index)};
+  endfunction
+
+  function automatic logic [31:0] new_word(input int index);
+    return {8'hb6, 8'(index), 8'hc3, 8'(~index)};
+  endfunction
+
+  function automatic logic [11:0] entry_address(input bit pasid, input int index);
+    return pasid ? ADDR_PASID_LO + 12'(8 * index) : ADDR_ST_ENTRY + 12'(4 * index);
+  endfunction
+
+  function automatic string entry_name(input bit pasid, input int index);
+    return $sformatf("%s[0x%02x] (0x%03x)", pasid ? "PASID_LO" : "ST_ENTRY", 8'(index), entry_address(pasid, index));
+  endfunction
+
+  function automatic string entry_text(input bit pasid, input logic [33:0] entry);
+    if (pasid) begin
+      return $sformatf("0x%01x_%08x", entry[33:32], entry[31:0]);
+    end
+    return $sformatf("0x%08x", entry[31:0]);
+  endfunction
+
+  function automatic string response_text(input bit answered, input logic [1:0] response);
+    if (!answered) begin
+      return "no response";
+    end
+    if (response === RESP_OKAY) begin
+      return "OKAY";
+    end
+    if (response === RESP_SLVERR) begin
+      return "SLVERR";
+    end
+    return $sformatf("%b", response);
+  endfunction
+
+  function automatic string offset_text(input int offset);
+    return $sformatf("%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // responses over a sweep, one range per run of equal responses
+  string responses [SWEEP_POINTS];
+
+  function automatic string sweep_text();
+    string text;
+    int first;
+
+    text = "";
+    first = 0;
+    for (int point = 1; point <= SWEEP_POINTS; point++) begin
+      if (point == SWEEP_POINTS || responses[point] != responses[first]) begin
+        text = {text, text == "" ? "" : ", ", responses[first], " at ", offset_text(first + SWEEP_FIRST)};
+        if (point - 1 != first) begin
+          text = {text, " to ", offset_text(point - 1 + SWEEP_FIRST)};
+        end
+        first = point;
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic read_entry(input bit pasid, input int index, output logic [33:0] entry);
+    logic [31:0] low;
+    logic [31:0] high;
+
+    axi_read(entry_address(pasid, index), low);
+    high = '0;
+    if (pasid) begin
+      axi_read(ADDR_PASID_HI, high);
+    end
+    entry = {high[1:0], low};
+  endtask
+
+  // every point must answer OKAY with the new entry in the table, or SLVERR
+  // with the old one
+  task automatic sweep_writes(input bit pasid, input int base, input string mode);
+    string name;
+    string timing;
+    logic [11:0] address;
+    logic [33:0] old_entry;
+    logic [33:0] new_entry;
+    logic [33:0] entry;
+    logic [31:0] unused;
+    logic [1:0] response;
+    bit answered;
+    int index;
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      index = base + offset - SWEEP_FIRST;
+      address = entry_address(pasid, index);
+      old_entry = {pasid ? OLD_HIGH : 2'd0, old_word(index)};
+      new_entry = {pasid ? NEW_HIGH : 2'd0, new_word(index)};
+      if (pasid) begin
+        axi_write(ADDR_PASID_HI, 32'(OLD_HIGH));
+      end
+      axi_write(address, old_entry[31:0]);
+      if (pasid) begin
+        axi_write(ADDR_PASID_HI, 32'(NEW_HIGH));
+      end
+
+      access_through_reset(1'b1, address, new_entry[31:0], offset, answered, response, unused);
+      read_entry(pasid, index, entry);
+      responses[offset - SWEEP_FIRST] = response_text(answered, response);
+
+      name = entry_name(pasid, index);
+      timing = $sformatf("core_rst_n low from handshake%s in %s", offset_text(offset), mode);
+      if (!answered) begin
+        mismatch($sformatf("table reset: write of %s with %s not answered in %0d axi_clk cycles", name, timing,
+                           AXI_TIMEOUT));
+      end
+      else if (response === RESP_OKAY && entry !== new_entry) begin
+        mismatch($sformatf("table reset: write of %s with %s answered OKAY, reads %s, expected the new %s", name,
+                           timing, entry_text(pasid, entry), entry_text(pasid, new_entry)));
+      end
+      else if (response === RESP_SLVERR && entry !== old_entry) begin
+        mismatch($sformatf("table reset: write of %s with %s answered SLVERR, reads %s, expected the old %s", name,
+                           timing, entry_text(pasid, entry), entry_text(pasid, old_entry)));
+      end
+      else if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
+        mismatch($sformatf("table reset: write of %s with %s answered %b", name, timing, response));
+      end
+    end
+    $display("table reset: %s writes in %s, core_rst_n low from handshake%s to %s: %s", pasid ? "PASID_LO" : "ST_ENTRY",
+             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text());
+  endtask
+
+  // every point must answer OKAY with the stored word, or SLVERR with 0, and
+  // leave the entry as it was. PASID_HI must then return the bits of the last
+  // PASID_LO read that answered OKAY, which is the reference entry's after an
+  // SLVERR
+  task automatic sweep_reads(input bit pasid, input int base, input string mode);
+    string name;
+    string timing;
+    logic [11:0] address;
+    logic [33:0] stored;
+    logic [33:0] entry;
+    logic [31:0] data;
+    logic [31:0] staged;
+    logic [1:0] response;
+    logic [1:0] expected_high;
+    bit answered;
+    int index;
+
+    if (pasid) begin
+      axi_write(ADDR_PASID_HI, 32'(REFERENCE_HIGH));
+      axi_write(entry_address(1'b1, REFERENCE_INDEX), old_word(REFERENCE_INDEX));
+    end
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      index = base + offset - SWEEP_FIRST;
+      address = entry_address(pasid, index);
+      stored = {pasid ? OLD_HIGH : 2'd0, old_word(index)};
+      if (pasid) begin
+        axi_write(ADDR_PASID_HI, 32'(OLD_HIGH));
+      end
+      axi_write(address, stored[31:0]);
+      if (pasid) begin
+        axi_read(entry_address(1'b1, REFERENCE_INDEX), data);
+      end
+
+      access_through_reset(1'b0, address, 32'd0, offset, answered, response, data);
+      staged = '0;
+      if (pasid) begin
+        axi_read(ADDR_PASID_HI, staged);
+      end
+      read_entry(pasid, index, entry);
+      responses[offset - SWEEP_FIRST] = response_text(answered, response);
+
+      name = entry_name(pasid, index);
+      timing = $sformatf("core_rst_n low from handshake%s in %s", offset_text(offset), mode);
+      expected_high = response === RESP_OKAY ? OLD_HIGH : REFERENCE_HIGH;
+      if (!answered) begin
+        mismatch($sformatf("table reset: read of %s with %s not answered in %0d axi_clk cycles", name, timing,
+                           AXI_TIMEOUT));
+      end
+      else if (response === RESP_OKAY && data !== stored[31:0]) begin
+        mismatch($sformatf("table reset: read of %s with %s answered OKAY with 0x%08x, expected 0x%08x", name, timing,
+                           data, stored[31:0]));
+      end
+      else if (response === RESP_SLVERR && data !== 32'd0) begin
+        mismatch($sformatf("table reset: read of %s with %s answered SLVERR with 0x%08x, expected 0", name, timing,
+                           data));
+      end
+      else if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
+        mismatch($sformatf("table reset: read of %s with %s answered %b", name, timing, response));
+      end
+      if (answered && pasid && staged !== 32'(expected_high)) begin
+        mismatch($sformatf("table reset: read of %s with %s answered %s, then PASID_HI reads 0x%08x, expected 0x%08x",
+                           name, timing, response_text(answered, response), staged, 32'(expected_high)));
+      end
+      if (entry !== stored) begin
+        mismatch($sformatf("table reset: read of %s with %s, then the entry reads %s, expected %s", name, timing,
+                           entry_text(pasid, entry), entry_text(pasid, stored)));
+      end
+    end
+    $display("table reset: %s reads in %s, core_rst_n low from handshake%s to %s: %s", pasid ? "PASID_LO" : "ST_ENTRY",
+             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text());
+  endtask
+
+  task automatic sweep_tables(input int base, input string mode);
+    sweep_writes(1'b0, base + WRITE_BASE, mode);
+    sweep_writes(1'b1, base + WRITE_BASE, mode);
+    sweep_reads(1'b0, base + READ_BASE, mode);
+    sweep_reads(1'b1, base + READ_BASE, mode);
+  endtask
+
   initial begin
-    #50us;
+    #200us;
     $display("RESET_GATE FAIL: time-out in cycle %0d", cycle);
     $fatal(1, "time-out");
   end
@@ -481,6 +790,7 @@ module tph_reset_gate_tb;
 
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    test_mode = 1'b1;
     tl_valid = 1'b0;
     tl_hdr = '0;
     tl_data = '0;
@@ -675,8 +985,29 @@ module tph_reset_gate_tb;
     $display("stale table request: TABLE_ACCESSES %0d, ST_ENTRY[0x%02x] 0x%08x, beat to slice %0d", value, TABLE_TAG,
              entry, east_dest[east_before]);
 
+    // core reset alone through table accesses, in capture and then in func
+    // after a joint reset that changes the mode
+    sweep_tables(0, "capture");
+
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    next_cycle();
+    test_mode = 1'b0;
+    repeat (RESET_CYCLES) next_cycle();
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    waited = 0;
+    while (eg_reset !== 1'b0 && waited < EG_RESET_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (eg_reset !== 1'b0) begin
+      fail($sformatf("setup: eg_reset %b %0d cycles after the joint reset into func", eg_reset, EG_RESET_WAIT));
+    end
+    sweep_tables(FUNC_BASE, "func");
+
     if (mismatches == 0 && failures == 0) begin
-      $display("RESET_GATE PASS: stale counter clear, stale and held STEER_EN and a stale table request after a joint reset in test mode");
+      $display("RESET_GATE PASS: stale counter clear, stale and held STEER_EN and a stale table request after a joint reset in test mode, table accesses through a core reset in capture and func");
       $finish;
     end
     $display("RESET_GATE FAIL: %0d mismatches, %0d other errors", mismatches, failures);

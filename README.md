@@ -92,7 +92,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
 | `make power-breakdown`, `make power-breakdown-fails` | Standard-cell power by unit and cell class from the whole sign-off run's power table (`POWER_RUN` names another run), and the broken tables that the script must reject |
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
-| `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode, on the RTL, and the copy without the hold-flag gating that must fail |
+| `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode and of table accesses through a core reset, on the RTL, and the copies without the hold-flag gating, with a table error flag set by every core reset and with no read capture in reset, each of which must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
 | `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on, `DRC_DRAW_PARALLEL` at once with `DRC_DRAW_JOBS` cores each, counted in seed order until `DRC_QUIET` draws in a row add no window (five by default; at most `DRC_MAX_DRAWS`, and none started after `DRC_UNTIL_MINUTES`). It writes a map of the windows never judged and what they hold. A passed draw of the same GDS is used again, so a stopped loop goes on where it ended |
 | `make path-groups`, `make path-groups-fails` | Setup paths at SS grouped by start and end unit, with logic depth, cell and wire delay and the clock's share (`PATH_STAGE`, `PATH_MODE`; `PATH_SPEF` for a routed stage), and the bad reports that the grouping must reject |
