@@ -292,7 +292,7 @@ Run 25 rebuilt the layout, and its ``make ir-peak`` and ``make ir-shift`` report
 Monitor keep-out
 ----------------
 
-The block leaves a 25 x 25 um hole for the chip's process and thermal monitor, centred a third of the way in from the west edge of the core at half height, with its edges moved outward onto sites and rows. In the final layouts of runs 09 and 10 it spans x 51.894 to 76.950 um and y 100.170 to 125.280 um from the die's lower left corner. It moves with the outline if the core size changes. The block places no cell and routes nothing on M1 to M7 inside the hole. The floorplan makes it a hard placement blockage with routing obstructions on M1 to M7 (``flow/macros.tcl``), and the abstract draws its M1 to M7 obstructions over the whole die except the hole.
+The block leaves a 25 x 25 um hole for the chip's process and thermal monitor, centred a third of the way in from the block's west edge (x = 62.604 um) at half the core's height, with its edges moved outward onto sites and rows. In the final layout of run 26 it spans x 50.058 to 75.114 um and y 100.170 to 125.280 um from the die's lower left corner, so it holds the monitor's 25 um square at x 50.104 to 75.104 um. It moves with the outline if the die size changes. The block places no cell and routes nothing on M1 to M7 inside the hole. The floorplan makes it a hard placement blockage with routing obstructions on M1 to M7 (``flow/macros.tcl``), and the abstract draws its M1 to M7 obstructions over the whole die except the hole.
 
 The M8 and M9 mesh passes over the hole, and the VSS bump at (68.906, 112.725) um lies over it. Signals to the monitor would have to cross the block on M8 or M9, which carry the mesh, and no route for them has been planned.
 

@@ -339,7 +339,7 @@ The RTL is frozen at commit 5048eb9, and the outline is fixed from its netlist. 
 
 Macros, keep-out, rows, taps, pins, grid and bumps are placed by scripts that work from the core and die edges and find macros and ports by query. A later RTL change needs a reason from a report, a review finding or a failing test, and the outline is then derived again in the same way. The placement check accepts a utilization within 2 points of 54% and a die within 1% of 1.2 tall over wide.
 
-The keep-out for the chip's process and thermal monitor is 25 x 25 um, centred a third of the way in from the west edge of the core at half its height, with its edges moved outward onto sites and rows. In run 02 it spans x 51.894 to 76.950 um and y 100.17 to 125.28 um from the die's lower left corner. It is a hard placement blockage with routing obstructions on M1 to M7, so only M8, M9 and the V8 vias between them pass over it. Every row that crosses or touches it is cut at its edges, because the outer rail of a touching row would lie half inside.
+The keep-out for the chip's process and thermal monitor is 25 x 25 um, centred a third of the way in from the block's west edge, which is the die outline that the chip sees (x = 62.604 um of the die's 187.812 um), at half the core's height, with its edges moved outward onto sites and rows. In run 26 it spans x 50.058 to 75.114 um and y 100.17 to 125.28 um from the die's lower left corner, round the monitor's x 50.104 to 75.104 um. It is a hard placement blockage with routing obstructions on M1 to M7, so only M8, M9 and the V8 vias between them pass over it. Every row that crosses or touches it is cut at its edges, because the outer rail of a touching row would lie half inside.
 
 .. list-table:: Macro placement in run 02
    :header-rows: 1
@@ -720,7 +720,7 @@ Targets
      - Die 1.2 tall by 1 wide, 54% utilization of the core, fixed at RTL freeze
      - Own script
    * - Keep-out
-     - 25 x 25 um centred a third of the way in from the west edge at half height. No cells and no M1 to M7.
+     - 25 x 25 um centred a third of the way in from the die's west edge (x = 62.604 um) at half the core's height. No cells and no M1 to M7.
      - Own script
    * - Routing
      - Signals on M1 to M7. M8 and M9 carry power only.
