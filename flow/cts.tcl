@@ -389,6 +389,7 @@ proc split_by_location {items limit span} {
 
 set split_gates 0
 set gate_copies 0
+set split_list {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clkgen.* [$gate getName]]} {
     continue
@@ -446,9 +447,95 @@ foreach gate [$block getInsts] {
     $copy setPlacementStatus PLACED
     incr index
   }
+  lappend split_list $gate
   incr split_gates
 }
 puts "cts: $split_gates functional gates split into $gate_copies more copies of at most $gate_cluster flip-flops"
+
+# enables decided by an input port
+# The copies sit by their flip-flops, but the cells that decide the enable
+# stay where placement left them beside the one gate, and a port decides
+# some enables within the port's budget against the gate's early clock. In
+# run 26 the cone of the ingress main gate lay 53 um north of tl_valid, and
+# its enable reached the southern copies 124 um away, 27 ps short at ss
+# after the global-route repair. The cells between such a port and the
+# enable move half way from the port's pin to the centre of the copies. The
+# buffer at the pin stays, and so does a cell that drives more than four
+# loads, since it serves other logic as well.
+proc port_cone {net depth {enable 1}} {
+  if {[llength [$net getBTerms]]} {
+    return [list [lindex [$net getBTerms] 0] {}]
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$depth == 0 || $driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    return {NULL {}}
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 4 && !$enable} {
+    return {NULL {}}
+  }
+  set port NULL
+  set cells {}
+  set at_pin 0
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [port_cone [$iterm getNet] [expr {$depth - 1}] 0] found below
+    if {$found ne "NULL"} {
+      set port $found
+      lappend cells {*}$below
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        set at_pin 1
+      }
+    }
+  }
+  if {$port ne "NULL" && !$at_pin} {
+    lappend cells $driver
+  }
+  return [list $port $cells]
+}
+
+set cone_moves 0
+foreach gate $split_list {
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    continue
+  }
+  lassign [port_cone $enable 6] port cells
+  if {$port eq "NULL" || ![llength $cells]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  set pin [$port getBBox]
+  set x [expr {round(([$pin xMin] + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) / 2.0)}]
+  set y [expr {round(([$pin yMin] + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) / 2.0)}]
+  foreach inst [lsort -unique $cells] {
+    $inst setLocation $x $y
+    incr cone_moves
+  }
+  puts [format "cts: enable of %s from port %s, %d cells to (%.2f, %.2f)" [$gate getName] [$port getName] \
+    [llength [lsort -unique $cells]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "cts: $cone_moves cells of port-decided enables moved"
 detailed_placement
 estimate_wires
 

@@ -98,15 +98,26 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # against under 8%, so the margin is 12 ps and inputs count 5 ps early.
 # With those margins the repair stopped at its cap of 2% of the instances
 # (RSZ-0060, 1,423 insertions) with 10 endpoints below zero, the spare
-# registers of the split stage among them (run 11), so the cap is 4%.
+# registers of the split stage among them (run 11), so the cap was 4%. In
+# run 26 the repair added 2,609 buffers at that cap and left -8.1 ps on the
+# ingress port registers, whose clock arrives up to 49 ps after the mean that
+# the input delays count from, so the cap is 5%.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 4} message]} {
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 5} message]} {
   puts "route: hold repair ended early: $message"
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+
+# The incremental route of the repaired nets ended with overflow in run 26,
+# while a route of the whole design on the same placement had none (22.85%
+# of the resources used). So the design is routed again in full.
+global_route -end_incremental -allow_congestion
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/5_1_congestion_repaired.rpt \
+  -verbose
 
 estimate_parasitics -global_routing
 puts $report "after repair"
