@@ -89,7 +89,7 @@ A second reading of the plan, with the fixes above in place, gave the cases belo
    * - S3
      - Serious
      - After a core reset the counters restore full credits while a slice may still hold old lines, so a slice can receive more lines than it has room for.
-     - Slices must discard unfinished lines and empty their buffers before ``eg_reset`` falls, and ``eg_reset`` lasts at least 16 core cycles.
+     - Slices must discard unfinished lines and empty their buffers before ``eg_reset`` falls, and in func ``eg_reset`` lasts at least 16 core cycles (in ``test_mode`` it follows ``core_rst_n``).
      - ``test=core_reset``
    * - S4
      - Moderate
