@@ -257,10 +257,12 @@ for net in NETS:
     # The report's worst drop is over every grid node, and the file holds the cell pins
     # alone, so its worst may be a little lower. Files of two runs differ more. The
     # solver prints the worst drop to three significant figures (1.89e-02 V), so the
-    # file's worst may also lie up to half a unit of the last digit above it.
+    # file's worst may also lie up to half a unit of the last digit above it, and the
+    # file's own voltages are rounded to 1 uV. In run 26 the file read 7.245 mV in
+    # shift against the report's 7.24 mV.
     if os.path.getmtime(node_file) > os.path.getmtime(report_file):
         fail(f"{node_file} is newer than {report_file}: run make ir-{mode}")
-    rounding_mv = 0.5 * 10 ** (math.floor(math.log10(rail["worst_mv"])) - 2)
+    rounding_mv = 0.5 * 10 ** (math.floor(math.log10(rail["worst_mv"])) - 2) + 0.0005 + 1e-9
     if not 0.9 * rail["worst_mv"] <= worst_mv <= rail["worst_mv"] + rounding_mv:
         fail(f"{node_file} gives a worst drop of {worst_mv:.3f} mV, {report_file} {rail['worst_mv']:.2f} mV")
     worst_pct = 100 * worst_mv / supply_mv
