@@ -7,7 +7,7 @@ INFLIGHT_ENTRIES ?= 32
 export THREADS INFLIGHT_ENTRIES
 
 BUILD := build
-RELEASE := 3.0
+RELEASE := 3.1
 RELEASE_DIR := $(BUILD)/tph
 SIGNOFF_CONFIG := signoff/tph.toml
 

@@ -8,7 +8,7 @@ Pins
 
 Every signal port has one pin on the die edge, 0.5 um deep and as wide as its layer's wires. The west and east edges use M4 and M6 and the north and south edges M5 and M7, in turn from pin to pin. The pins of each group are spread evenly over their part of the edge and snapped to the layer's tracks, as planned in Specification, Floorplan. The payload buses are split around the monitor keep-out and the bank corridor, so that ``tl_data`` and ``eg_data`` enter and leave beside the logic that handles them.
 
-Positions are pin centres along the edge, in um from the die's lower left corner: y on the west and east edges and x on the north and south edges. The die is 187.812 x 225.450 um. Pitch is the mean over the group. Both tables were printed by ``flow/pin_map.tcl`` from the final database of run 08 (``PIN_MAP_DB=build/tph/6_final.odb openroad -exit -no_init -threads 1 flow/pin_map.tcl``) and are pasted here unchanged.
+Positions are pin centres along the edge, in um from the die's lower left corner: y on the west and east edges and x on the north and south edges. The die is 187.812 x 225.450 um. Pitch is the mean over the group. Both tables were printed by ``flow/pin_map.tcl`` from the final database of run 26 (``PIN_MAP_DB=build/tph/6_final.odb openroad -exit -no_init -threads 1 flow/pin_map.tcl``) and are pasted here unchanged.
 
 .. list-table:: Pins by edge and layer
    :header-rows: 1
@@ -36,8 +36,8 @@ Positions are pin centres along the edge, in um from the die's lower left corner
    * - south
      - 37
      - M5 19, M7 18
-     - 8.124
-     - 177.872
+     - 8.076
+     - 177.808
 
 .. csv-table:: Pin map
    :header: Edge, Ports, Pins, Layers, From (um), To (um), Pitch (um)
@@ -84,13 +84,13 @@ Positions are pin centres along the edge, in um from the die's lower left corner
    north, "``qr_rsp_valid``", 1, "M7 1", 51.408, 51.408, ""
    north, "``qr_rsp_ready``", 1, "M5 1", 51.708, 51.708, ""
    north, "``qr_rsp_data[511:0]``", 512, "M5 256, M7 256", 51.920, 181.308, 0.253
-   south, "``scan_in[7:0]``, ``scan_out[7:0]``", 16, "M5 8, M7 8", 8.124, 59.728, 3.440
-   south, "``core_rst_n``", 1, "M5 1", 62.028, 62.028, ""
-   south, "``axi_rst_n``", 1, "M7 1", 63.248, 63.248, ""
-   south, "``core_clk``", 1, "M5 1", 64.428, 64.428, ""
-   south, "``scan_en``", 1, "M7 1", 65.616, 65.616, ""
-   south, "``test_mode``", 1, "M5 1", 66.828, 66.828, ""
-   south, "``scan_in[15:8]``, ``scan_out[15:8]``", 16, "M5 8, M7 8", 71.004, 177.872, 7.125
+   south, "``scan_in[7:0]``, ``scan_out[7:0]``", 16, "M5 8, M7 8", 8.076, 57.936, 3.324
+   south, "``core_rst_n``", 1, "M5 1", 60.204, 60.204, ""
+   south, "``axi_rst_n``", 1, "M7 1", 61.392, 61.392, ""
+   south, "``core_clk``", 1, "M5 1", 62.604, 62.604, ""
+   south, "``scan_en``", 1, "M7 1", 63.760, 63.760, ""
+   south, "``test_mode``", 1, "M5 1", 65.004, 65.004, ""
+   south, "``scan_in[15:8]``, ``scan_out[15:8]``", 16, "M5 8, M7 8", 69.228, 177.808, 7.239
 
 Clocks
 ------
@@ -118,7 +118,7 @@ Clocks
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - shift
 
-.. list-table:: Clock insertion at the ``core_clk`` pin, run 24
+.. list-table:: Clock insertion at the ``core_clk`` pin, run 26
    :header-rows: 1
    :widths: 40 30 30
 
@@ -126,13 +126,13 @@ Clocks
      - Shortest (ps)
      - Longest (ps)
    * - ``tph_ss.lib``, SS
-     - 218.0
-     - 508.8
+     - 221.9
+     - 494.1
    * - ``tph_ff.lib``, FF
-     - 163.8
-     - 325.0
+     - 168.0
+     - 302.7
 
-The insertion figures are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``core_clk`` pin in the Liberty views of run 24, which run 25 rebuilt byte for byte. They give the shortest and longest clock path from the pin to a register clock pin inside the block. The views time the AXI registers from the ``core_clk`` pin through their divider gate, so those registers lie within the same range. The views hold no mean arrival and nothing of the shift clocks. A chip that times the block through these views finds the tree inside every arc, and its clock tree builder takes the two figures as the insertion delay of the ``core_clk`` pin. The port budgets count from the mean clock arrival at the port registers, and every port register of run 24 lies within 40.9 ps of that mean at SS (sign-off).
+The insertion figures are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``core_clk`` pin in the Liberty views of run 26. They give the shortest and longest clock path from the pin to a register clock pin inside the block. The views time the AXI registers from the ``core_clk`` pin through their divider gate, so those registers lie within the same range. The views hold no mean arrival and nothing of the shift clocks. A chip that times the block through these views finds the tree inside every arc, and its clock tree builder takes the two figures as the insertion delay of the ``core_clk`` pin. The port budgets count from the mean clock arrival at the port registers, and every port register of run 26 lies within 38.0 ps of that mean at SS (sign-off).
 
 The block divides ``core_clk`` by two into ``axi_clk`` for its AXI4-Lite slave, so the AXI ports are synchronous to ``core_clk`` but change and are sampled only on every second core edge. ``axi_clk_phase`` is a ``core_clk`` register output that is high in each core cycle ending on a rising edge of ``axi_clk``.
 
@@ -248,9 +248,9 @@ The block has one supply, VDD, and its ground, VSS, at the kit's nominal 0.70 V.
 
 Twenty bumps, ten of each net, alternate on a 50 um grid centred on the die, at the sites given in Specification, Power. The pads are taken as 16 um squares. Each pad feeds the M9 straps of its own net under it at points 2 um apart (``signoff/tph.sources.toml``), and every drop figure below is taken from these points. The chip places the block so that its bump grid falls on these sites with the same nets, or reruns the IR analysis with its own bump positions and pad sizes.
 
-The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the release 3.0 layout. The functional row is the project's own script at 1.25 times an assumed peak at 1.1 GHz, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
+The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shift at 50% toggle. Drops of the levels add, from the package through the bumps to the block's cells, so the 3% is shared between the chip and the block. The block's share is its own static drop from its bump feed points to its cells, and the levels above the bumps may take what is left. The table gives the block's share and what is left above it for the release 3.1 layout. The functional row is the project's own script at 1.25 times an assumed peak at 1.1 GHz, whose activity (every data pin toggling in half its cycles, no clock gating credited) lies above the workload's, so it sets the block's share.
 
-.. list-table:: IR share of the block, run 24, TT
+.. list-table:: IR share of the block, run 26, TT
    :header-rows: 1
    :widths: 24 10 9 12 12 9 12 12
 
@@ -263,31 +263,31 @@ The limit is 3% per rail at 1.25 times the functional peak power, and 3% in shif
      - VSS, left
      - VSS, worst cell pin (um)
    * - 1.25 times the functional peak, ``make ir-peak``
-     - 151.0 mW
-     - 2.70%
-     - 0.30% (2.1 mV)
-     - 51.4, 113.7
-     - 2.50%
-     - 0.50% (3.5 mV)
-     - 51.4, 113.4
+     - 150.0 mW
+     - 2.66%
+     - 0.34% (2.4 mV)
+     - 61.99, 99.63
+     - 2.46%
+     - 0.54% (3.8 mV)
+     - 61.99, 99.36
    * - Shift at 50% toggle, ``make ir-shift``
-     - 21.1 mW
-     - 1.19%
-     - 1.81% (12.7 mV)
-     - 51.4, 113.7
-     - 1.07%
-     - 1.93% (13.5 mV)
-     - 51.4, 113.9
+     - 20.9 mW
+     - 1.03%
+     - 1.97% (13.8 mV)
+     - 61.99, 99.63
+     - 0.98%
+     - 2.02% (14.1 mV)
+     - 61.99, 99.36
    * - Sign-off's IR check, peak window of the workload
-     - 82.28 mW
-     - 1.89%
+     - 81.35 mW
+     - 1.92%
      - 
      - 
-     - 1.71%
+     - 1.72%
      - 
      - 
 
-Run 25 rebuilt the layout, and its ``make ir-peak`` and ``make ir-shift`` reports equal those of run 24. Sign-off's own check is held to 2.4% (3% / 1.25) at the workload's power, and its figures scaled to 1.25 times that power stay below the script's. Every one of these figures rests on the SRAM power estimates of Specification, Power, taken at 1.1 GHz (4.4 mW per 256x128 macro and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates. The worst cell pins are given in um from the die's lower left corner, and in run 24 they lie at the west edge of the monitor keep-out at half height, in both modes and on both rails. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
+Sign-off's own check is held to 2.4% (3% / 1.25) at the workload's power, and its figures scaled to 1.25 times that power (2.40% and 2.15%) stay below the script's. Every one of these figures rests on the SRAM power estimates of Specification, Power, taken at 1.1 GHz (4.4 mW per 256x128 macro and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so all are estimates. The worst cell pins are given in um from the die's lower left corner. In run 26 they lie just below the south edge of the monitor keep-out, at its centre, in both modes and on both rails, and sign-off's check finds its worst drop at the same place. ``make ir-maps`` draws both rails in both modes from the reports of ``make ir-peak`` and ``make ir-shift`` (Hand-off views).
 
 Monitor keep-out
 ----------------

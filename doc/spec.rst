@@ -223,7 +223,7 @@ The shift phase counter is a two-bit counter on the root. It is held at 0 while 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by the project's clock script (``flow/cts.tcl``) on the placed design with the functional constraints and the test controls free. Before the tree is built, every functional gate that drives more than 24 flip-flops is copied so that each copy drives at most 24 flip-flops near it, split by location. A gate that drove hundreds of flip-flops through three or four buffer levels sat about 240 ps ahead of them in the tree, and its enable lost that time. With the split, the copies drive their flip-flops directly, and the enable paths met setup after the first repair (run 05).
+The tree is built by the project's clock script (``flow/cts.tcl``) on the placed design with the functional constraints and the test controls free. Before the tree is built, every functional gate that drives more than 24 flip-flops is copied so that each copy drives at most 24 flip-flops near it, split by location. A gate that drove hundreds of flip-flops through three or four buffer levels sat about 240 ps ahead of them in the tree, and its enable lost that time. With the split, the copies drive their flip-flops directly, and the enable paths met setup after the first repair (run 05). Where an input port decides a gate's enable (``tl_valid`` for the ingress gates, ``qr_rsp_ready`` and ``s_axil_wvalid`` for their gates), the cells between the port and the enable, other than the buffer at the pin and any cell that drives more than four loads, are moved half way from the port's pin to the centre of the copies before the enables are buffered. The enable has the port's budget against the gate's early clock, and in run 26 the ingress cone, left 53 um north of ``tl_valid``, reached the southern copies 124 um away and missed setup by 27 ps at global route. At global route, the hold repair may add up to 5% of the cells, and the repaired design is routed again in full, because the incremental route of the repaired nets ended with overflow in run 26 where a full route of the same placement had none.
 
 The SRAM clock pins are taken off before the tree is built and joined afterwards, so that the tree builder does not put them on a macro tree of their own. Each SRAM gets its own copy of group gate 0, placed beside its clock pin, whose clock is taken from the root tree above the group gates. Delay cells at the pin then bring each SRAM to 60 ps ahead of the mean register arrival at SS. Clocking them early removes most of the SRAM inputs' 50 ps hold requirement and gives the read paths the same time. Hung below group gate 0 in the middle of the core, the SRAMs were clocked 50 to 110 ps late, and hold repair at their inputs ran past 10% of the cell area.
 

@@ -231,3 +231,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 violations
      - standard cells 42.27 mW of 82.28 mW
+   * - 26_release_3_1
+     - 750b5e8
+     - release 3.1 from the RTL: the table error flag mended, the keep-out on the die's third; first attempt stopped at global route (27 ps short at the ingress enables, incremental route overflow), second attempt with the enable cones moved at the tree and a full reroute; whole sign-off run SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 0
+     - 0 violations
+     - standard cells 41.37 mW of 81.35 mW

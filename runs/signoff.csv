@@ -3,21 +3,21 @@ tph,bench_full_lines_per_cycle,1
 tph,bench_partial_lines_per_cycle,1
 tph,bench_peak_end_ns,2174
 tph,bench_peak_start_ns,1461
-tph,cell_area_um2,9561.81
-tph,cell_power_mw,42.2651
+tph,cell_area_um2,9509.29
+tph,cell_power_mw,41.3741
 tph,core_area_um2,37804.5
 tph,die_area_um2,42342.2
-tph,excepted_endpoints,4240
+tph,excepted_endpoints,4212
 tph,exceptions,14
-tph,hold_slack_ns,0.001726
+tph,hold_slack_ns,0.003934
 tph,max_delays_ns,1.909
 tph,multicycles,3
 tph,period_ns,0.909
-tph,power_mw,82.2805
-tph,setup_slack_ns,0.008408
-tph,synth_cells,53194
-tph,timed_endpoints,85783
-tph,wire_length_um,691772
+tph,power_mw,81.3455
+tph,setup_slack_ns,0.00863
+tph,synth_cells,53463
+tph,timed_endpoints,85684
+tph,wire_length_um,684767
 tph_spare_trial,bench_full_lines_per_cycle,1
 tph_spare_trial,bench_partial_lines_per_cycle,1
 tph_spare_trial,bench_peak_end_ns,2389
