@@ -388,7 +388,7 @@ Table entries have no reset value; their contents after power-up are unknown.
 
 Releases 1.2 and 2.0 have the same function, register map and ``ID``, and differ in their base layers. No register of the block tells them apart, so a chip that carries the block tells them apart by its own die revision.
 
-Release 3.0 is a speed grade of release 2.0: a new layout with the same function, pins, register map and ``ID``, timed for ``core_clk`` at 1.1 GHz (0.909 ns) in functional operation and at-speed capture and for ``axi_clk`` at 550 MHz (1.818 ns). The port budgets keep their values in ns, and every latency in cycles is unchanged. The block cannot tell the grades apart either, so the chip reads the grade from its own die revision and sets the clock to match.
+Release 3.0 is a speed grade of release 2.0: a new layout with the same function, pins, register map and ``ID``, timed for ``core_clk`` at 1.1 GHz (0.909 ns) in functional operation and at-speed capture and for ``axi_clk`` at 550 MHz (1.818 ns). The port budgets keep their values in ns, and every latency in cycles is unchanged. The block cannot tell the grades apart either, so the chip reads the grade from its own die revision and sets the clock to match. Release 3.1 has release 3.0's grade, register map and ``ID``. It differs in the response of a table access that a core reset meets after the access has taken the table (Resets), and in the place of the five control pins on the south edge under the monitor keep-out (Integration notes, Pins).
 
 A PASID context entry is replaced with two writes, ``PASID_HI`` first. A write of ``PASID_HI`` only loads a staging register. A write of ``PASID_LO`` writes all 34 bits, the staged two and its own 32, in one access, so a lookup never sees a mixed entry. A read of ``PASID_LO`` reads the entry, returns bits 31:0 and keeps bits 33:32 for a following read of ``PASID_HI``, which returns them without reading the table. There is one staging register for writes and one for reads, shared by all entries, so the index of a ``PASID_HI`` access does not matter. Staged write bits stay until the next ``PASID_HI`` write or an AXI reset. A ``PASID_HI`` read returns the bits kept by the last ``PASID_LO`` read that answered OKAY, or 0 after an AXI reset. ``PASID_HI`` accesses never use the table, answer OKAY even during a core reset and are not counted in ``TABLE_ACCESSES``. Writes anywhere from 0x400 to 0xFFF with ``wstrb`` other than 0xF are discarded and answer SLVERR. A table read that answers SLVERR returns 0. Accesses that answer SLVERR are not counted.
 
