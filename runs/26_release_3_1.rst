@@ -122,4 +122,6 @@ Every own check of ``make signoff`` passed, and every bad input failed, except `
 
 The report rounds the worst drop to three figures, and the node file rounds each voltage to 1 uV, so a file's worst may lie half a unit of either above the report's. The script allowed only the report's rounding. It now allows both, drew the four maps in runs/ir, and still fails when the report reads 7.23 mV against the same file. ``make signoff`` therefore ended with an error in this run, with every other step passed.
 
+The release run, ``signoff run signoff/tph.toml --release -j 12`` at commit 0adda10 on this build, ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 21 of 21 against the figures that the whole run wrote (runs/release_3.1_signoff.txt).
+
 Not done in this run: further DRC draws on the new GDS (only the whole run's draw of 88 windows is counted, with 0 violations), a fresh clone's rebuild, and a gate-level run of the reset-gate bench.

@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 3.1** is release 3.0's 1.1 GHz grade with two faults mended, in a new layout from the RTL (run 26, runs/26_release_3_1.rst). A register-port table access that reaches the table before a core reset now answers OKAY instead of SLVERR, so every table access answers OKAY having taken effect or SLVERR with the table unchanged (Interface, Resets). The monitor keep-out is centred a third of the way in from the die's west edge, at x = 62.604 um, where release 3.0 had it 1.82 um further east on the core's third (Specification, Floorplan). The keep-out moves the five control pins below it 1.82 um west, so the LEF changes there; function, register map and `ID` (0x5450_0101) are as in release 3.0. The layout is built by the flow of commit 750b5e8 and later, which moves the cells of clock-gate enables decided by an input port towards the gate copies at the tree and routes the repaired design again in full (Specification, Clock tree). The whole sign-off run of run 26 ended `SIGNOFF PASS tph: 29 passed` with setup +8.6 ps at SS and hold +3.9 ps at FF. The release run is recorded in runs/release_3.1_signoff.txt. The chip tells the releases apart by its die revision (Interface).
+**Release 3.1** is release 3.0's 1.1 GHz grade with two faults mended, in a new layout from the RTL (run 26, runs/26_release_3_1.rst). A register-port table access that reaches the table before a core reset now answers OKAY instead of SLVERR, so every table access answers OKAY having taken effect or SLVERR with the table unchanged (Interface, Resets). The monitor keep-out is centred a third of the way in from the die's west edge, at x = 62.604 um, where release 3.0 had it 1.82 um further east on the core's third (Specification, Floorplan). The keep-out moves the five control pins below it 1.82 um west, so the LEF changes there; function, register map and `ID` (0x5450_0101) are as in release 3.0. The layout is built by the flow of commit 750b5e8 and later, which moves the cells of clock-gate enables decided by an input port towards the gate copies at the tree and routes the repaired design again in full (Specification, Clock tree). The whole sign-off run of run 26 ended `SIGNOFF PASS tph: 29 passed` with setup +8.6 ps at SS and hold +3.9 ps at FF. The release run at commit 0adda10, which names release 3.1, ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.1_signoff.txt). Still open for release 3.1: further DRC draws (design review L4) and a fresh clone's rebuild. The chip tells the releases apart by its die revision (Interface).
 
 **Release 3.0** is a 1.1 GHz speed grade of release 2.0, built by commit 5ff8d96 (run 24, runs/24_release_3_0.rst, and run 25, runs/25_release_3_0_clone.rst, a fresh clone's rebuild). Its release run at commit 81bc5bc ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.0_signoff.txt). It answers SLVERR to a table write that a core reset meets 1 to 3 core cycles after the handshake although the table was written, and its keep-out is centred at x = 64.422 um, on the core's third; both are mended in release 3.1.
 
