@@ -124,4 +124,14 @@ The report rounds the worst drop to three figures, and the node file rounds each
 
 The release run, ``signoff run signoff/tph.toml --release -j 12`` at commit 0adda10 on this build, ended ``SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 21 of 21 against the figures that the whole run wrote (runs/release_3.1_signoff.txt).
 
-Not done in this run: further DRC draws on the new GDS (only the whole run's draw of 88 windows is counted, with 0 violations), a fresh clone's rebuild, and a gate-level run of the reset-gate bench.
+After the release run, ``make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_PARALLEL=3 DRC_DRAW_JOBS=3 DRC_UNTIL_MINUTES=30`` drew sign-off's DRC with seeds 101 to 106 on the release GDS, 16 to 19 minutes each. Every draw passed ``drc`` with 0 violations, and the loop stopped at its budget with exit 1::
+
+   seed 104: SIGNOFF PARTIAL tph (not signed off): 1 passed in 17 min; 18 new windows, 220 of 437 so far; 0 in a row without one
+   seed 105: SIGNOFF PARTIAL tph (not signed off): 1 passed in 17 min; 16 new windows, 236 of 437 so far; 0 in a row without one
+   seed 106: SIGNOFF PARTIAL tph (not signed off): 1 passed in 16 min; 8 new windows, 244 of 437 so far; 0 in a row without one
+
+Design review L4 stays open: five draws in a row without a new window are far off.
+
+A local run of ``.ci/run`` on a clean clone of 9342fff, with an empty HOME under ``env -i``, passed 22 of 22 steps.
+
+Not done in this run: a fresh clone's ``make signoff`` rebuild, a whole ``make signoff`` after the ``ir_maps`` mend, and a gate-level run of the reset-gate bench.
