@@ -1,6 +1,6 @@
 # Sumbawa-TPH
 
-Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per core cycle (1.1 GHz from release 3.0, 1.0 GHz before), steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 67,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
+Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G server NIC. It takes host memory writes from the PCIe Gen5 x16 transaction layer at one 512-bit beat per core cycle (1.1 GHz from release 3.0, 1.0 GHz before), steers each write by its steering tag, processing hint and PASID to one of seven cache slices on the egress port or to 32 KB of local queue memory, cuts it into 64-byte lines, keeps writes to one line in order and merges partial local lines by byte-enable read-modify-write. The block is hardened flat in ASAP7 as the level `tph`, with about 63,000 standard cells and ten SRAM macros in its routed layout, and has full scan in four groups shifted by staggered 250 MHz clocks.
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
@@ -55,6 +55,7 @@ Open, and written down where they stand:
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 26, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0 or 3.1. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
 - Mutant 8 of the default draw, which holds a counter's clock gate open, survives and is not proved.
+- The reset-gate bench accepts SLVERR with 0 for a table read at every point of its sweep, so it does not fail a read that answers SLVERR although its table cycle and the core cycle before it are out of reset, where Interface, Resets requires OKAY with the stored word. It prints the responses, and those of release 3.1's RTL meet the Interface (Specification, Verification).
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
