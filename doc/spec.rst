@@ -1001,6 +1001,8 @@ The specification and a reference model come before the RTL. The reference model
        The rest of the block is argued from the RTL and is not machine-checked. ``tph_inflight``, ``tph_egress`` and ``tph_merge`` use the C5 outputs only in cycles with ``take``, which needs ``c5_valid``, so with ``scan_en`` low every output of the block is equal in every cycle. In shift mode the open clock gates load ``eg_line``, ``eg_be`` and ``eg_data`` at every edge, so the mutant changes them while ``eg_valid`` is low, where Interface defines no value. The scan-inserted netlist shifts its chains there instead, so no test is written for it.
    * - ``u_clkgen``, ``shift_phase == g`` stuck at 1 in the group gate enable
      - Set aside by sign-off as a change in scan mode only
+   * - ``u_counters``, ``rst`` stuck at 1 in the gate enable of counter 2 (mutant 8 of the default draw)
+     - Survived, and stays listed, because sign-off's proof leaves clock gates aside. The mutant holds counter 2's clock gate open. In a cycle where the design's gate stays shut, the reset, the clear and both event bits of that counter are low, so its next value is its own value and the open gate loads what the register already holds. With a reset in the first cycle and every other input, ``scan_en`` and ``rd_index`` included, free, ``make formal-counters`` proves by k-induction in SymbiYosys, on ``tph_counters`` with the clock gate model, that every register is equal in both copies and that ``rd_value``, the module's only output, is equal in every cycle, so no output of the block can differ. It passes at depth 2 in about 2 s (run 27). ``make formal-counters-fails`` requires a counterexample on ``rd_value`` (step 3) from a copy whose counter 2 gate enable has lost its event term.
    * - ``u_inflight``, ``gen_entry[21].east`` stuck at 1 in the credit return match (mutant 21 of the draw with ``--seed 2``)
      - Survived, and stays listed. The mutant lets a credit return that names tag 21 free that entry without checking its east flag. An entry is marked sent only in the cycle after an east allocation, and every allocation clears the sent flag, so from a reset every sent entry holds an east line and no sequence at the ports of the block can tell the mutant from the design. With a reset in the first cycle and every other input, ``scan_en`` included, free, ``make formal-inflight-east`` proves by k-induction in SymbiYosys that this holds in each of the 32 entries and that ``tph_inflight`` and the mutant give equal outputs in every cycle. It passes at depth 2 in 70 s, and ``make formal-inflight-east-fails`` requires a counterexample (step 3) when a local line is also marked sent.
 

@@ -112,3 +112,36 @@ formal-inflight-east-fails: $(INFLIGHT_EAST_DIR)/local_sent/tph_inflight.sv $(IN
 	test -s $(INFLIGHT_EAST_DIR)/local_sent/sby/engine_0/trace.vcd
 	grep -q "failed assertion tph_inflight_miter\.\\\\gen_entry\[[0-9]*\]\.sent_is_east " $(INFLIGHT_EAST_DIR)/local_sent/sby.log
 	@echo "formal-inflight-east-fails: the changed design gave a counterexample"
+
+# counters_mutant.sby names these paths too
+COUNTERS_DIR := build/formal_counters
+COUNTERS_SBY := tests/formal/counters_mutant.sby
+
+.PHONY: formal-counters formal-counters-fails
+
+$(COUNTERS_DIR)/%/tph_counters_mutant.sv: rtl/tph_counters.sv tests/formal/counters_mutate.sh
+	tests/formal/counters_mutate.sh $* $@
+
+# mutant 8 (counter 2's clock gate held open) against tph_counters, by
+# k-induction with every register equal in both copies
+formal-counters: $(COUNTERS_DIR)/open/tph_counters_mutant.sv
+	status=0; \
+	  sby -f -j 2 -d $(COUNTERS_DIR)/open/sby $(COUNTERS_SBY) open \
+	    > $(COUNTERS_DIR)/open/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(COUNTERS_DIR)/open/sby.log || true; \
+	  test $$status -eq 0
+	grep -q "^PASS 0 " $(COUNTERS_DIR)/open/sby/status
+	grep -q "successful proof by k-induction" $(COUNTERS_DIR)/open/sby.log
+
+# a gate enable without the event term must give a counterexample trace from
+# reset that breaks the output comparison
+formal-counters-fails: $(COUNTERS_DIR)/events_lost/tph_counters_mutant.sv
+	status=0; \
+	  sby -f -j 2 -d $(COUNTERS_DIR)/events_lost/sby $(COUNTERS_SBY) events_lost \
+	    > $(COUNTERS_DIR)/events_lost/sby.log 2>&1 || status=$$?; \
+	  grep -E "summary|DONE" $(COUNTERS_DIR)/events_lost/sby.log || true; \
+	  test $$status -eq 2
+	grep -q "^FAIL 2 " $(COUNTERS_DIR)/events_lost/sby/status
+	test -s $(COUNTERS_DIR)/events_lost/sby/engine_0/trace.vcd
+	grep -q "failed assertion tph_counters_miter\.equal_rd_value " $(COUNTERS_DIR)/events_lost/sby.log
+	@echo "formal-counters-fails: the enable without events gave a counterexample"

@@ -30,7 +30,7 @@ ci:
 SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails ir-shift ir-peak ir-fails \
   shift-sim shift-sim-negative xcheck-sim xcheck-sim-negative bench-window bench-idle-fails \
   formal-mutant formal-mutant-fails formal-axi-hold formal-axi-hold-fails \
-  formal-inflight-east formal-inflight-east-fails views-check views-check-fails spare-reach spare-reach-fails \
+  formal-inflight-east formal-inflight-east-fails formal-counters formal-counters-fails views-check views-check-fails spare-reach spare-reach-fails \
   sampling-sim sampling-sim-fails reset-gate-sim reset-gate-sim-fails
 SIGNOFF_LANES ?= 3
 

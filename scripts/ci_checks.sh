@@ -33,6 +33,8 @@ step formal-axi-hold make formal-axi-hold
 step formal-axi-hold-fails make formal-axi-hold-fails
 step formal-inflight-east make formal-inflight-east
 step formal-inflight-east-fails make formal-inflight-east-fails
+step formal-counters make formal-counters
+step formal-counters-fails make formal-counters-fails
 step sampling-rtl make sampling-sim-rtl
 step sampling-fails make sampling-sim-fails
 step reset-gate make reset-gate-sim

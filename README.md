@@ -40,7 +40,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 | Shift simulation | all sixteen chains on the final netlist | passes, each group on its own phase (`make shift-sim`); both bad inputs fail on the routed layout | 750b5e8, runs/26_release_3_1.rst |
 | Four-state simulation | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (`make xcheck-sim`) | 750b5e8, runs/26_release_3_1.rst |
 | Coverage of the testbench | 90% of lines and branches | 100% and 100% | 750b5e8, runs/26_release_3_1.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (one set aside); the control survivor, mutant 92, is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); the other survivor, mutant 8, holds a counter's clock gate open and is not proved | 750b5e8, runs/26_release_3_1.rst; runs/09_closure_round.rst and runs/15_spare_cells.rst for the proofs |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (one set aside); the control survivor, mutant 92, is proved unobservable with `scan_en` low at the split stage (`make formal-mutant`); the other survivor, mutant 8, holds counter 2's clock gate open and is proved to leave `tph_counters`' only output unchanged in every cycle (`make formal-counters`) | 750b5e8, runs/26_release_3_1.rst; runs/09_closure_round.rst, runs/15_spare_cells.rst and runs/27_release_3_1_clone.rst for the proofs |
 | Electrical limits | Liberty's slew and capacitance | slew and capacitance met; clock pins at most 50.7 ps at TT against 60 ps; data pins at most 0.286 ns against 0.32 ns at SS | 750b5e8, runs/26_release_3_1.rst |
 | Gate-level simulation | every run on both netlists from three random starts and all ones | 22 of 22 runs pass, `test=shift` on the final netlist among them | 750b5e8, runs/26_release_3_1.rst |
 | Spare cells | spares for metal-only changes, at least release 1.1's count and mix | 42 clusters of 16, 672 cells, fixed and tied, all free (`make check-final`); every unit's control registers within 31.3 um of a whole free cluster (`make spare-reach`) | 750b5e8, runs/26_release_3_1.rst |
@@ -54,7 +54,6 @@ Open, and written down where they stand:
 - The hold margin at FF is +3.9 ps in func and capture in release 3.1, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session (L3).
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 26, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0 or 3.1. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
-- Mutant 8 of the default draw, which holds a counter's clock gate open, survives and is not proved.
 - The reset-gate bench accepts SLVERR with 0 for a table read at every point of its sweep, so it does not fail a read that answers SLVERR although its table cycle and the core cycle before it are out of reset, where Interface, Resets requires OKAY with the stored word. It prints the responses, and those of release 3.1's RTL meet the Interface (Specification, Verification).
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
@@ -92,6 +91,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make formal-mutant`, `make formal-mutant-fails` | The k-induction proof that mutant 92 is not observable with `scan_en` low, and two observable changes that must give counterexamples |
 | `make formal-axi-hold`, `make formal-axi-hold-fails` | The k-induction proof that the AXI hold flag changes only where `axi_clk` rises or would have risen, and a changed flag that must give a counterexample |
 | `make formal-inflight-east`, `make formal-inflight-east-fails` | The k-induction proof that mutant 21 of the `--seed 2` draw is not observable, and a changed design that must give a counterexample |
+| `make formal-counters`, `make formal-counters-fails` | The k-induction proof that mutant 8 (counter 2's clock gate held open) is not observable, and a gate enable without its event term that must give a counterexample |
 | `make spares` | The spare-cell clusters, placed and fixed after placement, with their picture |
 | `make power-breakdown`, `make power-breakdown-fails` | Standard-cell power by unit and cell class from the whole sign-off run's power table (`POWER_RUN` names another run), and the broken tables that the script must reject |
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
