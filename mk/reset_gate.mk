@@ -10,14 +10,26 @@ RESET_GATE_ERROR_PATCH := tests/reset_gate/err_on_reset.patch
 RESET_GATE_ERROR_RTL := $(RESET_GATE_WORK)/err_on_reset_rtl
 
 # entry index, fall of core_rst_n after the handshake and mode of each write
-# that must answer SLVERR with the table written. In func the reset
-# synchronizer adds three core cycles here, which moves the window from 4 to 6
-# in capture to 1 to 3.
-RESET_GATE_ERROR_POINTS := 0x46:4:capture 0x47:5:capture 0x48:6:capture 0xc3:1:func 0xc4:2:func 0xc5:3:func
+# and read that takes the table and answers SLVERR where the Interface requires
+# OKAY. In func the reset synchronizer adds three core cycles here, which moves
+# the window from 4 to 6 in capture to 1 to 3. The Interface allows either
+# response at 1 in func, so the write there fails only on the entry it left and
+# the read, which answers SLVERR with 0, passes.
+RESET_GATE_ERROR_WRITES := 0x46:4:capture 0x47:5:capture 0x48:6:capture 0xc4:2:func 0xc5:3:func
+RESET_GATE_ERROR_READS := 0x66:4:capture 0x67:5:capture 0x68:6:capture 0xe4:2:func 0xe5:3:func
+RESET_GATE_ERROR_OPEN_WRITES := 0xc3:1:func
 
 # read word not captured while the core domain is in reset
 RESET_GATE_CAPTURE_PATCH := tests/reset_gate/capture_in_reset.patch
 RESET_GATE_CAPTURE_RTL := $(RESET_GATE_WORK)/capture_in_reset_rtl
+
+# table access finished through a core reset in its table cycle
+RESET_GATE_TABLE_PATCH := tests/reset_gate/table_cycle_in_reset.patch
+RESET_GATE_TABLE_RTL := $(RESET_GATE_WORK)/table_cycle_in_reset_rtl
+
+# write index, read index, fall of core_rst_n after the handshake and mode of
+# the accesses whose table cycle is the first cycle of the reset
+RESET_GATE_TABLE_POINTS := 0x45:0x65:3:capture 0xc2:0xe2:0:func
 
 .PHONY: reset-gate-sim reset-gate-sim-fails
 
@@ -35,13 +47,21 @@ reset-gate-sim:
 # stage takes STEER_EN two cycles after the first beat, when the first axi_clk
 # edge after the reset has already cleared the register.
 #
-# The copy with the old error flag must fail on the writes of both tables at
-# RESET_GATE_ERROR_POINTS, and on nothing else. Reads there answer SLVERR with
-# 0, which the bench accepts.
+# The copy with the old error flag must fail on the writes and reads of both
+# tables at RESET_GATE_ERROR_WRITES and RESET_GATE_ERROR_READS, which answer
+# SLVERR where the Interface requires OKAY, and on the writes at
+# RESET_GATE_ERROR_OPEN_WRITES, which answer SLVERR with the new entry in the
+# table. It must fail on nothing else.
 #
 # The copy that captures no read word in reset must fail on the first read of
 # each table that took the table before the reset, in capture and in func, and
-# on the PASID_HI read after it.
+# on the PASID_HI read after it. Each of those reads answers OKAY, as required,
+# with a stale word.
+#
+# The copy that lets an access finish through a reset in its table cycle must
+# fail on the writes and reads of both tables at RESET_GATE_TABLE_POINTS, which
+# answer OKAY where the Interface requires SLVERR. Their data and entries are
+# right, so the response is all that shows the fault.
 reset-gate-sim-fails:
 	rm -rf $(RESET_GATE_OPEN_RTL)
 	mkdir -p $(RESET_GATE_OPEN_RTL)
@@ -67,17 +87,25 @@ reset-gate-sim-fails:
 	patch -s -p1 -d $(RESET_GATE_ERROR_RTL) < $(RESET_GATE_ERROR_PATCH)
 	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_ERROR_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/err_on_reset \
 	  > $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt 2>&1
-	for point in $(RESET_GATE_ERROR_POINTS); do \
+	for point in $(RESET_GATE_ERROR_WRITES:%=write:%) $(RESET_GATE_ERROR_READS:%=read:%); do \
+	  IFS=: read -r access index offset mode <<< "$$point"; \
+	  for table in ST_ENTRY PASID_LO; do \
+	    grep -Eq "^mismatch: table reset: $$access of $$table\[$$index\] \(0x[0-9a-f]{3}\) with core_rst_n low from handshake\+$$offset in $$mode answered SLVERR, Interface requires OKAY$$" \
+	      $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt || { echo "no $$access mismatch of $$table[$$index] at +$$offset in $$mode"; exit 1; }; \
+	  done; \
+	done
+	for point in $(RESET_GATE_ERROR_OPEN_WRITES); do \
 	  IFS=: read -r index offset mode <<< "$$point"; \
 	  for table in ST_ENTRY PASID_LO; do \
 	    grep -Eq "^mismatch: table reset: write of $$table\[$$index\] \(0x[0-9a-f]{3}\) with core_rst_n low from handshake\+$$offset in $$mode answered SLVERR, reads 0x[0-9a-f_]+, expected the old 0x[0-9a-f_]+$$" \
 	      $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt || { echo "no mismatch of $$table[$$index] at +$$offset in $$mode"; exit 1; }; \
 	  done; \
 	done
-	grep -q "^RESET_GATE FAIL: 12 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
-	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
+	grep -q "^RESET_GATE FAIL: 22 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held\|^mismatch: .*Interface requires SLVERR" \
+	  $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
 	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt
-	@echo "reset-gate-sim-fails: the RTL with the old error flag failed on the table writes that a core reset answered SLVERR after they took the table"
+	@echo "reset-gate-sim-fails: the RTL with the old error flag failed on the table writes and reads that a core reset answered SLVERR after they took the table"
 
 	rm -rf $(RESET_GATE_CAPTURE_RTL)
 	mkdir -p $(RESET_GATE_CAPTURE_RTL)
@@ -95,6 +123,28 @@ reset-gate-sim-fails:
 	    $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt || { echo "no PASID_HI mismatch at +$$offset in $$mode"; exit 1; }; \
 	done
 	grep -q "^RESET_GATE FAIL: 6 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
-	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held\|^mismatch: table reset: write of" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held\|^mismatch: table reset: write of\|^mismatch: .*Interface requires" \
+	  $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
 	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt
 	@echo "reset-gate-sim-fails: the RTL that captures no read word in reset failed on the reads that took the table before the reset"
+
+	rm -rf $(RESET_GATE_TABLE_RTL)
+	mkdir -p $(RESET_GATE_TABLE_RTL)
+	cp --parents $(DFT_RTL) $(RESET_GATE_TABLE_RTL)
+	patch -s -p1 -d $(RESET_GATE_TABLE_RTL) < $(RESET_GATE_TABLE_PATCH)
+	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_TABLE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/table_cycle_in_reset \
+	  > $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt 2>&1
+	for point in $(RESET_GATE_TABLE_POINTS); do \
+	  IFS=: read -r write_index read_index offset mode <<< "$$point"; \
+	  for table in ST_ENTRY PASID_LO; do \
+	    for access in write:$$write_index read:$$read_index; do \
+	      grep -Eq "^mismatch: table reset: $${access%:*} of $$table\[$${access#*:}\] \(0x[0-9a-f]{3}\) with core_rst_n low from handshake\+$$offset in $$mode answered OKAY, Interface requires SLVERR$$" \
+	        $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt || { echo "no $$access mismatch of $$table at +$$offset in $$mode"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	grep -q "^RESET_GATE FAIL: 8 mismatches, 0 other errors" $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS\|^mismatch: stale\|^mismatch: held\|^mismatch: .*Interface requires OKAY" \
+	  $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt
+	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt
+	@echo "reset-gate-sim-fails: the RTL that finishes a table access through a reset in its table cycle failed on the accesses that answered OKAY"

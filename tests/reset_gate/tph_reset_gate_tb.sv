@@ -36,6 +36,9 @@ module tph_reset_gate_tb;
   localparam int SWEEP_LAST = 10;
   localparam int SWEEP_POINTS = SWEEP_LAST - SWEEP_FIRST + 1;
   localparam int CORE_RESET_CYCLES = 6;
+  localparam int SYNC_EARLIEST = 2;
+  localparam int SYNC_LATEST = 3;
+  localparam int CORE_RESET_STRETCH = 16;
   localparam int EG_RESET_WAIT = 64;
   localparam int WRITE_BASE = 8'h40;
   localparam int READ_BASE = 8'h60;
@@ -492,14 +495,76 @@ module tph_reset_gate_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // required response of a table access
+  typedef enum {REQUIRE_OKAY, REQUIRE_SLVERR, REQUIRE_EITHER} requirement_t;
+
+  // an access answers SLVERR when the core domain is in reset in its table
+  // cycle or in the cycle before, a cycle being in reset when the edge that
+  // ends it sees the reset. the pin acts directly in test mode. in func it
+  // takes effect two to three cycles after the cycle in which it changes, and
+  // the domain stays in reset for 16 cycles after the release takes effect,
+  // so a point that only some of those latencies put in reset may answer
+  // either way
+  function automatic requirement_t required_response(input int table_cycle, input int fall, input bit direct);
+    int earliest;
+    int latest;
+    int first;
+    int last;
+    int cases;
+    int hits;
+
+    earliest = direct ? 0 : SYNC_EARLIEST;
+    latest = direct ? 0 : SYNC_LATEST;
+    cases = 0;
+    hits = 0;
+    for (int entry_latency = earliest; entry_latency <= latest; entry_latency++) begin
+      for (int release_latency = earliest; release_latency <= latest; release_latency++) begin
+        first = fall + entry_latency;
+        last = fall + CORE_RESET_CYCLES + release_latency + (direct ? 0 : CORE_RESET_STRETCH) - 1;
+        cases++;
+        if (first <= table_cycle && last >= table_cycle - 1) begin
+          hits++;
+        end
+      end
+    end
+    if (hits == 0) begin
+      return REQUIRE_OKAY;
+    end
+    if (hits == cases) begin
+      return REQUIRE_SLVERR;
+    end
+    return REQUIRE_EITHER;
+  endfunction
+
+  function automatic string requirement_text(input requirement_t required);
+    case (required)
+      REQUIRE_OKAY: return "OKAY";
+      REQUIRE_SLVERR: return "SLVERR";
+      default: return "either";
+    endcase
+  endfunction
+
+  function automatic bit response_allowed(input requirement_t required, input logic [1:0] response);
+    case (required)
+      REQUIRE_OKAY: return response === RESP_OKAY;
+      REQUIRE_SLVERR: return response === RESP_SLVERR;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   // one table access whose address and data handshakes complete at the next
   // axi_clk edge but one, with core_rst_n falling offset core cycles after
-  // that edge. returns once eg_reset has risen and fallen again
+  // that edge. the table cycle is the core cycle that ends on the second
+  // axi_clk edge after the handshake, as seen at axi_clk_phase. returns once
+  // eg_reset has risen and fallen again
   task automatic access_through_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
                                       input int offset, output bit answered, output logic [1:0] response,
-                                      output logic [31:0] read_data);
+                                      output logic [31:0] read_data, output int table_offset,
+                                      output requirement_t required);
     int handshake;
     int waited;
+    int edges;
+    int table_cycle;
 
     axi_edge();
     handshake = cycle + 2;
@@ -507,6 +572,7 @@ module tph_reset_gate_tb;
     answered = 0;
     response = 'x;
     read_data = 'x;
+    table_cycle = -1;
     if (write) begin
       s_axil_awvalid = 1'b1;
       s_axil_awaddr = address;
@@ -532,9 +598,14 @@ module tph_reset_gate_tb;
         s_axil_wvalid = 1'b0;
         s_axil_arvalid = 1'b0;
         waited = 0;
-        while (!answered && waited < AXI_TIMEOUT) begin
+        edges = 0;
+        while ((!answered || edges < 2) && waited < AXI_TIMEOUT) begin
           axi_edge();
-          if (write ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1) begin
+          edges++;
+          if (edges == 2) begin
+            table_cycle = cycle - 1;
+          end
+          if (!answered && (write ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1)) begin
             answered = 1;
             response = write ? axi_bresp : axi_rresp;
             read_data = axi_rdata;
@@ -545,6 +616,16 @@ module tph_reset_gate_tb;
         s_axil_rready = 1'b0;
       end
     join
+
+    required = REQUIRE_EITHER;
+    table_offset = 0;
+    if (table_cycle < 0) begin
+      fail($sformatf("setup: no second axi_clk edge after the handshake of 0x%03x in cycle %0d", address, handshake));
+    end
+    else begin
+      required = required_response(table_cycle, handshake + offset, test_mode);
+      table_offset = table_cycle - handshake;
+    end
 
     waited = 0;
     while ((!eg_reset_seen || eg_reset !== 1'b0) && waited < EG_RESET_WAIT) begin
@@ -599,16 +680,27 @@ module tph_reset_gate_tb;
 
   // responses over a sweep, one range per run of equal responses
   string responses [SWEEP_POINTS];
+  string requirements [SWEEP_POINTS];
+  int table_offsets [SWEEP_POINTS];
 
-  function automatic string sweep_text();
+  function automatic string sweep_text(input bit required);
+    string values [SWEEP_POINTS];
     string text;
     int first;
 
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      if (required) begin
+        values[point] = requirements[point];
+      end
+      else begin
+        values[point] = responses[point];
+      end
+    end
     text = "";
     first = 0;
     for (int point = 1; point <= SWEEP_POINTS; point++) begin
-      if (point == SWEEP_POINTS || responses[point] != responses[first]) begin
-        text = {text, text == "" ? "" : ", ", responses[first], " at ", offset_text(first + SWEEP_FIRST)};
+      if (point == SWEEP_POINTS || values[point] != values[first]) begin
+        text = {text, text == "" ? "" : ", ", values[first], " at ", offset_text(first + SWEEP_FIRST)};
         if (point - 1 != first) begin
           text = {text, " to ", offset_text(point - 1 + SWEEP_FIRST)};
         end
@@ -616,6 +708,22 @@ module tph_reset_gate_tb;
       end
     end
     return text;
+  endfunction
+
+  function automatic string table_text();
+    int earliest;
+    int latest;
+
+    earliest = table_offsets[0];
+    latest = table_offsets[0];
+    for (int point = 1; point < SWEEP_POINTS; point++) begin
+      earliest = table_offsets[point] < earliest ? table_offsets[point] : earliest;
+      latest = table_offsets[point] > latest ? table_offsets[point] : latest;
+    end
+    if (earliest == latest) begin
+      return $sformatf("table cycle at handshake%s", offset_text(earliest));
+    end
+    return $sformatf("table cycle at handshake%s to %s", offset_text(earliest), offset_text(latest));
   endfunction
 
   task automatic read_entry(input bit pasid, input int index, output logic [33:0] entry);
@@ -630,8 +738,8 @@ module tph_reset_gate_tb;
     entry = {high[1:0], low};
   endtask
 
-  // every point must answer OKAY with the new entry in the table, or SLVERR
-  // with the old one
+  // every point must answer as the Interface requires, OKAY with the new
+  // entry in the table or SLVERR with the old one
   task automatic sweep_writes(input bit pasid, input int base, input string mode);
     string name;
     string timing;
@@ -641,8 +749,11 @@ module tph_reset_gate_tb;
     logic [33:0] entry;
     logic [31:0] unused;
     logic [1:0] response;
+    requirement_t required;
     bit answered;
     int index;
+    int point;
+    int table_offset;
 
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
       index = base + offset - SWEEP_FIRST;
@@ -657,15 +768,22 @@ module tph_reset_gate_tb;
         axi_write(ADDR_PASID_HI, 32'(NEW_HIGH));
       end
 
-      access_through_reset(1'b1, address, new_entry[31:0], offset, answered, response, unused);
+      point = offset - SWEEP_FIRST;
+      access_through_reset(1'b1, address, new_entry[31:0], offset, answered, response, unused, table_offset, required);
+      table_offsets[point] = table_offset;
       read_entry(pasid, index, entry);
-      responses[offset - SWEEP_FIRST] = response_text(answered, response);
+      responses[point] = response_text(answered, response);
+      requirements[point] = requirement_text(required);
 
       name = entry_name(pasid, index);
       timing = $sformatf("core_rst_n low from handshake%s in %s", offset_text(offset), mode);
       if (!answered) begin
         mismatch($sformatf("table reset: write of %s with %s not answered in %0d axi_clk cycles", name, timing,
                            AXI_TIMEOUT));
+      end
+      else if (!response_allowed(required, response)) begin
+        mismatch($sformatf("table reset: write of %s with %s answered %s, Interface requires %s", name, timing,
+                           response_text(answered, response), requirement_text(required)));
       end
       else if (response === RESP_OKAY && entry !== new_entry) begin
         mismatch($sformatf("table reset: write of %s with %s answered OKAY, reads %s, expected the new %s", name,
@@ -680,13 +798,15 @@ module tph_reset_gate_tb;
       end
     end
     $display("table reset: %s writes in %s, core_rst_n low from handshake%s to %s: %s", pasid ? "PASID_LO" : "ST_ENTRY",
-             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text());
+             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text(1'b0));
+    $display("table reset: %s writes in %s, Interface requires %s, %s", pasid ? "PASID_LO" : "ST_ENTRY", mode,
+             sweep_text(1'b1), table_text());
   endtask
 
-  // every point must answer OKAY with the stored word, or SLVERR with 0, and
-  // leave the entry as it was. PASID_HI must then return the bits of the last
-  // PASID_LO read that answered OKAY, which is the reference entry's after an
-  // SLVERR
+  // every point must answer as the Interface requires, OKAY with the stored
+  // word or SLVERR with 0, and leave the entry as it was. PASID_HI must then
+  // return the bits of the last PASID_LO read that answered OKAY, which is
+  // the reference entry's after an SLVERR
   task automatic sweep_reads(input bit pasid, input int base, input string mode);
     string name;
     string timing;
@@ -697,8 +817,11 @@ module tph_reset_gate_tb;
     logic [31:0] staged;
     logic [1:0] response;
     logic [1:0] expected_high;
+    requirement_t required;
     bit answered;
     int index;
+    int point;
+    int table_offset;
 
     if (pasid) begin
       axi_write(ADDR_PASID_HI, 32'(REFERENCE_HIGH));
@@ -716,13 +839,16 @@ module tph_reset_gate_tb;
         axi_read(entry_address(1'b1, REFERENCE_INDEX), data);
       end
 
-      access_through_reset(1'b0, address, 32'd0, offset, answered, response, data);
+      point = offset - SWEEP_FIRST;
+      access_through_reset(1'b0, address, 32'd0, offset, answered, response, data, table_offset, required);
+      table_offsets[point] = table_offset;
       staged = '0;
       if (pasid) begin
         axi_read(ADDR_PASID_HI, staged);
       end
       read_entry(pasid, index, entry);
-      responses[offset - SWEEP_FIRST] = response_text(answered, response);
+      responses[point] = response_text(answered, response);
+      requirements[point] = requirement_text(required);
 
       name = entry_name(pasid, index);
       timing = $sformatf("core_rst_n low from handshake%s in %s", offset_text(offset), mode);
@@ -730,6 +856,10 @@ module tph_reset_gate_tb;
       if (!answered) begin
         mismatch($sformatf("table reset: read of %s with %s not answered in %0d axi_clk cycles", name, timing,
                            AXI_TIMEOUT));
+      end
+      else if (!response_allowed(required, response)) begin
+        mismatch($sformatf("table reset: read of %s with %s answered %s, Interface requires %s", name, timing,
+                           response_text(answered, response), requirement_text(required)));
       end
       else if (response === RESP_OKAY && data !== stored[31:0]) begin
         mismatch($sformatf("table reset: read of %s with %s answered OKAY with 0x%08x, expected 0x%08x", name, timing,
@@ -752,7 +882,9 @@ module tph_reset_gate_tb;
       end
     end
     $display("table reset: %s reads in %s, core_rst_n low from handshake%s to %s: %s", pasid ? "PASID_LO" : "ST_ENTRY",
-             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text());
+             mode, offset_text(SWEEP_FIRST), offset_text(SWEEP_LAST), sweep_text(1'b0));
+    $display("table reset: %s reads in %s, Interface requires %s, %s", pasid ? "PASID_LO" : "ST_ENTRY", mode,
+             sweep_text(1'b1), table_text());
   endtask
 
   task automatic sweep_tables(input int base, input string mode);
