@@ -31,13 +31,72 @@ RESET_GATE_TABLE_RTL := $(RESET_GATE_WORK)/table_cycle_in_reset_rtl
 # the accesses whose table cycle is the first cycle of the reset
 RESET_GATE_TABLE_POINTS := 0x45:0x65:3:capture 0xc2:0xe2:0:func
 
-.PHONY: reset-gate-sim reset-gate-sim-fails
+# table sweep alone on the final layout, run outside CI
+RESET_GATE_LAYOUT ?= $(RELEASE_DIR)/6_final.odb
+RESET_GATE_LAYOUT_WORK := $(RESET_GATE_WORK)/layout
+
+# the same layout with the table access error flag stuck clear, and the write
+# index, read index, fall of core_rst_n after the handshake and mode of every
+# access that the Interface requires to answer SLVERR
+RESET_GATE_STUCK_WORK := $(RESET_GATE_WORK)/stuck_error
+RESET_GATE_STUCK_POINTS := 0x40:0x60:-2:capture 0x41:0x61:-1:capture 0x42:0x62:+0:capture 0x43:0x63:+1:capture \
+  0x44:0x64:+2:capture 0x45:0x65:+3:capture 0xc0:0xe0:-2:func 0xc1:0xe1:-1:func 0xc2:0xe2:+0:func
+
+.PHONY: reset-gate-sim reset-gate-sim-fails reset-gate-sim-layout reset-gate-sim-layout-fails
 
 reset-gate-sim:
 	@mkdir -p $(RESET_GATE_WORK)
-	tests/reset_gate/run.sh "$(DFT_RTL)" $(RESET_GATE_WORK)/rtl > $(RESET_GATE_WORK)/reset_gate_rtl.txt 2>&1 \
+	tests/reset_gate/run.sh rtl "$(DFT_RTL)" $(RESET_GATE_WORK)/rtl > $(RESET_GATE_WORK)/reset_gate_rtl.txt 2>&1 \
 	  || { tail -30 $(RESET_GATE_WORK)/reset_gate_rtl.txt; exit 1; }
 	@grep -h "^stale\|^held\|^table reset\|^RESET_GATE\|took" $(RESET_GATE_WORK)/reset_gate_rtl.txt
+
+# The layout is not a prerequisite, so that a missing database fails the target
+# instead of starting the release build.
+reset-gate-sim-layout:
+	@mkdir -p $(RESET_GATE_WORK)
+	tests/reset_gate/run.sh database $(RESET_GATE_LAYOUT) $(RESET_GATE_LAYOUT_WORK) \
+	  > $(RESET_GATE_WORK)/reset_gate_layout.txt 2>&1 \
+	  || { tail -30 $(RESET_GATE_WORK)/reset_gate_layout.txt; exit 1; }
+	@grep -h "^table reset\|^RESET_GATE\|took" $(RESET_GATE_WORK)/reset_gate_layout.txt
+
+# The netlist with the error flag tied low must fail on the write and read of
+# both tables at every RESET_GATE_STUCK_POINTS entry, each answering OKAY where
+# the Interface requires SLVERR, and on the PASID_HI read after each of those
+# PASID_LO reads, which returns the bits of the read that should have failed.
+# It must fail on nothing else. The OKAY writes are not checked for their
+# entries, because the response mismatch is reported first.
+reset-gate-sim-layout-fails:
+	@test -f $(RESET_GATE_LAYOUT) || { echo "$(RESET_GATE_LAYOUT) is missing"; exit 1; }
+	rm -rf $(RESET_GATE_STUCK_WORK)
+	mkdir -p $(RESET_GATE_STUCK_WORK)
+	NETLIST_DB=$(RESET_GATE_LAYOUT) NETLIST_OUT=$(RESET_GATE_STUCK_WORK)/tph.v \
+	  openroad -exit -no_init -threads 1 tests/reset_gate/stuck_error.tcl > $(RESET_GATE_STUCK_WORK)/netlist.log 2>&1
+	grep -q "^data input of tbl_err.* tied low" $(RESET_GATE_STUCK_WORK)/netlist.log
+	! tests/reset_gate/run.sh netlist $(RESET_GATE_STUCK_WORK)/tph.v $(RESET_GATE_STUCK_WORK) \
+	  > $(RESET_GATE_WORK)/reset_gate_stuck_error.txt 2>&1
+	for point in $(RESET_GATE_STUCK_POINTS); do \
+	  IFS=: read -r write_index read_index offset mode <<< "$$point"; \
+	  for access in write:$$write_index read:$$read_index; do \
+	    index=$${access#*:}; \
+	    for table in ST_ENTRY:0x400:4 PASID_LO:0x800:8; do \
+	      IFS=: read -r name base stride <<< "$$table"; \
+	      prefix=$$(printf "mismatch: table reset: %s of %s[%s] (0x%03x) with core_rst_n low from handshake%s in %s answered OKAY" \
+	        $${access%:*} $$name $$index $$(( base + stride * index )) $$offset $$mode); \
+	      expected=("$$prefix, Interface requires SLVERR"); \
+	      if [ $$access = read:$$read_index ] && [ $$name = PASID_LO ]; then \
+	        expected+=("$$prefix, then PASID_HI reads 0x00000003, expected 0x00000001"); \
+	      fi; \
+	      for line in "$${expected[@]}"; do \
+	        grep -Fxq "$$line" $(RESET_GATE_WORK)/reset_gate_stuck_error.txt || { echo "missing: $$line"; exit 1; }; \
+	      done; \
+	    done; \
+	  done; \
+	done
+	grep -Fxq "RESET_GATE FAIL: 45 mismatches, 0 other errors in the table sweep at the ports only" \
+	  $(RESET_GATE_WORK)/reset_gate_stuck_error.txt
+	! grep -q "^error:\|time-out\|^RESET_GATE PASS" $(RESET_GATE_WORK)/reset_gate_stuck_error.txt
+	@grep -h "^mismatch\|^RESET_GATE FAIL" $(RESET_GATE_WORK)/reset_gate_stuck_error.txt
+	@echo "reset-gate-sim-layout-fails: the layout netlist with the table access error flag stuck clear failed on every access that a core reset must answer SLVERR"
 
 # The patched copy passes the AXI registers to the core without the hold flag.
 # The bench must fail on it with exactly these mismatches, and with the setup of
@@ -67,7 +126,7 @@ reset-gate-sim-fails:
 	mkdir -p $(RESET_GATE_OPEN_RTL)
 	cp --parents $(DFT_RTL) $(RESET_GATE_OPEN_RTL)
 	patch -s -p1 -d $(RESET_GATE_OPEN_RTL) < $(RESET_GATE_PATCH)
-	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_OPEN_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/no_gate \
+	! tests/reset_gate/run.sh rtl "$(addprefix $(RESET_GATE_OPEN_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/no_gate \
 	  > $(RESET_GATE_WORK)/reset_gate_no_gate.txt 2>&1
 	grep -Eq "^mismatch: stale counter clear: BEATS_ACCEPTED is ([0-9]+), expected ([0-9]+) " $(RESET_GATE_WORK)/reset_gate_no_gate.txt
 	grep -Eq "^mismatch: held STEER_EN: beat taken in cycle [0-9]+ left east to slice 5 " $(RESET_GATE_WORK)/reset_gate_no_gate.txt
@@ -85,7 +144,7 @@ reset-gate-sim-fails:
 	mkdir -p $(RESET_GATE_ERROR_RTL)
 	cp --parents $(DFT_RTL) $(RESET_GATE_ERROR_RTL)
 	patch -s -p1 -d $(RESET_GATE_ERROR_RTL) < $(RESET_GATE_ERROR_PATCH)
-	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_ERROR_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/err_on_reset \
+	! tests/reset_gate/run.sh rtl "$(addprefix $(RESET_GATE_ERROR_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/err_on_reset \
 	  > $(RESET_GATE_WORK)/reset_gate_err_on_reset.txt 2>&1
 	for point in $(RESET_GATE_ERROR_WRITES:%=write:%) $(RESET_GATE_ERROR_READS:%=read:%); do \
 	  IFS=: read -r access index offset mode <<< "$$point"; \
@@ -111,7 +170,7 @@ reset-gate-sim-fails:
 	mkdir -p $(RESET_GATE_CAPTURE_RTL)
 	cp --parents $(DFT_RTL) $(RESET_GATE_CAPTURE_RTL)
 	patch -s -p1 -d $(RESET_GATE_CAPTURE_RTL) < $(RESET_GATE_CAPTURE_PATCH)
-	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_CAPTURE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/capture_in_reset \
+	! tests/reset_gate/run.sh rtl "$(addprefix $(RESET_GATE_CAPTURE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/capture_in_reset \
 	  > $(RESET_GATE_WORK)/reset_gate_capture_in_reset.txt 2>&1
 	for point in 0x66:4:capture 0xe3:1:func; do \
 	  IFS=: read -r index offset mode <<< "$$point"; \
@@ -132,7 +191,7 @@ reset-gate-sim-fails:
 	mkdir -p $(RESET_GATE_TABLE_RTL)
 	cp --parents $(DFT_RTL) $(RESET_GATE_TABLE_RTL)
 	patch -s -p1 -d $(RESET_GATE_TABLE_RTL) < $(RESET_GATE_TABLE_PATCH)
-	! tests/reset_gate/run.sh "$(addprefix $(RESET_GATE_TABLE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/table_cycle_in_reset \
+	! tests/reset_gate/run.sh rtl "$(addprefix $(RESET_GATE_TABLE_RTL)/,$(DFT_RTL))" $(RESET_GATE_WORK)/table_cycle_in_reset \
 	  > $(RESET_GATE_WORK)/reset_gate_table_cycle_in_reset.txt 2>&1
 	for point in $(RESET_GATE_TABLE_POINTS); do \
 	  IFS=: read -r write_index read_index offset mode <<< "$$point"; \

@@ -146,10 +146,13 @@ module tph_reset_gate_tb;
   );
 
   // register probes, for the setup only. the elaborated RTL is flat, so they
-  // go by the escaped names that flattening gives
+  // go by the escaped names that flattening gives. a netlist has none of
+  // these names, and there the bench is built with PORTS_ONLY
+`ifndef PORTS_ONLY
   wire clear_strobe = dut.\u_axil.clear [BEATS_ACCEPTED];
   wire steer_enable = dut.\u_axil.enable ;
   wire hold_flag = dut.\u_clkgen.hold ;
+`endif
 
   initial begin
     core_clk = 1'b0;
@@ -403,6 +406,7 @@ module tph_reset_gate_tb;
     end
   endtask
 
+`ifndef PORTS_ONLY
   // both pins released together with a beat already offered, then beats back
   // to back until the given number is taken. the first must be taken while the
   // hold flag is set, or the gating is not exercised
@@ -476,6 +480,7 @@ module tph_reset_gate_tb;
       fail($sformatf("setup: %s: %s released in cycle %0d with the hold flag clear", name, signal, cycle));
     end
   endtask
+`endif
 
   // core reset alone
   bit eg_reset_seen;
@@ -948,6 +953,12 @@ module tph_reset_gate_tb;
     repeat (40) next_cycle();
     monitoring = 1;
 
+`ifdef PORTS_ONLY
+    // the sweep needs the core domain out of reset, which eg_reset shows
+    if (eg_reset !== 1'b0) begin
+      fail($sformatf("setup: eg_reset %b 40 cycles after the power-up reset", eg_reset));
+    end
+`else
     // stale counter clear. the strobe stands for one axi_clk period from the
     // edge that raises s_axil_bvalid, so a joint reset asserted in that cycle
     // stops axi_clk before the edge that would clear it
@@ -1116,6 +1127,7 @@ module tph_reset_gate_tb;
     end
     $display("stale table request: TABLE_ACCESSES %0d, ST_ENTRY[0x%02x] 0x%08x, beat to slice %0d", value, TABLE_TAG,
              entry, east_dest[east_before]);
+`endif
 
     // core reset alone through table accesses, in capture and then in func
     // after a joint reset that changes the mode
@@ -1138,11 +1150,20 @@ module tph_reset_gate_tb;
     end
     sweep_tables(FUNC_BASE, "func");
 
+`ifdef PORTS_ONLY
+    if (mismatches == 0 && failures == 0) begin
+      $display("RESET_GATE PASS: table accesses through a core reset in capture and func, at the ports only (stale and held cases not run, as they need internal probes)");
+      $finish;
+    end
+    $display("RESET_GATE FAIL: %0d mismatches, %0d other errors in the table sweep at the ports only", mismatches,
+             failures);
+`else
     if (mismatches == 0 && failures == 0) begin
       $display("RESET_GATE PASS: stale counter clear, stale and held STEER_EN and a stale table request after a joint reset in test mode, table accesses through a core reset in capture and func");
       $finish;
     end
     $display("RESET_GATE FAIL: %0d mismatches, %0d other errors", mismatches, failures);
+`endif
     $fatal(1, "reset gate check failed");
   end
 

@@ -54,7 +54,7 @@ Open, and written down where they stand:
 - The hold margin at FF is +3.9 ps in func and capture in release 3.1, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session (L3).
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 26, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0 or 3.1. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
-- The reset-gate bench's table sweep does not test a reset in the core cycle before the table cycle on its own, nor the early response that such a reset brings (Interface, Resets), and runs on the RTL only.
+- The reset-gate bench's table sweep does not test a reset in the core cycle before the table cycle on its own, nor the early response that such a reset brings (Interface, Resets). Its other cases run on the RTL only, since they probe or force the AXI registers.
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
@@ -96,6 +96,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make power-breakdown`, `make power-breakdown-fails` | Standard-cell power by unit and cell class from the whole sign-off run's power table (`POWER_RUN` names another run), and the broken tables that the script must reject |
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
 | `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode and of table accesses through a core reset, on the RTL, and the copies without the hold-flag gating, with a table error flag set by every core reset, with no read capture in reset and with an access finished through a reset in its table cycle, each of which must fail |
+| `make reset-gate-sim-layout`, `make reset-gate-sim-layout-fails` | The reset-gate bench's table sweep at the ports of the final layout's netlist, and the same netlist with the table error flag tied clear, which must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
 | `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on, `DRC_DRAW_PARALLEL` at once with `DRC_DRAW_JOBS` cores each, counted in seed order until `DRC_QUIET` draws in a row add no window (five by default; at most `DRC_MAX_DRAWS`, and none started after `DRC_UNTIL_MINUTES`). It writes a map of the windows never judged and what they hold. A passed draw of the same GDS is used again, so a stopped loop goes on where it ended |
 | `make path-groups`, `make path-groups-fails` | Setup paths at SS grouped by start and end unit, with logic depth, cell and wire delay and the clock's share (`PATH_STAGE`, `PATH_MODE`; `PATH_SPEF` for a routed stage), and the bad reports that the grouping must reject |
