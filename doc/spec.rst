@@ -1014,7 +1014,7 @@ Two directed benches check when the core takes ``CTRL`` and what it takes from t
 
 ``make reset-gate-sim`` runs tests/reset_gate on the RTL in capture mode, where the reset pins act directly, and checks that the core takes no AXI control while the hold flag is set after a joint reset. A counter clear is left pending across one reset, ``STEER_EN`` is set before a second and held at 1 through the first cycles after a third, and a write of a steering table entry stands in the request registers from the first cycle after a fourth. The last two are forced by the bench while the flag is set. In the RTL no reset sequence leaves them there, because the first ``axi_clk`` edge clears the registers one core cycle after the core leaves reset, before any beat reaches C1, and a request that stands through the core reset is parked by the reset of ``tph_steer`` and never served, with or without the gating. ``make reset-gate-sim-fails`` requires the copy without the gating to fail with six mismatches: one count lost to the stale clear, the held beat steered east, and the table entry overwritten, read back and counted in ``TABLE_ACCESSES``. The case with ``STEER_EN`` set before the reset passes on that copy too.
 
-The same bench then applies a core reset alone through register port accesses to the tables, as the Interface chapter (Register map, Resets) allows at any time. For writes and reads of ``ST_ENTRY`` and ``PASID_LO``, ``core_rst_n`` falls from 2 core cycles before to 10 after the ``axi_clk`` edge at which the address and data handshakes complete and stays low for 6 core cycles, and the entry is read back once ``eg_reset`` has fallen. The bench measures each access's table cycle, the core cycle that ends on the second ``axi_clk`` edge after the handshake, and derives the response that Interface, Resets requires from it. A cycle counts as in reset when the edge that ends it sees the core domain in reset. In capture the reset acts directly. In func it takes effect two to three core cycles after the pin changes and lasts 16 core cycles beyond its release, and a point that only some of those latencies put in reset may answer either way. The table cycle ends 3 core cycles after the handshake at every point, so SLVERR is required with ``core_rst_n`` falling up to 3 core cycles after the handshake in capture and up to 0 in func, either response is allowed at 1 in func, and OKAY is required from 4 in capture and from 2 in func. A write must give that response, with the new entry in the table after OKAY and the old one after SLVERR. A read must give it with the stored word after OKAY and 0 after SLVERR, and leave the entry unchanged, and a ``PASID_HI`` read after it must return the bits of the last ``PASID_LO`` read that answered OKAY. The sweep runs in capture and again in func after a joint reset. In ``make reset-gate-sim`` at commit 55b9309's RTL, every access answers SLVERR up to 3 core cycles in capture and up to 0 in func, and OKAY after, which includes OKAY at the open point. ``make reset-gate-sim-fails`` requires three faulty copies of ``tph_steer`` to fail with their own mismatches only. A copy whose core reset sets the table error flag in every access state fails with exactly 22: writes and reads of both tables that answer SLVERR where OKAY is required, with ``core_rst_n`` falling 4 to 6 core cycles after the handshake in capture and 2 to 3 in func, and the writes at 1 in func, which answer SLVERR and leave the new entry. A copy that captures no read word while the core domain is in reset fails with exactly 6: the reads of both tables that took the table before the reset answer OKAY with a stale word, at 4 core cycles after the handshake in capture and 1 in func, and the ``PASID_HI`` read after each ``PASID_LO`` read returns stale bits. A copy that lets an access finish through a reset in its table cycle fails with exactly 8: writes and reads of both tables that answer OKAY with correct data where SLVERR is required, at 3 core cycles after the handshake in capture and 0 in func. The bench elaborates the RTL at the default ``INFLIGHT_ENTRIES``. ``make reset-gate-sim-layout`` runs the table sweep alone, at the ports, on the netlist of the final layout with the cell models of the shift simulation and without delays, and ``make reset-gate-sim-layout-fails`` requires that netlist with the table error flag's data input tied low to fail with exactly 45 mismatches: every write and read that must answer SLVERR answers OKAY, and each ``PASID_HI`` read after such a ``PASID_LO`` read returns the new bits. It does not test the core cycle before the table cycle on its own, since every point that requires SLVERR also has the table cycle in reset, and it does not check that a reset in that cycle brings the response one ``axi_clk`` cycle early.
+The same bench then applies a core reset alone through register port accesses to the tables, as the Interface chapter (Register map, Resets) allows at any time. For writes and reads of ``ST_ENTRY`` and ``PASID_LO``, ``core_rst_n`` falls from 2 core cycles before to 10 after the ``axi_clk`` edge at which the address and data handshakes complete and stays low for 6 core cycles, and the entry is read back once ``eg_reset`` has fallen. The bench measures each access's table cycle, the core cycle that ends on the second ``axi_clk`` edge after the handshake, and derives the response that Interface, Resets requires from it. A cycle counts as in reset when the edge that ends it sees the core domain in reset. In capture the reset acts directly. In func it takes effect two to three core cycles after the pin changes and lasts 16 core cycles beyond its release, and a point that only some of those latencies put in reset may answer either way. The table cycle ends 3 core cycles after the handshake at every point, so SLVERR is required with ``core_rst_n`` falling up to 3 core cycles after the handshake in capture and up to 0 in func, either response is allowed at 1 in func, and OKAY is required from 4 in capture and from 2 in func. A write must give that response, with the new entry in the table after OKAY and the old one after SLVERR. A read must give it with the stored word after OKAY and 0 after SLVERR, and leave the entry unchanged, and a ``PASID_HI`` read after it must return the bits of the last ``PASID_LO`` read that answered OKAY. The sweep runs in capture and again in func after a joint reset. In ``make reset-gate-sim`` at commit 55b9309's RTL, every access answers SLVERR up to 3 core cycles in capture and up to 0 in func, and OKAY after, which includes OKAY at the open point. ``make reset-gate-sim-fails`` requires three faulty copies of ``tph_steer`` to fail with their own mismatches only. A copy whose core reset sets the table error flag in every access state fails with exactly 22: writes and reads of both tables that answer SLVERR where OKAY is required, with ``core_rst_n`` falling 4 to 6 core cycles after the handshake in capture and 2 to 3 in func, and the writes at 1 in func, which answer SLVERR and leave the new entry. A copy that captures no read word while the core domain is in reset fails with exactly 6: the reads of both tables that took the table before the reset answer OKAY with a stale word, at 4 core cycles after the handshake in capture and 1 in func, and the ``PASID_HI`` read after each ``PASID_LO`` read returns stale bits. A copy that lets an access finish through a reset in its table cycle fails with exactly 8: writes and reads of both tables that answer OKAY with correct data where SLVERR is required, at 3 core cycles after the handshake in capture and 0 in func. The bench elaborates the RTL at the default ``INFLIGHT_ENTRIES``. ``make reset-gate-sim-layout`` runs the table sweep alone, at the ports, on the netlist of the final layout with the cell models of the shift simulation and without delays, and ``make reset-gate-sim-layout-fails`` requires that netlist with the table error flag's data input tied low to fail with exactly 45 mismatches: every write and read that must answer SLVERR answers OKAY, and each ``PASID_HI`` read after such a ``PASID_LO`` read returns the bits of the last read that took the table, not of the one that answered OKAY. It does not test the core cycle before the table cycle on its own, since every point that requires SLVERR also has the table cycle in reset, and it does not check that a reset in that cycle brings the response one ``axi_clk`` cycle early.
 
 Each counterexample of the protocol models becomes a testbench case. The runs that cover each review finding are listed in Design review.
 
