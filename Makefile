@@ -27,6 +27,7 @@ SIGNOFF_CONFIG := signoff/tph.toml
 -include mk/spare_reach.mk
 -include mk/sampling.mk
 -include mk/reset_gate.mk
+-include mk/handshake.mk
 -include mk/power.mk
 -include mk/drc_windows.mk
 -include mk/paths.mk

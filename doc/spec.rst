@@ -1016,6 +1016,8 @@ Two directed benches check when the core takes ``CTRL`` and what it takes from t
 
 The same bench then applies a core reset alone through register port accesses to the tables, as the Interface chapter (Register map, Resets) allows at any time. For writes and reads of ``ST_ENTRY`` and ``PASID_LO``, ``core_rst_n`` falls from 2 core cycles before to 10 after the ``axi_clk`` edge at which the address and data handshakes complete and stays low for 6 core cycles, and the entry is read back once ``eg_reset`` has fallen. The bench measures each access's table cycle, the core cycle that ends on the second ``axi_clk`` edge after the handshake, and derives the response that Interface, Resets requires from it. A cycle counts as in reset when the edge that ends it sees the core domain in reset. In capture the reset acts directly. In func it takes effect two to three core cycles after the pin changes and lasts 16 core cycles beyond its release, and a point that only some of those latencies put in reset may answer either way. The table cycle ends 3 core cycles after the handshake at every point, so SLVERR is required with ``core_rst_n`` falling up to 3 core cycles after the handshake in capture and up to 0 in func, either response is allowed at 1 in func, and OKAY is required from 4 in capture and from 2 in func. A write must give that response, with the new entry in the table after OKAY and the old one after SLVERR. A read must give it with the stored word after OKAY and 0 after SLVERR, and leave the entry unchanged, and a ``PASID_HI`` read after it must return the bits of the last ``PASID_LO`` read that answered OKAY. The sweep runs in capture and again in func after a joint reset. In ``make reset-gate-sim`` at commit 55b9309's RTL, every access answers SLVERR up to 3 core cycles in capture and up to 0 in func, and OKAY after, which includes OKAY at the open point. ``make reset-gate-sim-fails`` requires three faulty copies of ``tph_steer`` to fail with their own mismatches only. A copy whose core reset sets the table error flag in every access state fails with exactly 22: writes and reads of both tables that answer SLVERR where OKAY is required, with ``core_rst_n`` falling 4 to 6 core cycles after the handshake in capture and 2 to 3 in func, and the writes at 1 in func, which answer SLVERR and leave the new entry. A copy that captures no read word while the core domain is in reset fails with exactly 6: the reads of both tables that took the table before the reset answer OKAY with a stale word, at 4 core cycles after the handshake in capture and 1 in func, and the ``PASID_HI`` read after each ``PASID_LO`` read returns stale bits. A copy that lets an access finish through a reset in its table cycle fails with exactly 8: writes and reads of both tables that answer OKAY with correct data where SLVERR is required, at 3 core cycles after the handshake in capture and 0 in func. The bench elaborates the RTL at the default ``INFLIGHT_ENTRIES``. ``make reset-gate-sim-layout`` runs the table sweep alone, at the ports, on the netlist of the final layout with the cell models of the shift simulation and without delays, and ``make reset-gate-sim-layout-fails`` requires that netlist with the table error flag's data input tied low to fail with exactly 45 mismatches: every write and read that must answer SLVERR answers OKAY, and each ``PASID_HI`` read after such a ``PASID_LO`` read returns the bits of the last read that took the table, not of the one that answered OKAY. It does not test the core cycle before the table cycle on its own, since every point that requires SLVERR also has the table cycle in reset, and it does not check that a reset in that cycle brings the response one ``axi_clk`` cycle early.
 
+``make handshake-sim`` runs tests/handshake on the RTL for three rules of the Interface that the top-level testbench does not exercise. At the ingress port, a write held behind a line whose credit return is withheld lowers ``tl_ready``, and while it is low the bench changes the offered beat's header, address and data, withdraws it and offers others. Every beat taken in a cycle with ``tl_valid`` and ``tl_ready`` high must leave exactly once with its contents of that cycle, at the egress port or in queue memory, no line of a beat that was not taken may appear, and ``BEATS_ACCEPTED`` and the line counters must rise by the beats taken. At the queue read port, requests are changed and withdrawn while ``qr_req_ready`` is low, and every response must carry the line requested in its cycle of acceptance, in order, with ``QUEUE_READS`` counting only accepted requests. In func, the block is brought to idle as the Interface defines it and ``core_clk`` is stopped low for 1,000 periods. ``axi_clk`` must show no edge during the stop, and after it the counters, ``CTRL``, the tables, the ``PASID_HI`` staging registers and queue memory must read as before, steering must follow them, and a burst of 17 lines to one slice must stop after 16 until a credit returns. On the RTL it passes in about 2 s with 64 of 119 offered beats and 27 of 64 offered requests taken (run 27). ``make handshake-sim-fails`` requires five faulty copies to fail in their own case with exact counts: a front that takes a beat on ``tl_valid`` alone (18 mismatches), one that takes the beat a cycle late (33), a queue read port that takes a request without ``qr_req_ready`` (32) or a cycle late (24), and credit counters clocked through a gate that misses a refund in a cycle with neither a take nor a return (2). No faulty copy loses state because of the stop itself, since nothing changes without a clock edge in a zero-delay simulation, so the stop case's checks were seen to fail only on a changed copy of the bench that is not kept. The bench runs on the RTL only, at the default ``INFLIGHT_ENTRIES``, and reads the internal ``axi_clk`` net.
+
 Each counterexample of the protocol models becomes a testbench case. The runs that cover each review finding are listed in Design review.
 
 References

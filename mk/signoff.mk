@@ -31,7 +31,8 @@ SIGNOFF_STEPS := signoff-whole check-power-sources check-final check-final-fails
   shift-sim shift-sim-negative xcheck-sim xcheck-sim-negative bench-window bench-idle-fails \
   formal-mutant formal-mutant-fails formal-axi-hold formal-axi-hold-fails \
   formal-inflight-east formal-inflight-east-fails formal-counters formal-counters-fails views-check views-check-fails spare-reach spare-reach-fails \
-  sampling-sim sampling-sim-fails reset-gate-sim reset-gate-sim-fails reset-gate-sim-layout reset-gate-sim-layout-fails
+  sampling-sim sampling-sim-fails reset-gate-sim reset-gate-sim-fails reset-gate-sim-layout reset-gate-sim-layout-fails \
+  handshake-sim handshake-sim-fails
 SIGNOFF_LANES ?= 3
 
 # the IR maps come from the reports of ir-shift and ir-peak, the power

@@ -39,6 +39,8 @@ step sampling-rtl make sampling-sim-rtl
 step sampling-fails make sampling-sim-fails
 step reset-gate make reset-gate-sim
 step reset-gate-fails make reset-gate-sim-fails
+step handshake make handshake-sim
+step handshake-fails make handshake-sim-fails
 
 # synthesis, and the constraints of every mode on its netlist
 step synth make synth

@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the window and proof checks, the sampling bench on the RTL and its late-sampling fault, the reset-gate bench and its fault, synthesis, the constraints of every mode, placement, the placed-design checks, `signoff --early` and the spares |
+| `make ci` | What CI runs (`.ci/run`): sign-off on the sources (lock, design, bench, mutants, coverage), the window and proof checks, the sampling bench on the RTL and its late-sampling fault, the reset-gate bench and its faults, the handshake bench and its faults, synthesis, the constraints of every mode, placement, the placed-design checks, `signoff --early` and the spares |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff` |
 | `make model`, `make model-negative` | The two protocol models, and their broken variants that must fail |
 | `make synth`, `make floorplan`, `make place` | The flow stages of the layout, into `build/tph/` |
@@ -97,6 +97,7 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 | `make sampling-sim`, `make sampling-sim-rtl`, `make sampling-sim-fails` | The directed bench of when `CTRL` is sampled, on the RTL and the final netlist, and the late-sampling RTL that must fail |
 | `make reset-gate-sim`, `make reset-gate-sim-fails` | The directed bench of the AXI control after a joint reset in test mode and of table accesses through a core reset, on the RTL, and the copies without the hold-flag gating, with a table error flag set by every core reset, with no read capture in reset and with an access finished through a reset in its table cycle, each of which must fail |
 | `make reset-gate-sim-layout`, `make reset-gate-sim-layout-fails` | The reset-gate bench's table sweep at the ports of the final layout's netlist, and the same netlist with the table error flag tied clear, which must fail |
+| `make handshake-sim`, `make handshake-sim-fails` | The directed bench of the ingress and queue read handshakes with `tl_valid` and `qr_req_valid` changed and withdrawn while ready is low, and of `core_clk` stopped while the block is idle in func, on the RTL, and five faulty copies that must fail |
 | `make drc-draws`, `make drc-windows`, `make drc-windows-fails` | Further draws of sign-off's DRC (`DRC_SEEDS`), each in its own folder, the count of the windows that the draws judged together, and the bad inputs of the count |
 | `make drc-draws-until` | Draws of sign-off's DRC from `DRC_FIRST_SEED` on, `DRC_DRAW_PARALLEL` at once with `DRC_DRAW_JOBS` cores each, counted in seed order until `DRC_QUIET` draws in a row add no window (five by default; at most `DRC_MAX_DRAWS`, and none started after `DRC_UNTIL_MINUTES`). It writes a map of the windows never judged and what they hold. A passed draw of the same GDS is used again, so a stopped loop goes on where it ended |
 | `make path-groups`, `make path-groups-fails` | Setup paths at SS grouped by start and end unit, with logic depth, cell and wire delay and the clock's share (`PATH_STAGE`, `PATH_MODE`; `PATH_SPEF` for a routed stage), and the bad reports that the grouping must reject |
