@@ -55,6 +55,7 @@ Open, and written down where they stand:
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 26, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0 or 3.1. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
 - The reset-gate bench's table sweep does not test a reset in the core cycle before the table cycle on its own, nor the early response that such a reset brings (Interface, Resets). Its other cases run on the RTL only, since they probe or force the AXI registers.
+- The handshake bench's clock-stop case has no faulty copy of its own, because a zero-delay RTL simulation changes nothing while the clock is stopped; its checks were seen to fail only on a changed copy of the bench that is not kept (Specification, Verification).
 - The held `STEER_EN` and stale table request cases of the reset-gate bench are forced, because no reset sequence at the ports leaves those values in the RTL (L2).
 - The SRAMs are the platform's placeholder macros: typical timing only, no layout in the GDS, and an assumed power (at 1.1 GHz 4.4 mW per 256x128 bank and 1.65 mW per table at one access per cycle, 0.2 mW each in shift), so power, IR drop and arcs through the SRAMs are estimates.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, since the kit has no LVS deck.
