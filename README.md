@@ -66,7 +66,7 @@ Open, and written down where they stand:
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off of this design and is not part of the repository. The project's own scripts cover only what it does not measure: the shift and four-state simulations, the SLVT share, the hold-buffer area and scan balance (`make check-final`), IR drop in shift and at 1.25 times the peak (`make ir-shift`, `make ir-peak`) and its maps, the macro activity in the power window (`make bench-window`), the proofs of the surviving mutants and of the AXI hold flag (`make formal-mutant`, `make formal-inflight-east`, `make formal-axi-hold`), the spare-cell check in `make check-final` and the read-back of the hand-off views (`make views-check`). Besides it the project needs OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, SymbiYosys with Yices for the mutant proof, and `rumur` for the protocol models.
+The project needs the machine's `signoff` command, which is the sign-off of this design and is not part of the repository. The project's own scripts cover only what it does not measure: the shift and four-state simulations, the SLVT share, the hold-buffer area and scan balance (`make check-final`), IR drop in shift and at 1.25 times the peak (`make ir-shift`, `make ir-peak`) and its maps, the macro activity in the power window (`make bench-window`), the proofs of the surviving mutants and of the AXI hold flag (`make formal-mutant`, `make formal-inflight-east`, `make formal-counters`, `make formal-axi-hold`), the directed benches of interface rules that the top-level testbench does not reach (`make sampling-sim`, `make reset-gate-sim`, `make reset-gate-sim-layout`, `make handshake-sim`), the spare-cell check in `make check-final` and the read-back of the hand-off views (`make views-check`). Besides it the project needs OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, SymbiYosys with Yices for the mutant proof, and `rumur` for the protocol models.
 
 ## Use
 
