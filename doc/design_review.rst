@@ -272,4 +272,4 @@ Readings of the full passes to GDS gave the cases below (F4 from the sign-off of
      - Minor
      - Nine DRC draws of release 2.0 judged 275 of 437 windows together, and the later draws added 8 to 18 windows each.
      - ``make drc-draws-until`` draws from a first seed until five draws in a row add no window, several at once and counted in seed order, using again a passed draw of the same GDS. It writes a map of the windows never judged and what they hold. The count places a window file by its extent within sign-off's 0.6 um margin first, and by the centres of its small shapes only where the extent is unclear: by centres, a file beside a macro in the draw of seed 102 fell into another file's window.
-     - Open. Run 26: seeds 101 to 106 on release 3.1's GDS, each with 0 violations, judged 244 of 437 windows with the whole run, the last adding 18, 16 and 8. Run 25: seeds 101 to 113 on release 3.0's GDS, each with 0 violations. Together with the whole run they judged 292 of 437 windows. The last five draws added 16, 4, 6, 4 and 6, so five draws in a row without a new window are not reached. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, runs/25_drc_draws.txt). Seeds 114 and 115 brought the count to 300. Seeds 116 and 117 passed with 0 violations but are not counted, because the count fails on a file of seed 116 that lies 9.84 um from two windows by its extent. ``make drc-windows-fails`` requires failures on a draw without window files, a file spread over windows, a cache entry that does not fit its draw, a DEF without placed cells, and the loop without the whole run.
+     - Open. Runs 26 and 27: seeds 101 to 119 on release 3.1's GDS, each with 0 violations. With the whole run, seeds 101 to 115 judged 297 of 437 windows, and seeds 107 to 115 added 8, 3, 12, 4, 7, 5, 8, 3 and 3. The loop's count failed on the same file of seed 116 as on release 3.0 (window87, 9.84 um from two windows by its extent), so seed 116 is not counted. Counted by hand without it, seeds 117 to 119 added 4, 4 and 2, for 307 of 437 (runs/27_release_3_1_clone.rst, runs/27_drc_draws.txt). Run 25: seeds 101 to 113 on release 3.0's GDS, each with 0 violations. Together with the whole run they judged 292 of 437 windows. The last five draws added 16, 4, 6, 4 and 6, so five draws in a row without a new window are not reached. Of the 145 windows never judged, 94 hold no cell origin (over the SRAMs, or fill alone). The other 51 hold 2.6% of the placed instances, 26 of them in the three southern rows (runs/25_release_3_0_clone.rst, runs/25_drc_draws.txt). Seeds 114 and 115 brought the count to 300. Seeds 116 and 117 passed with 0 violations but are not counted, because the count fails on a file of seed 116 that lies 9.84 um from two windows by its extent. ``make drc-windows-fails`` requires failures on a draw without window files, a file spread over windows, a cache entry that does not fit its draw, a DEF without placed cells, and the loop without the whole run.

@@ -63,7 +63,13 @@ Not checked: a reset in the cycle before the table cycle on its own, the early r
 Further DRC draws (design review L4)
 ------------------------------------
 
-The draws were made on run 26's GDS, whose records other than the time stamps equal the clone's. ``make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_PARALLEL=1 DRC_DRAW_JOBS=3`` used seeds 101 to 106 of run 26 again and drew 107 to 114 beside the clone's build, 16 to 20 minutes each. Every draw's ``drc`` check passed with 0 violations.
+The draws were made on run 26's GDS, whose records other than the time stamps equal the clone's. A first loop, ``make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_PARALLEL=1 DRC_DRAW_JOBS=3``, used seeds 101 to 106 of run 26 again and drew 107 to 114 beside the clone's build, 16 to 20 minutes each. It was stopped during seed 115 once the build had finished, and a second loop with four draws at once (``DRC_DRAW_PARALLEL=4``, ``DRC_UNTIL_MINUTES=100``) drew seeds 115 to 119. Every draw's ``drc`` check passed with 0 violations.
+
+The second loop's count then failed on seed 116, as on release 3.0 in run 25, on the file of the same name and with the same tie::
+
+   FAIL  build/signoff/drc_seed116/drc/window87.gds does not fall clearly in one window (55% in the likeliest, and by extent 9.84 um against 9.84 um)
+
+The file's cell shapes lie at x = 164.5 um, y = 219.0 um in the north-east, but it also holds power straps and long wires that cross the die, so neither its extent nor its small shapes decide the window. The loop ends on a failed count, so it stopped there with exit 1. ``flow/drc_windows.py`` was then run by hand on the whole run and seeds 101 to 115 and 117 to 119, leaving seed 116 out. That count passed, and its map is runs/27_drc_draws.txt.
 
 .. list-table:: Windows judged, in seed order after the whole run's 88
    :header-rows: 1
@@ -74,6 +80,11 @@ The draws were made on run 26's GDS, whose records other than the time stamps eq
    * - 101 to 106 (run 26)
      - 56, 30, 28, 18, 16, 8
      - 244 of 437
-   * - 107 to 114
-     - 8, 3, 12, 4, 7, 5, 8, 3
-     - 294
+   * - 107 to 115
+     - 8, 3, 12, 4, 7, 5, 8, 3, 3
+     - 297
+   * - 117 to 119, counted by hand without 116
+     - 4, 4, 2
+     - 307
+
+Of the 130 windows never judged, 86 hold no cell origin (over the SRAMs, or fill alone). The other 44 hold 1,176 of the 63,223 placed instances (1.9%), at most 103 in one window against 497 in the fullest. The draws still add 2 to 8 windows each, so five draws in a row without a new window are far off, and L4 stays open. Seed 116 passed ``drc`` with 0 violations but is not counted.

@@ -240,3 +240,12 @@ Each row is a run that decided something; its record is the file named in the fi
      - 0
      - 0 violations
      - standard cells 41.37 mW of 81.35 mW
+   * - 27_release_3_1_clone
+     - 55b9309
+     - fresh clone, empty build folder and HOME, ``make signoff SIGNOFF_JOBS=12``: SIGNOFF PASS and exit 0 in 2 h 6 min, the same layout as run 26; the counter mutant proof, the reset-gate response check on RTL and layout and the handshake bench passed on it at 1e12a12; DRC seeds 107 to 119 each with 0 violations, 307 of 437 windows judged with seed 116 left out (L4 open)
+     - +8.6 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 0
+     - 0 violations
+     - standard cells 41.37 mW of 81.35 mW

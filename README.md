@@ -4,7 +4,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 
 <img src="runs/final.png" width="360" alt="routed tph: queue memory banks east, tables north-west, keep-out at one third of the width">
 
-**Release 3.1** is release 3.0's 1.1 GHz grade with two faults mended, in a new layout from the RTL (run 26, runs/26_release_3_1.rst). A register-port table access that reaches the table before a core reset now answers OKAY instead of SLVERR, so every table access answers OKAY having taken effect or SLVERR with the table unchanged (Interface, Resets). The monitor keep-out is centred a third of the way in from the die's west edge, at x = 62.604 um, where release 3.0 had it 1.82 um further east on the core's third (Specification, Floorplan). The keep-out moves the five control pins below it 1.82 um west, so the LEF changes there; function, register map and `ID` (0x5450_0101) are as in release 3.0. The layout is built by the flow of commit 750b5e8 and later, which moves the cells of clock-gate enables decided by an input port towards the gate copies at the tree and routes the repaired design again in full (Specification, Clock tree). The whole sign-off run of run 26 ended `SIGNOFF PASS tph: 29 passed` with setup +8.6 ps at SS and hold +3.9 ps at FF. The release run at commit 0adda10, which names release 3.1, ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.1_signoff.txt). A fresh clone of 55b9309 rebuilt it with `make signoff SIGNOFF_JOBS=12` in 2 h 6 min, with the same netlists, DEF and SPEF and a GDS that differs only in time stamps, and ended `SIGNOFF PASS tph: 30 passed` with exit 0 (run 27, runs/27_release_3_1_clone.rst). Still open for release 3.1: DRC draws until five in a row add no window (design review L4). The chip tells the releases apart by its die revision (Interface).
+**Release 3.1** is release 3.0's 1.1 GHz grade with two faults mended, in a new layout from the RTL (run 26, runs/26_release_3_1.rst). A register-port table access that reaches the table before a core reset now answers OKAY instead of SLVERR, so every table access answers OKAY having taken effect or SLVERR with the table unchanged (Interface, Resets). The monitor keep-out is centred a third of the way in from the die's west edge, at x = 62.604 um, where release 3.0 had it 1.82 um further east on the core's third (Specification, Floorplan). The keep-out moves the five control pins below it 1.82 um west, so the LEF changes there; function, register map and `ID` (0x5450_0101) are as in release 3.0. The layout is built by the flow of commit 750b5e8 and later, which moves the cells of clock-gate enables decided by an input port towards the gate copies at the tree and routes the repaired design again in full (Specification, Clock tree). The whole sign-off run of run 26 ended `SIGNOFF PASS tph: 29 passed` with setup +8.6 ps at SS and hold +3.9 ps at FF. The release run at commit 0adda10, which names release 3.1, ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.1_signoff.txt). A fresh clone of 55b9309 rebuilt it with `make signoff SIGNOFF_JOBS=12` in 2 h 6 min, with the same netlists, DEF and SPEF and a GDS that differs only in time stamps, and ended `SIGNOFF PASS tph: 30 passed` with exit 0 (run 27, runs/27_release_3_1_clone.rst). Still open for release 3.1: DRC draws until five in a row add no window (design review L4; nineteen draws with no violation, 307 of 437 windows judged). The chip tells the releases apart by its die revision (Interface).
 
 **Release 3.0** is a 1.1 GHz speed grade of release 2.0, built by commit 5ff8d96 (run 24, runs/24_release_3_0.rst, and run 25, runs/25_release_3_0_clone.rst, a fresh clone's rebuild). Its release run at commit 81bc5bc ended `SIGNOFF PASS tph: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_3.0_signoff.txt). It answers SLVERR to a table write that a core reset meets 1 to 3 core cycles after the handshake although the table was written, and its keep-out is centred at x = 64.422 um, on the core's third; both are mended in release 3.1.
 
@@ -50,7 +50,7 @@ Sumbawa-TPH is the inbound TLP processing-hint and steering translator of a 400G
 Closed in run 27: a fresh clone's rebuild of release 3.1 to SIGNOFF PASS with `make signoff` exiting 0; a proof that mutant 8 cannot be observed (`make formal-counters`); the response that Interface, Resets requires at every point of the reset-gate bench's table sweep, on the RTL and on the final layout's netlist, each failing on its faulty copies; a directed bench of `tl_valid` and `qr_req_valid` withdrawn while ready is low and of `core_clk` stopped while idle in func (`make handshake-sim`). Closed for release 3.1 (run 26): every target in the table above at 0.909 ns with nothing in `signoff/pending`; table accesses through a core reset, each answered OKAY with the access done or SLVERR with the table unchanged, in the reset-gate bench's sweep of the reset from 2 core cycles before to 10 after the handshake, which fails on release 3.0's error flag and on a copy without read capture in reset; the keep-out on the die's third, which `make check-placed` holds and whose old place it refuses. Closed for release 3.0 (runs 24 and 25): every target at 0.909 ns, with nothing in `signoff/pending`; the reading of release 2.0 at 0.909 ns and the timing plan (Specification, Timing plan of release 3.0); SDC views per mode and corner, read back within 2 ps (Design review L1; on release 2.0's layout all six readings equal to sign-off's); the new sampling and reset-gate cases, each failing on its faulty copy (L2); sign-off's extraction in every post-route stage (L3); a fresh clone's `make signoff` to SIGNOFF PASS with exit 0 (run 25). The whole sign-off run of run 24 ended `SIGNOFF FAIL tph: 28 passed; failed: rebuilt`, because the views were renewed after it started; `signoff run --only rebuilt` then passed 10 of 10 against the committed views. Closed for release 2.0 (run 22) and earlier: the power plan and its breakdown, `CTRL.ST_INVALID_LOCAL` in the base layers, the spares within 40 um of every unit's control registers (J2), the sampling bench (J1), the hold margin per mode and corner (J3), the AXI control gated by the hold flag (K1), the slew split and the last-fix stage (K2), the first functional metal-only change (H1 to H3), the spare cells and the metal-only ECO stage (G1), the one-corner SDC views (G2), the AXI multicycle proof (G3) and further DRC and mutant draws (G4). The large views of release 1.2 are in runs/18_release_1_2.rst, those of release 1.1 in runs/17_release_1_1.rst and those of release 1.0 in runs/14_release.rst.
 
 Open, and written down where they stand:
-- DRC windows across draws (L4): on release 3.1, `make drc-draws-until DRC_FIRST_SEED=101 DRC_DRAW_PARALLEL=3 DRC_DRAW_JOBS=3 DRC_UNTIL_MINUTES=30` drew seeds 101 to 106, each passing `drc` with 0 violations. With the whole run they judged 244 of 437 windows, and the last draws added 18, 16 and 8 windows, so the loop stopped at its budget far from five quiet draws (run 26). On release 3.0, seeds 101 to 115 with the whole run judged 300 of 437 windows with 0 violations in each draw, and the last five added 4, 6, 4, 5 and 3 windows, so five draws in a row without a new window were not reached (runs/25_release_3_0_clone.rst, map in runs/25_drc_draws.txt). Seeds 116 and 117 also passed with 0 violations but are not counted: the count cannot place one of seed 116's files, which by its extent lies 9.84 um from two windows, and fails there.
+- DRC windows across draws (L4): on release 3.1, seeds 101 to 119 each passed `drc` with 0 violations (runs 26 and 27). With the whole run, seeds 101 to 115 judged 297 of 437 windows, and the loop's count then failed on a file of seed 116 that lies equally far from two windows, as on release 3.0. Counted by hand without seed 116, seeds 117 to 119 added 4, 4 and 2 windows, for 307 of 437 (runs/27_drc_draws.txt), so five draws in a row without a new window are far off. On release 3.0, seeds 101 to 115 with the whole run judged 300 of 437 windows with 0 violations in each draw, and the last five added 4, 6, 4, 5 and 3 windows, so five draws in a row without a new window were not reached (runs/25_release_3_0_clone.rst, map in runs/25_drc_draws.txt). Seeds 116 and 117 also passed with 0 violations but are not counted: the count cannot place one of seed 116's files, which by its extent lies 9.84 um from two windows, and fails there.
 - The hold margin at FF is +3.9 ps in func and capture in release 3.1, below release 2.0's +4.2 ps. The last-fix stage aims at 4 ps with SS and FF in one session (L3).
 - `make views-check-fails`' 3 ps case fails only while the worst FF setup path of `func` runs through a port (L1). In run 26, `make views-check` passed all six readings and `make views-check-fails` caught the bad views within `make signoff`.
 - The retimed RTL of the C5 compare, the C5 take and the credit return (Specification, Timing plan of release 3.0) was judged at placement and is not in release 3.0 or 3.1. Its mutant draw left four control survivors, two in the slice credit count, which the locked testbench does not drain.
